@@ -32,7 +32,7 @@ endef
 OPEN_TCL := $(BACKEND_ROOT)/flow/open.tcl
 FUNC_SDC := $(BACKEND_ROOT)/constraints/func.sdc
 
-.PHONY: backend-input cts route gds clock-report clock-report-fails
+.PHONY: backend-input scan cts route gds clock-report clock-report-fails
 .DELETE_ON_ERROR:
 
 # INPUT
@@ -44,10 +44,16 @@ backend-input:
 	@mkdir -p $(BACKEND_RESULTS)
 	cp $(PLACED_DB) $(BACKEND_RESULTS)/7_repair.odb
 
+# SCAN CHAINS
+scan: $(BACKEND_RESULTS)/7_scan.odb
+
+$(BACKEND_RESULTS)/7_scan.odb: $(BACKEND_RESULTS)/7_repair.odb $(BACKEND_ROOT)/flow/scan_stitch.tcl $(OPEN_TCL) $(FUNC_SDC)
+	$(call backend_stage,scan_stitch,$(STAGE_THREADS),$(STAGE_CPUS))
+
 # CLOCK TREE
 cts: $(BACKEND_RESULTS)/8_cts.odb
 
-$(BACKEND_RESULTS)/8_cts.odb: $(BACKEND_RESULTS)/7_repair.odb $(BACKEND_ROOT)/flow/cts.tcl $(OPEN_TCL) $(FUNC_SDC)
+$(BACKEND_RESULTS)/8_cts.odb: $(BACKEND_RESULTS)/7_scan.odb $(BACKEND_ROOT)/flow/cts.tcl $(OPEN_TCL) $(FUNC_SDC)
 	$(call backend_stage,cts,$(STAGE_THREADS),$(STAGE_CPUS))
 
 # ROUTING
@@ -88,3 +94,38 @@ clock-report-fails:
 		echo "clock report passed a 300 ps ceiling"; exit 1; \
 	fi
 	grep MISS $(BACKEND_LOGS)/clock_report_tight.log
+
+# PAD SOURCES
+# Writes the parent pad feed points for sign-off's drop analysis from the
+# power grid.
+PADS_TOML := $(BACKEND_ROOT)/signoff/huron_bge.pads.toml
+
+pads: $(BACKEND_ROOT)/build/flow/results/3_pdn.odb
+	PROJECT_DIR=$(BACKEND_ROOT) PADS_DB=$< PADS_TOML=$(PADS_TOML) \
+		openroad -exit -no_init -threads 1 $(BACKEND_ROOT)/scripts/pad_sources.tcl
+
+# FULL SIGN-OFF
+# From a clean checkout this builds every stage to the GDS, runs sign-off in
+# both modes at both corners, and then the project's own checks on the final
+# database. Each own check is followed by its forced failure. The run takes
+# hours and stays out of CI.
+SIGNOFF_FULL_OUT ?= $(BACKEND_ROOT)/build/signoff/full
+FINAL_DB := $(BACKEND_RESULTS)/10_final.odb
+
+.PHONY: signoff signoff-run own-checks pads
+
+signoff: $(BACKEND_RESULTS)/10_final.gds
+	$(MAKE) --no-print-directory signoff-run; status=$$?; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+signoff-run: $(BACKEND_RESULTS)/10_final.gds
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_FULL_OUT) 2>&1 | tee $(BACKEND_LOGS)/signoff.log; \
+	tail -n 1 $(BACKEND_LOGS)/signoff.log | grep -Eq 'SIGNOFF (PASS|OPEN)'
+
+own-checks: $(FINAL_DB)
+	$(MAKE) --no-print-directory SCAN_DB=$(FINAL_DB) SCAN_BUILD=$(BACKEND_BUILD)/scan scan-sim scan-sim-fails
+	$(MAKE) --no-print-directory xcheck xcheck-fails
+	$(MAKE) --no-print-directory clock-report clock-report-fails
+	$(MAKE) --no-print-directory SLVT_DB=$(FINAL_DB) slvt slvt-fails
+	$(MAKE) --no-print-directory POWER_DB=$(FINAL_DB) POWER_SPEF=$(BACKEND_RESULTS)/10_final.spef idle-power idle-power-fails

@@ -1,5 +1,6 @@
 source $::env(PROJECT_DIR)/flow/open.tcl
-open_stage 7_repair
+open_stage 7_scan
+free_scan_enable
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -358,6 +359,7 @@ proc slack_summary {label} {
 
 set ::clock_tree_built 1
 read_sdc $project/constraints/func.sdc
+free_scan_enable
 estimate_parasitics -placement
 set summary [slack_summary "after tree"]
 

@@ -45,3 +45,17 @@ proc open_stage {name {constraints func}} {
     utl::error FLW 1 "constraints/$constraints.sdc: $warning"
   }
 }
+
+# SCAN ENABLE IN THE FLOW
+# The functional constraints hold scan_en at 0. The flow lifts that hold, so
+# that the shift paths from each flop to the next one's scan input get hold
+# repair on the tree that scan_clk also uses. Stages on the stitched database
+# call it after reading the constraints. The tile lockup latch joins tile_clk
+# flops to core_clk flops, which share a clock only in shift, so its path on
+# the functional clocks is cut here. The shift mode times it.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  if {[llength [get_cells -quiet scan_lockup_tile]]} {
+    set_false_path -through [get_pins scan_lockup_tile/Q]
+  }
+}

@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/open.tcl
 open_stage 8_cts
+free_scan_enable
 
 proc slack_summary {label} {
   set lines {}

@@ -1,12 +1,12 @@
-include = "signoff/huron_bge.limits.toml"
+include = ["signoff/huron_bge.limits.toml", "signoff/huron_bge.pads.toml"]
 design = "design.json"
 patience = 4
 related_clocks = [["cfg_clk", "core_clk"]]
 
 [files]
 synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+odb = "build/backend/results/10_final.odb"
+gds = "build/backend/results/10_final.gds"
 
 [[mode]]
 name = "func"
@@ -54,7 +54,7 @@ driver = "BUFx2_ASAP7_75t_R"
 name = "flit_*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -62,7 +62,7 @@ load_ff = 5
 name = "spad_wr_*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -70,7 +70,7 @@ load_ff = 5
 name = "tile_desc_*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -78,7 +78,7 @@ load_ff = 5
 name = "tile_cpl_*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -86,7 +86,7 @@ load_ff = 5
 name = "axil_*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -110,3 +110,14 @@ reason = "completion FIFO words, read only behind the synchronized write pointer
 what = "constant_output"
 names = ["axil_bresp[0]", "axil_rresp[0]"]
 reason = "the register block answers only OKAY and SLVERR, whose low bits are 0"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_tile", "scan_lockup_cfg"]
+reason = "lockup latches where a scan chain passes from the tile_clk and cfg_clk flops to the core_clk flops"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement, and the RTL leaves scan_in unread and ties scan_out low"
