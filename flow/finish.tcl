@@ -7,8 +7,13 @@ file mkdir $build/reports
 
 # FILL
 # Fillers only: decap cells placed after routing can break spacing to the
-# signal wires on M1.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# signal wires on M1. The placer fills each gap with the flavour of its
+# neighbours' implant, so all three are offered.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 
 # FINAL CHECKS
