@@ -105,15 +105,20 @@ set landing_south [expr {[tcl::mathfunc::min {*}[lmap box $landing_boxes {lindex
 set landing_east [expr {[tcl::mathfunc::max {*}[lmap box $landing_boxes {lindex $box 2}]] + $halo}]
 set landing_north [expr {[tcl::mathfunc::max {*}[lmap box $landing_boxes {lindex $box 3}]] + $halo}]
 
+set landing_middle [expr {($landing_south + $landing_north) / 2}]
+
+# The columns west and east of the landing block are split at its middle, so
+# that no zone tree spans the full height of the core.
 proc zone {iterm} {
   lassign [$iterm getAvgXY] found x y
   set x [um $x]
   set y [um $y]
+  set half [expr {$y > $::landing_middle ? "north" : "south"}]
   if {$x < $::landing_west} {
-    return west
+    return ${half}west
   }
   if {$x > $::landing_east} {
-    return east
+    return ${half}east
   }
   if {$y > $::landing_north} {
     return north
@@ -148,6 +153,15 @@ set channel_north [tcl::mathfunc::min {*}[lmap box $landing_boxes {
 }]]
 set hub [list [expr {($landing_west + $landing_east) / 2}] [expr {($channel_south + $channel_north) / 2}]]
 puts [format "clock hub at %.1f %.1f" {*}$hub]
+
+# The tag and spad regions have flops on both sides of the landing block,
+# the tag pool and part of the aligner in the far south-west, and the root
+# mux sits on the south edge. Their gates move to the hub, which shortens the
+# way from the root through each gate to its farthest zone.
+foreach {region offset} {tag 1.5 spad -1.5} {
+  $gate($region) setPlacementStatus PLACED
+  $gate($region) setLocation [expr {round([lindex $hub 0] * $dbu)}] [expr {round(([lindex $hub 1] + $offset) * $dbu)}]
+}
 
 # Each zone driver is kept where it is put here. The tree builder moves the
 # driver of a net to the middle of its sinks, which would leave the gate to
@@ -206,11 +220,12 @@ dict for {net point} $zone_point {
 }
 
 # The tree builder starts each tree with a root buffer of its own, which
-# repeats the zone driver. Taking it out saves a stage on every branch.
+# repeats the zone driver. Taking it out saves a stage on every branch. A
+# zone of a few sinks gets no tree and has none.
 foreach net [dict keys $zone_point] {
   set root [$block findInst clkbuf_0_$net]
   if {$root eq "NULL"} {
-    utl::error FLW 40 "no tree root buffer below $net"
+    continue
   }
   set below [output_net $root]
   foreach iterm [loads $below] {
@@ -319,7 +334,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     set target $group_target($group)
     dict for {net mean} $members {
-      set pads [expr {int(($target - $mean) / $pad_delay + 0.3)}]
+      set pads [expr {int(($target - $mean) / $pad_delay + 0.5)}]
       puts [format "round %d  %-30s mean %6.1f ps  target %6.1f ps  pads %d" $round $net $mean $target $pads]
       set driver [[[$block findNet $net] getFirstOutput] getInst]
       for {set i 0} {$i < $pads} {incr i} {
