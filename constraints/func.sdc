@@ -70,6 +70,14 @@ set_input_delay {*}$cfg_outside -min 0 $axil_inputs
 set_output_delay {*}$cfg_outside -max 750 $axil_outputs
 set_output_delay {*}$cfg_outside -min 0 $axil_outputs
 
+# SCAN PORTS
+# The chains hold still in functional operation, and scan_out follows the last
+# flop of its chain. Both get a nominal budget on core_clk.
+set_input_delay {*}$core_outside -max 100 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 100 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
 # RESETS
 set resets [get_ports {core_rst_n cfg_rst_n tile_rst_n}]
 

@@ -35,15 +35,15 @@ set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 
 # FUNCTIONAL PORTS
 # The tester drives the functional inputs on scan_clk with the scan ports'
-# budget. The functional outputs are not strobed during shift and are timed
-# to the end of the cycle, which leaves the test-mode reset paths to them
-# inside the 800 ps reset bound.
+# budget. The functional outputs are not strobed during shift and get a
+# nominal 100 ps, which leaves the test-mode reset paths to them inside the
+# 800 ps reset bound.
 set data_ports {flit_* spad_wr_* tile_desc_* tile_cpl_* axil_*}
 set data_inputs [get_ports $data_ports -filter "direction == input"]
 set data_outputs [get_ports $data_ports -filter "direction == output"]
 set_input_delay {*}$scan_outside -max 3000 $data_inputs
 set_input_delay {*}$scan_outside -min 0 $data_inputs
-set_output_delay {*}$scan_outside -max 0 $data_outputs
+set_output_delay {*}$scan_outside -max 100 $data_outputs
 set_output_delay {*}$scan_outside -min 0 $data_outputs
 
 # RESETS

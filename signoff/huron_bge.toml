@@ -54,7 +54,7 @@ driver = "BUFx2_ASAP7_75t_R"
 name = "flit_*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -62,7 +62,7 @@ load_ff = 5
 name = "spad_wr_*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -70,7 +70,7 @@ load_ff = 5
 name = "tile_desc_*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -78,7 +78,7 @@ load_ff = 5
 name = "tile_cpl_*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -86,7 +86,21 @@ load_ff = 5
 name = "axil_*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
