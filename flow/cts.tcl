@@ -45,11 +45,12 @@ proc location {inst} {
 }
 
 # insert_buffer appends a number to the names it is given, so the new
-# instance is looked up from what it returns.
+# instance is looked up from what it returns. The net takes a name of its
+# own, since a Verilog netlist cannot hold a wire and a cell of one name.
 proc buffer {net load_iterms cell point name} {
   set loads [lmap iterm $load_iterms {sta_pin $iterm}]
   set inst [insert_buffer -net [sta::find_net [$net getName]] -load_pins $loads -buffer_cell $cell \
-    -location $point -buffer_name $name -net_name $name]
+    -location $point -buffer_name $name -net_name ${name}_net]
   return [sta::sta_to_db_inst $inst]
 }
 
