@@ -373,9 +373,7 @@ proc slack_summary {label} {
   return [join $lines \n]
 }
 
-set ::clock_tree_built 1
-read_sdc $project/constraints/func.sdc
-free_scan_enable
+read_budgets
 estimate_parasitics -placement
 set summary [slack_summary "after tree"]
 

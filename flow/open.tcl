@@ -52,10 +52,23 @@ proc open_stage {name {constraints func}} {
 # repair on the tree that scan_clk also uses. Stages on the stitched database
 # call it after reading the constraints. The tile lockup latch joins tile_clk
 # flops to core_clk flops, which share a clock only in shift, so its path on
-# the functional clocks is cut here. The shift mode times it.
+# the functional clocks is cut here, as is the path from scan_in, budgeted on
+# core_clk, into the tile_clk flops at the head of their chain. The shift
+# mode times both.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
   if {[llength [get_cells -quiet scan_lockup_tile]]} {
     set_false_path -through [get_pins scan_lockup_tile/Q]
+    set_false_path -from [get_ports scan_in*] -to [get_clocks tile_clk]
   }
+}
+
+# Port budgets count from the register nearest the mean clock arrival, which
+# is chosen when the constraints are read. A stage that times wires opens its
+# database with ideal clocks and reads the constraints once more, a single
+# time, after its parasitics are estimated or extracted.
+proc read_budgets {} {
+  set ::clock_tree_built 1
+  read_sdc $::project/constraints/func.sdc
+  free_scan_enable
 }

@@ -1,4 +1,3 @@
-set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/open.tcl
 open_stage 8_cts
 free_scan_enable
@@ -43,6 +42,7 @@ global_route -congestion_iterations 30 -congestion_report_file $build/reports/co
 
 # TIMING REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
+read_budgets
 set summary [slack_summary "global route"]
 
 global_route -start_incremental
