@@ -804,7 +804,12 @@ The floorplan follows the data, which runs west to east:
 The four clock gates are fixed before placement. The ``req`` gate sits between
 the west edge and the descriptor FIFO, the ``tag`` gate between the tag table and
 the counter macro, the ``land`` gate in the west mouth of the landing channel and
-the ``spad`` gate between the landing block and the east edge.
+the ``spad`` gate between the landing block and the east edge. The ``tag`` and
+``spad`` regions end up with flops on both sides of the landing block, the tag
+pool and part of the aligner in the south-west quarter, so the clock tree stage
+moves both gates to the hub in the middle of the landing channel. From the root
+mux on the south edge, the way through either gate to its farthest flops is then
+about 150 um shorter.
 
 The landing block is 2 x 46.8 + 10.26 = 103.9 um tall, which leaves about 32 um
 of the height for routing and cells north and south of it. With its halos and

@@ -241,6 +241,8 @@ foreach net [dict keys $zone_point] {
 # Each macro clock pin (25 fF) gets a buffer of its own beside it, fed from
 # the net that feeds the nearest leaf buffer of its region. It is then one
 # stage from that net, as the registers on that leaf are.
+# A zone too small for a tree has its driver as its only buffer, one stage
+# below the gate, and offers no leaf.
 proc leaf_buffers {net} {
   set leaves {}
   foreach iterm [loads $net] {
@@ -251,7 +253,7 @@ proc leaf_buffers {net} {
     set below [leaf_buffers [output_net $inst]]
     if {[llength $below]} {
       lappend leaves {*}$below
-    } else {
+    } elseif {![dict exists $::zone_point [[output_net $inst] getName]]} {
       lappend leaves $inst
     }
   }
@@ -346,6 +348,31 @@ for {set round 1} {$round <= 2} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# FLOOR
+# The tree builder hangs a few sinks on buffers high in their tree, and those
+# arrive well ahead of their zone. Each core_clk or cfg_clk sink, macros
+# included, more than half a pad under the floor gets pads of its own in front
+# of its clock pin.
+set floor [expr {292.0 * 1.05}]
+set floor_sinks {}
+dict for {net clock} $zone_clock {
+  if {$clock ne "tile_clk"} {
+    lappend floor_sinks {*}[sinks_below [$block findNet $net]]
+  }
+}
+set floor_pads 0
+foreach iterm $floor_sinks {
+  set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+  set pads [expr {int(($floor - $arrival) / $pad_delay + 0.5)}]
+  for {set i 0} {$i < $pads} {incr i} {
+    buffer [$iterm getNet] [list $iterm] BUFx4_ASAP7_75t_L [location [$iterm getInst]] clock_floor
+    incr floor_pads
+  }
+}
+puts "floor pads $floor_pads"
+detailed_placement
+estimate_parasitics -placement
 
 write_db $results/8_cts_tree.odb
 
