@@ -32,7 +32,7 @@ endef
 OPEN_TCL := $(BACKEND_ROOT)/flow/open.tcl
 FUNC_SDC := $(BACKEND_ROOT)/constraints/func.sdc
 
-.PHONY: backend-input scan cts route gds clock-report clock-report-fails
+.PHONY: backend-input scan cts route eco gds clock-report clock-report-fails
 .DELETE_ON_ERROR:
 
 # INPUT
@@ -62,10 +62,18 @@ route: $(BACKEND_RESULTS)/9_route.odb
 $(BACKEND_RESULTS)/9_route.odb: $(BACKEND_RESULTS)/8_cts.odb $(BACKEND_ROOT)/flow/route.tcl $(OPEN_TCL) $(FUNC_SDC)
 	$(call backend_stage,route,$(ROUTE_THREADS),$(ROUTE_CPUS))
 
+# ECO
+# Timing on extracted parasitics. Violations are repaired on the routed
+# database, and only the nets that changed are routed again.
+eco: $(BACKEND_RESULTS)/9_eco.odb
+
+$(BACKEND_RESULTS)/9_eco.odb: $(BACKEND_RESULTS)/9_route.odb $(BACKEND_ROOT)/flow/eco.tcl $(OPEN_TCL) $(FUNC_SDC)
+	$(call backend_stage,eco,$(ROUTE_THREADS),$(ROUTE_CPUS))
+
 # FINISHING
 gds: $(BACKEND_RESULTS)/10_final.gds
 
-$(BACKEND_RESULTS)/10_final.gds: $(BACKEND_RESULTS)/9_route.odb $(BACKEND_ROOT)/flow/finish.tcl $(OPEN_TCL)
+$(BACKEND_RESULTS)/10_final.gds: $(BACKEND_RESULTS)/9_eco.odb $(BACKEND_ROOT)/flow/finish.tcl $(OPEN_TCL)
 	$(call backend_stage,finish,$(STAGE_THREADS),$(STAGE_CPUS))
 
 # CLOCK REPORT

@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/open.tcl
-open_stage 9_route
+open_stage 9_eco
 
 set block [ord::get_db_block]
 file mkdir $build/reports
@@ -38,7 +38,7 @@ if {$unconnected} {
 }
 
 set markers 0
-set drc [open $build/reports/route_drc.rpt]
+set drc [open $build/reports/eco_drc.rpt]
 foreach line [split [read $drc] \n] {
   if {[string match "violation type*" $line]} {
     incr markers
