@@ -5,7 +5,7 @@ include flow/flow.mk
 include tests/xcheck/xcheck.mk
 include flow/scan.mk
 include flow/backend.mk
--include flow/power.mk
+include flow/power.mk
 
 .PHONY: ci function pytest model early picture
 

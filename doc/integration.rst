@@ -125,6 +125,13 @@ follows:
 * One VDD and VSS pair over the landing block, at the centre of the block.
 * Each rail fed along the M9 straps under its pads.
 
+The pads are taken in three rows, 50 um apart and centred at y = 19.1, 69.1
+and 119.1 um, with VDD and VSS alternating every 25 um along each row. VDD pads
+are centred at x = 43.08, 93.08, 143.08 and 193.08 um, each over two VDD
+straps, and VSS pads at x = 18.08, 68.08, 118.08, 168.08 and 218.08 um. The
+feed points lie every 2 um along each strap under a pad. They are written from
+the power grid by ``make pads`` and read by sign-off's drop analysis.
+
 The specification's limit of 3% static drop per rail is the block's share,
 from its M9 straps to its cells. The parent's drop up to the pads adds to it and
 must be budgeted by the parent. If the parent's pads are placed differently, the

@@ -67,9 +67,12 @@ term of the `tag` enable). They change power only, and no port shows them.
 | `make picture` | the placed layout picture |
 | `make xcheck`, `make xcheck-fails` | four-state reset check in Icarus, and the same bench with a planted unknown |
 | `make slvt`, `make slvt-fails` | SLVT share of the repaired placement, and the same under a 1% limit |
-| `make scan-stitch scan-sim scan-sim-fails` | chains stitched on the repaired placement, their shift simulation, and the same with a broken chain |
-| `make cts route gds` | clock tree, routing and GDS stages under `build/backend` |
-| `make clock-report`, `make clock-report-fails` | per-region insertion and skew at both corners, and the same under a tightened ceiling |
+| `make scan cts route eco gds` | back-end stages under `build/backend`: scan stitching by location, clock tree, routing, ECO on the routed database, fill and GDS |
+| `make scan-sim scan-sim-fails SCAN_DB=...` | shift simulation through every chain of a stitched database, and the same with a broken chain |
+| `make clock-report`, `make clock-report-fails` | per-region insertion and skew at both corners on the final database with its parasitics, and the same under a tightened ceiling |
+| `make idle-power`, `make idle-power-fails` | idle against full-load cell power of the final netlist at the typical corner, and the same on a bad input |
+| `make pads` | writes the parent pad feed points for the drop analysis (`signoff/huron_bge.pads.toml`) from the power grid |
+| `make signoff` | from a clean checkout: every stage to the GDS, `signoff run` in both modes at both corners, then the own checks on the final database; hours, outside CI |
 | `make ci` | function, pytest, xcheck, placement, the floorplan checks and early sign-off; `.ci/run` calls it |
 
 The test command is `bash .ci/run`.
