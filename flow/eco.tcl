@@ -102,7 +102,9 @@ foreach inst [$block getInsts] {
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $touched nets rerouted"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
-detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+# The full route leaves a few markers that later iterations only move about,
+# so the ECO's route stops after eight.
+detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 8 -verbose 1
 if {![design_is_routed]} {
   utl::error FLW 80 "unrouted nets remain after the ECO route"
 }
