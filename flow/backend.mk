@@ -10,11 +10,12 @@ BACKEND_REPORTS := $(BACKEND_BUILD)/reports
 # make backend-input takes a fresh copy.
 PLACED_DB ?= $(BACKEND_ROOT)/build/flow/results/7_repair.odb
 
-# Routing runs on eight threads, every other stage on four, each pinned.
+# Routing and the ECO run on twelve threads, every other stage on four, each
+# pinned. Detailed routing then peaks at about 30 GB.
 STAGE_THREADS ?= 4
 STAGE_CPUS ?= 11-14
-ROUTE_THREADS ?= 8
-ROUTE_CPUS ?= 7-14
+ROUTE_THREADS ?= 12
+ROUTE_CPUS ?= 3-14
 
 BACKEND_ENV = PROJECT_DIR=$(BACKEND_ROOT) FLOW_BUILD=$(BACKEND_BUILD) FLOW_HOME=$(FLOW_HOME) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7

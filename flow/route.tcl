@@ -56,7 +56,10 @@ append summary \n [slack_summary "global route repair"]
 write_db $results/9_global_route.odb
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+# The markers fall to about 15 by the eighth iteration and then only move
+# about: 30 further iterations took 70 minutes and left 10. The route stops
+# after the tenth.
+detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 10 -verbose 1
 
 # ANTENNAS
 # The ASAP7 technology LEF carries no antenna rules, so this check has
