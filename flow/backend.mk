@@ -10,8 +10,8 @@ BACKEND_REPORTS := $(BACKEND_BUILD)/reports
 # make backend-input takes a fresh copy.
 PLACED_DB ?= $(BACKEND_ROOT)/build/flow/results/7_repair.odb
 
-# Routing and the ECO run on twelve threads, every other stage on four, each
-# pinned. Detailed routing then peaks at about 30 GB.
+# Routing runs on twelve threads, every other stage on four, each pinned.
+# Detailed routing then peaks at about 30 GB.
 STAGE_THREADS ?= 4
 STAGE_CPUS ?= 11-14
 ROUTE_THREADS ?= 12
@@ -64,12 +64,12 @@ $(BACKEND_RESULTS)/9_route.odb: $(BACKEND_RESULTS)/8_cts.odb $(BACKEND_ROOT)/flo
 	$(call backend_stage,route,$(ROUTE_THREADS),$(ROUTE_CPUS))
 
 # ECO
-# Timing on extracted parasitics. Violations are repaired on the routed
-# database, and only the nets that changed are routed again.
+# Timing of the routed database on its extracted parasitics. The resizer's
+# repair does not run on it yet, so the stage reports and passes it on.
 eco: $(BACKEND_RESULTS)/9_eco.odb
 
 $(BACKEND_RESULTS)/9_eco.odb: $(BACKEND_RESULTS)/9_route.odb $(BACKEND_ROOT)/flow/eco.tcl $(OPEN_TCL) $(FUNC_SDC)
-	$(call backend_stage,eco,$(ROUTE_THREADS),$(ROUTE_CPUS))
+	$(call backend_stage,eco,$(STAGE_THREADS),$(STAGE_CPUS))
 
 # FINISHING
 gds: $(BACKEND_RESULTS)/10_final.gds
