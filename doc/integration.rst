@@ -135,8 +135,8 @@ the power grid by ``make pads`` and read by sign-off's drop analysis.
 The specification's limit of 3% static drop per rail is the block's share,
 from its M9 straps to its cells. The parent's drop up to the pads adds to it and
 must be budgeted by the parent. If the parent's pads are placed differently, the
-block's drop must be run again with the real positions. The drop has not been
-run yet.
+block's drop must be run again with the real positions. In run route_r2 the
+drop with these pads was 4.78% on VDD and 3.36% on VSS, over the limit.
 
 With nothing outstanding all four regional clock gates are off, and the block
 draws only its ungated clock branch, the ``cfg_clk`` and ``tile_clk`` trees and
@@ -193,4 +193,4 @@ regional gates are forced on, and each reset synchronizer passes its raw reset
 through, so the three resets must be held high during shift. The block's flops
 are to form 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, timed at
 100 MHz with 3 ns of input and output delay at the ports. The SRAM macros are
-not on the chains. Scan stitching has not been run yet.
+not on the chains. In run route_r2 each chain holds 649 or 650 flops.

@@ -484,7 +484,9 @@ In ``func``, ``test_mode`` and ``scan_en`` are held low. In ``shift`` both are
 high, each clock root selects ``scan_clk`` through its ``bge_clk_mux``, the four
 gates are forced on through their test enable, and the reset synchronizers pass
 their raw reset inputs through. The flops are to form 16 scan chains between
-``scan_in`` and ``scan_out``. Scan stitching has not been run yet.
+``scan_in`` and ``scan_out``. In run route_r2 they hold 649 or 650 flops each,
+stitched by location after placement, with lockup latches behind the
+``tile_clk`` and ``cfg_clk`` flops at the heads of chains 7 and 9.
 
 Reset synchronizers
 -------------------
@@ -644,8 +646,8 @@ Each ``core_clk`` and ``cfg_clk`` sink, macros included, must see 280 to 350 ps
 of insertion at the slow corner, because the neighbors are built to the same
 window. We aim at 315 ps. Sinks inside the window are within 70 ps of each
 other, which also meets the 80 ps skew limit per domain. ``tile_clk`` must stay
-under 350 ps with under 80 ps of skew. The tree has not been built yet, so the
-figures below are planned.
+under 350 ps with under 80 ps of skew. The figures below are the plan. The
+built tree's insertion and skew are given in the run records.
 
 .. list-table:: Planned insertion on the ``land`` branch, slow corner
    :header-rows: 1
@@ -715,8 +717,8 @@ The ``req`` region does not wake on register accesses, because it holds no
 register state. With nothing outstanding and no register access, all four gates
 are off. Only the ungated branch, the ``cfg_clk`` and ``tile_clk`` trees and
 leakage remain. The specification's limit for this idle power is 15% of full
-load, to be measured over the idle window at the end of ``test=workload``. The
-power analysis has not been run yet.
+load, to be measured over the idle window at the end of ``test=workload``. In
+run route_r2 it was 9.02 mW against 85.10 mW, or 10.6%, at the typical corner.
 
 Landing wake path
 -----------------
@@ -867,7 +869,8 @@ on M2 and M4 in the channel. About 768 signals cross it: 256 write data bits for
 the east column and 512 read data bits from the west column. The two rows give
 1,460 M6 tracks, of which the supply straps (a pair every 5.4 um) take about an
 eighth. The crossing therefore needs about 60% of the free M6 tracks over the
-macros, less what the channel carries. Routing has not been run yet.
+macros, less what the channel carries. Run route_r2 routed it, and its only
+router markers sit east of the tag table's second bank.
 
 Placed results
 --------------
@@ -928,7 +931,8 @@ The macros are counted at 4 mW for each 64x256 and 2 mW for each register file.
 Each register file has two clock pins, so all five count as two-clock macros.
 That is 26 mW, of which the four landing macros take 16 mW on 6,224 um2, or
 2.6 W/mm2, the densest spot of the block. The specification's limit is a static
-drop of 3% on each rail. The drop has not been run yet.
+drop of 3% on each rail. In run route_r2 it was 4.78% on VDD and 3.36% on VSS
+at the parent pads, over the limit.
 
 
 Sizing

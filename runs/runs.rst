@@ -75,6 +75,17 @@ figure that rests on them is an estimate.
      - 27,357 after the first pass
      - 65,016 after the tree
      -
+   * - route_r2
+     - 2210050
+     - 4
+     - GDS and sign-off in both modes
+     - -36.1 routed
+     - -2,199.2
+     - -21.2 slow, -10.4 fast (flow view, scan inputs included)
+     - 0
+     - 18 router markers at one spot
+     - see the record
+     -
 
 Standard-cell area is the synthesized area less the 7,354 um2 that synthesis
 counts for the nine macros.

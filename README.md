@@ -10,7 +10,7 @@ reaches zero. The block is one flat level, `huron_bge`, in ASAP7 at a 1.0625 GHz
 core clock, with nine SRAM macros. The specification is in `doc/plan.rst`, the
 ports and registers in `doc/interface.rst`.
 
-![Placed layout, run place_r2](runs/place_r2.png)
+![Routed layout, run route_r2](runs/route_r2.png)
 
 ## Targets and results
 
@@ -27,32 +27,67 @@ otherwise. Layout figures rest on typical-only SRAM views and are estimates.
 | Placed setup on core_clk, slow corner | WNS no worse than -47 ps | +2.8 ps, TNS 0 | place_r2 |
 | Cells | about 50,000 | 60,562 synthesized (CONTEXTS = 4) | place_r2 |
 | Outline | 1.6:1 at 52% | core 217.78 x 136.08 um | place_r2 |
-| SLVT share | at most 35% of cells | 8.68% of standard cells after repair (`make slvt`) | place_r2 |
-| Clock insertion, core_clk and cfg_clk, slow corner | 280 to 350 ps | core_clk 300.6 to 373.1 ps (tag and land regions over 350), cfg_clk 308.6 to 340.3 ps, estimate before routing | route_r1 |
-| Clock skew | under 80 ps per domain | 72.5 ps core_clk, 31.6 cfg_clk, 15.5 tile_clk | route_r1 |
-| tile_clk insertion | under 350 ps | 203.7 ps | route_r1 |
-| Global route overflow | none | none | route_r1 |
-| Setup at global route, slow corner | WNS 0 | -14.8 ps (77 endpoints) | route_r1 |
-| No control output unknown after reset | none | none in 3,000 core cycles (`make xcheck`) | HEAD |
-| Scan shift through every chain | all bits | 16 chains of 650, no mismatch (`make scan-sim`, on the stitched repaired placement) | HEAD |
-| Detailed route, IR, DRC, LVS, idle power, full sign-off | specification limits | not run yet | |
+| Clock insertion, core_clk and cfg_clk, slow corner | 280 to 350 ps | core_clk 264.7 to 329.6 ps (req, tag, land and spad minima under 280), cfg_clk 301.8 to 334.9 ps, routed (`make clock-report`) | route_r2 |
+| Clock skew | under 80 ps per domain | 65.0 ps core_clk, 33.1 cfg_clk, 22.2 tile_clk, routed | route_r2 |
+| tile_clk insertion | under 350 ps | 179.9 ps, routed | route_r2 |
+| Global route overflow | none | none | route_r2 |
+| Routed setup and hold, flow's view | WNS 0 | slow setup -36.1 ps (191 endpoints), hold -21.2 ps slow and -10.4 ps fast | route_r2 |
+| Detailed route | no marker | 18 router markers after ten iterations (19 by sign-off's checker), all but one at a spot east of the tag table's second bank | route_r2 |
+| Static IR drop at the parent pads | at most 3% a rail | VDD 4.78%, VSS 3.36% | route_r2 |
+| SLVT share | at most 35% of cells | 8.61% (`make slvt` on the final database) | route_r2 |
+| Idle cell power with nothing outstanding | under 15% of full load | 9.02 mW against 85.10 mW, 10.6% (`make idle-power`, typical corner, extracted parasitics) | route_r2 |
+| No control output unknown after reset | none | none in 3,000 core cycles (`make xcheck`) | route_r2 |
+| Scan shift through every chain | all bits | 16 chains of 649 and 650, no mismatch (`make scan-sim` on the final database) | route_r2 |
 
 `runs/runs.rst` holds the run table and a record of each run that decided
 something.
 
 ## Status
 
-Closed: RTL with all nine macros, the bench, coverage and mutants, the Murphi
-models (`make model`), the Python reference model, the four-state reset check,
-and placement at the 5% timing mark. In progress: scan stitching (a stage of
-its own, not yet in the main flow order), the clock tree (insertion over the
-ceiling in two regions), routing (global route clean, detailed route not
-finished), GDS and every sign-off check that needs them; each stands in
-`signoff/pending`. The design is not signed off.
+The first full pass has run from a clean checkout to the GDS, with sign-off
+in both modes (run route_r2, `runs/route_r2.rst`). The design is not signed
+off: the verdict was SIGNOFF FAIL, and every miss stands in `signoff/pending`
+with its figure.
+
+| Check | Result in route_r2 |
+|---|---|
+| gatesim, equiv, structure, crossings, macros, grid, antenna, power, corners, parasitics | pass (failed only on pending rows left from before the run, now removed) |
+| size, placement, design, bench, coverage, mutants, constrained, exceptions, sdc, goals | pass |
+| rtl | 2 outputs, 2,769 register next states and 40 macro inputs unmatched against the RTL; not yet analysed |
+| routing, lvs | 19 router markers and 6 shorts, 18 of them at one spot east of the tag table's second bank |
+| drc | 153 markers on the power grid's via stacks (M6.W.2, V7.M7.EN.1) |
+| ir | VDD 4.78%, VSS 3.36% at the parent pads (limit 3%) |
+| slack | func: scan-input paths between tile_clk and core_clk (-429 ps setup); shift: reset fan-out (-162 ps) and synchronizer hold (-138 ps) |
+| clocks, electrical | one clock pin at 98.3 ps slew; 156 signal pins over 320 ps |
+| record | no `runs/signoff.csv` yet |
+
+Repair on the routed database does not run yet (the resizer stops with
+RSZ-0074 inside an incremental global route, and crashes without one), so the
+ECO stage reports the routed timing and passes the database on. The per-region
+clock report misses the 280 ps floor in four regions after routing.
+
+`lock` is N/A in a clone without the locked limits beside it; in the working
+checkout it passes.
 
 Known weak spots of the bench: two mutants survive, both of which force a
 clock gate on (the `spad` gate's test enable, and the completion FIFO reset
 term of the `tag` enable). They change power only, and no port shows them.
+
+## RTL freeze
+
+The RTL is frozen at commit 2210050, the last commit that changed `rtl/`.
+Later RTL changes need a reason from a report, a review or a failing test.
+The frozen floorplan, sized from the synthesized standard-cell area and the
+nine macros at a 1.6:1 core and 52% starting utilization, gives this outline:
+
+| Outline | Width (um) | Height (um) | Area (um2) |
+|---|---|---|---|
+| Die | 219.942 | 138.24 | 30,404.8 |
+| Core | 217.782 | 136.08 | 29,635.8 |
+
+The 7,846 um2 of standard cells at synthesis and the 7,535 um2 of macros need
+29,579 um2 at 52%. Rounded up to whole rows and sites, the core gives a
+starting utilization of 51.9%. The die area is the value for `die_area_um2`.
 
 ## Building and testing
 
