@@ -77,8 +77,10 @@ write_db $results/9_route.odb
 # TIMING ON EXTRACTED PARASITICS
 # The ECO stage reads these parasitics, since extracting in its own session
 # would drop the patches of the database it writes.
+# Extraction fills the database, not the timer, so the SPEF is read back.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/9_route.spef
+read_spef $results/9_route.spef
 append summary \n [slack_summary "detailed route"]
 
 set report [open $build/reports/route_timing.rpt w]
