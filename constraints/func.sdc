@@ -86,6 +86,20 @@ set resets [get_ports {core_rst_n cfg_rst_n tile_rst_n}]
 set_max_delay 800 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
+# SCAN PATHS BETWEEN CLOCKS
+# The scan flops' SI checks do not depend on SE, so scan paths are timed here
+# too, although no flop takes SI with scan_en low. Two of them cross clocks:
+# scan_in into the tile_clk flops at the head of their chain, and the tile
+# lockup latch into the core_clk flops behind it. Both carry data only in
+# shift, where scan_clk drives every flop, so here they keep the crossing
+# bound. The latch's output holds while tile_clk is high, so hold across it
+# has no meaning between the clocks.
+if {[llength [get_cells -quiet scan_lockup_tile]]} {
+  set_max_delay 800 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks tile_clk]
+  set_max_delay 800 -ignore_clock_latency -through [get_pins scan_lockup_tile/Q]
+  set_false_path -hold -through [get_pins scan_lockup_tile/Q]
+}
+
 # TILE CLOCK CROSSINGS
 set tile_to_core [get_pins {u_desc_fifo.u_sync_write.capture*/D u_cpl_fifo.u_sync_read.capture*/D}]
 set core_to_tile [get_pins {u_desc_fifo.u_sync_free.capture*/D u_desc_fifo.u_sync_accept.capture*/D u_cpl_fifo.u_sync_write.capture*/D}]

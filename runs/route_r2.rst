@@ -241,12 +241,18 @@ Main figures: setup slack -0.429 ns (func, slow), hold slack -0.138 ns
 (shift, slow), clock latency 0.342 ns, clock skew 0.229 ns, port skew 0.135 ns,
 559,354 um of wire, 742,856 vias.
 
+After the run, the functional constraints gained crossing bounds on the two
+scan paths between clocks (``scan_in`` into the tile_clk chain head, and the
+tile lockup latch into the core_clk flops behind it). ``signoff run --only
+slack,constrained,exceptions,sdc`` on the same layout then gave func setup
+-38.3 ps at the slow corner (226 endpoints, all from ``spad_wr_ready``), func
+setup met at the typical and fast corners, func hold -23.8 ps slow and -8.7 ps
+fast on scan inputs, and the shift figures unchanged; constrained, exceptions
+and sdc pass.
+
 Next steps
 ----------
 
-* Move the functional-clock cuts of the tile lockup latch and of ``scan_in``
-  into the tile_clk chain head from the flow into the functional constraints,
-  with their reason, since sign-off times those SI paths too.
 * Balance the tree to the routed arrival: aim about 10 ps later, or correct
   the estimate, and pad the scratchpad skid registers to the mean.
 * Add a shift-mode pass to repair, for the reset fan-out and the shift hold

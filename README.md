@@ -57,7 +57,7 @@ with its figure.
 | routing, lvs | 19 router markers and 6 shorts, 18 of them at one spot east of the tag table's second bank |
 | drc | 153 markers on the power grid's via stacks (M6.W.2, V7.M7.EN.1) |
 | ir | VDD 4.78%, VSS 3.36% at the parent pads (limit 3%) |
-| slack | func: scan-input paths between tile_clk and core_clk (-429 ps setup); shift: reset fan-out (-162 ps) and synchronizer hold (-138 ps) |
+| slack | func: scan-input paths between tile_clk and core_clk (-429 ps setup); with the bounds since added to the functional constraints, -38.3 ps setup (scratchpad skid registers) and -23.8 ps hold on the same layout; shift: reset fan-out (-162 ps) and synchronizer hold (-138 ps) |
 | clocks, electrical | one clock pin at 98.3 ps slew; 156 signal pins over 320 ps |
 | record | no `runs/signoff.csv` yet |
 
