@@ -209,7 +209,14 @@ check had no locked copy to compare in the clean clone (N/A).
      - Result
    * - rtl
      - 2 of 785 outputs (``axil_wready``, ``tile_desc_ready``), 2,769 of
-       9,552 register next states and 40 of 1,786 macro inputs unmatched
+       9,552 register next states and 40 of 1,786 macro inputs not proved.
+       16 registers are found different (``u_landing.queue_slot[1]``,
+       ``queue_tag[1]``, ``u_aligner.beat_select``, ``buffer_release``), and
+       946 RTL and 929 netlist registers have no partner, among them
+       ``u_landing.queue_slot[63]`` and the merged reset synchronizer stage
+       ``u_rst_desc_tile.output_chain[0]``. The rest follow from these.
+       equiv and gatesim pass, so the difference lies between the RTL and
+       synthesis as the check reads them; its cause is not yet found
    * - routing
      - 19 router markers and 6 shorts, all but one east of the tag table's
        second bank
