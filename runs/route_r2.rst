@@ -257,6 +257,17 @@ setup met at the typical and fast corners, func hold -23.8 ps slow and -8.7 ps
 fast on scan inputs, and the shift figures unchanged; constrained, exceptions
 and sdc pass.
 
+A trial of the ECO on the route_r2 database, outside the committed flow,
+repaired setup by sizing and threshold swaps alone (124 cells, rebuffering
+off, which avoids RSZ-0074) and hold with 4 delay buffers. The resizer's own
+view then met setup and hold at both corners. Its route of the changed nets
+first stopped on a pin with no access point (DRT-1231, a scan enable pin of
+an untouched flop), and after that net's wires were removed it ran eight
+iterations and ended with 615 markers (2,262 after the first), mostly shorts
+and spacing on M2 and M3. The script found no wires to remove on the nets of
+the resized and new cells, so old wires were probably left under them. The
+trial is not part of the flow.
+
 Next steps
 ----------
 
