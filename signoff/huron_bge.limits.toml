@@ -101,3 +101,7 @@ min = 425
 [[goal]]
 figure = "bench_beat_latency_cycles"
 max = 11
+
+[[goal]]
+figure = "die_area_um2"
+max = 30405
