@@ -170,6 +170,22 @@ the names in the run table, and checks that have not been run yet are marked so.
        set at the ``flit_req`` handshake and cleared at beat 0. Every other
        line is a stray.
      - ``test=strays``, ``test=core_reset``, Murphi message model
+   * - DR-18
+     - high
+     - In layout run ``route_r2``, ``spad_wr_ready`` (470 ps of input delay)
+       steered the load enables of both entries of the scratchpad skid buffer
+       (1,373 flops in the synthesized netlist) through an OR gate and two
+       buffer levels. Setup failed by 38.3 ps at the slow corner on 226
+       endpoints.
+     - The port keeps two entries loaded under a write pointer from
+       ``in_valid`` and registered state, and drives ``spad_wr_*`` from the
+       entry under a registered read pointer through a 2:1 select. Ready moves
+       only the read pointer, the occupancy and decrement flops and the
+       aligner's registered stall.
+     - ``test=workload`` (tail at 60% ready), ``test=merge_two`` (50%),
+       ``test=core_reset`` (reset with writes stalled at 20%), the other runs
+       at 85%, each with the held-write check, sign-off ``slack`` (not run yet
+       on the new port)
 
 The review also worked these cases and found them closing: the rotation, tag
 entries and strobes of a three-line unaligned descriptor, back-to-back

@@ -400,6 +400,13 @@ A trailing word is merged only with the next line of its descriptor, when that
 line is ready to follow it, starts at byte 0, continues the word directly in the
 scratchpad and has the same counter. Otherwise it is written alone at once.
 
+``spad_wr_ready`` can be low in any cycle and for any number of cycles, and
+while it is high the engine can write one word in every cycle. The engine holds
+up to two words for the scratchpad. ``spad_wr_ready`` is taken only into flops,
+and ``spad_wr_valid`` and the payload come from flops through one 2:1 select on
+a registered pointer, so no output depends on ``spad_wr_ready`` in the same
+cycle.
+
 Check bits
 ----------
 

@@ -74,8 +74,12 @@ The aligner stages each beat ahead of the rotator, then rotates the bytes by
 (scratchpad address - remote address) mod 64 and merges them into scratchpad
 words with byte strobes in one stage. The ECC unit adds eight (72,64) check
 bytes between the aligner's output register and the scratchpad port, with no
-register of its own. The scratchpad port drives ``spad_wr_*`` through a
-two-entry skid buffer. No write has an empty strobe.
+register of its own. The scratchpad port holds up to two words in a two-entry
+write buffer. An entry is loaded under a write pointer, whose load depends only
+on ``in_valid`` and registered state, and ``spad_wr_*`` is driven from the entry
+under a read pointer through a 2:1 select. ``spad_wr_ready`` moves only the read
+pointer, the occupancy and decrement flops and the aligner's registered stall,
+so it reaches no data register. No write has an empty strobe.
 
 When a line's start and end do not fall on scratchpad word boundaries, the
 aligner holds the line's trailing partial word, and the landing buffer prefers
@@ -133,7 +137,8 @@ therefore does not wait on the tile.
      - eight (72,64) SEC-DED encoders, no register
    * - ``bge_spad_port``
      - ``spad``
-     - two-entry skid buffer, so ``spad_wr_ready`` enters flops only
+     - two-entry write buffer with write and read pointers, so
+       ``spad_wr_ready`` reaches pointer and occupancy flops only
    * - ``bge_counters``
      - ``tag``
      - 256 x 32-bit counters on one ``fakeregfile_128x64`` (counter n in word
@@ -437,9 +442,12 @@ derate.
      - 1026
 
 Each budget is met only with the port register beside its pins, so the flit
-input registers and credit logic sit at the west edge and the scratchpad skid
-registers at the east edge. The tightest is ``spad_wr_ready``, which steers the
-load of the 666-bit skid buffer (see Placed results). The one port path that
+input registers and credit logic sit at the west edge and the scratchpad write
+buffer at the east edge. ``spad_wr_ready`` ends at the read pointer, the
+occupancy and decrement flops and the aligner's registered stall, and at no
+entry load. The ``spad_wr_*`` outputs take the entry registers through a 2:1
+select whose control is the registered read pointer, so their 361 ps covers the
+pointer's fan-out to 676 selects as well as the wire. The one port path that
 ends at a gate, and not at a register, is the landing wake path (see Clock tree
 and gating).
 
@@ -796,7 +804,7 @@ The floorplan follows the data, which runs west to east:
   each other (MY and R0) across a channel that holds the FIFO logic, and the two
   tag table macros in one column between the splitter and the landing block,
   pins west.
-* East: the aligner, the ECC unit and the scratchpad skid registers against
+* East: the aligner, the ECC unit and the scratchpad write buffer against
   ``spad_wr_*``.
 * North-east: the counter macro in the corner, with ``tile_cpl_*`` and
   ``axil_*`` on the north edge west of it.
@@ -909,6 +917,14 @@ of which 8.1% are SLVT against the limit of 35%. Hold was not repaired. With
 ideal clocks it showed -37 ps at the descriptor FIFO macro inputs and -16 ps at
 the tag table inputs. The clock tree, routing and every check that needs them
 have not been run.
+
+In the sign-off timing of the routed run ``route_r2`` the same paths failed
+setup by 38.3 ps at the slow corner on 226 endpoints, with ``spad_wr_ready``
+fanning out to the load enables of both skid entries. The scratchpad port was
+then rebuilt as the write buffer described under Data flow. In its synthesized
+netlist (``make synth``) ``spad_wr_ready`` reaches 14 flops, 7 in the port and
+7 of the aligner's stall, against 1,373 flops with the skid buffer. No layout
+run has been made with the new port yet.
 
 
 Power grid and IR drop

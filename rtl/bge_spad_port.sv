@@ -1,4 +1,4 @@
-// Scratchpad write port with a two-entry skid buffer and the line decrement.
+// Scratchpad write port with a two-entry write buffer and the line decrement.
 module bge_spad_port (
   input  logic         clk,
   input  logic         rst_n,
@@ -28,71 +28,73 @@ module bge_spad_port (
   output logic         spad_busy
 );
 
-  // SKID ENTRY
+  // OCCUPANCY
 
-  logic         spare_valid;
-  logic [25:0]  spare_addr;
-  logic [511:0] spare_data;
-  logic [63:0]  spare_strb;
-  logic [63:0]  spare_ecc;
-  logic [7:0]   spare_counter;
-  logic [1:0]   spare_lines;
-  logic [7:0]   head_counter;
-  logic [1:0]   head_lines;
-
+  logic write_ptr;
+  logic read_ptr;
+  logic full;                       // both entries hold a word
   logic push;
-  logic head_advance;
   logic accepted;
-  logic spare_valid_next;
+  logic full_next;
 
-  // spad_wr_ready steers only the flop inputs below. The check bits are computed ahead of
-  // these entries, so they leave with their word.
-  assign push         = in_valid && !spare_valid;
-  assign head_advance = !spad_wr_valid || spad_wr_ready;
-  assign accepted     = spad_wr_valid && spad_wr_ready;
+  // spad_wr_ready reaches only the pointer and occupancy flops here and the aligner's
+  // registered stall. It must not steer an entry load, because the 470 ps input delay
+  // leaves no time for a buffer tree over the 1,352 entry flops.
+  assign push     = in_valid && !full;
+  assign accepted = spad_wr_valid && spad_wr_ready;
 
   // The aligner registers its stall from the ready of the next cycle.
-  assign spare_valid_next = !head_advance && (spare_valid || push);
-  assign in_ready_next    = !spare_valid_next;
+  assign full_next     = !accepted && (full || (push && spad_wr_valid));
+  assign in_ready_next = !full_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spad_wr_valid <= 1'b0;
-      spare_valid   <= 1'b0;
+      full          <= 1'b0;
+      write_ptr     <= 1'b0;
+      read_ptr      <= 1'b0;
     end else begin
-      spare_valid <= spare_valid_next;
-      if (head_advance) begin
-        spad_wr_valid <= spare_valid || push;
+      spad_wr_valid <= push || full || (spad_wr_valid && !accepted);
+      full          <= full_next;
+      write_ptr     <= write_ptr ^ push;
+      read_ptr      <= read_ptr ^ accepted;
+    end
+  end
+
+  // ENTRIES
+
+  logic [25:0]  entry_addr    [2];
+  logic [511:0] entry_data    [2];
+  logic [63:0]  entry_strb    [2];
+  logic [63:0]  entry_ecc     [2];
+  logic [7:0]   entry_counter [2];
+  logic [1:0]   entry_lines   [2];
+
+  // The check bits are computed ahead of the entries, so they leave with their word.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (push && write_ptr == 1'(e)) begin
+        entry_addr[e]    <= in_addr;
+        entry_data[e]    <= in_data;
+        entry_strb[e]    <= in_strb;
+        entry_ecc[e]     <= in_ecc;
+        entry_counter[e] <= in_counter;
+        entry_lines[e]   <= in_lines;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_advance) begin
-      if (spare_valid) begin
-        spad_wr_addr <= spare_addr;
-        spad_wr_data <= spare_data;
-        spad_wr_strb <= spare_strb;
-        spad_wr_ecc  <= spare_ecc;
-        head_counter <= spare_counter;
-        head_lines   <= spare_lines;
-      end else begin
-        spad_wr_addr <= in_addr;
-        spad_wr_data <= in_data;
-        spad_wr_strb <= in_strb;
-        spad_wr_ecc  <= in_ecc;
-        head_counter <= in_counter;
-        head_lines   <= in_lines;
-      end
-    end else if (push) begin
-      spare_addr    <= in_addr;
-      spare_data    <= in_data;
-      spare_strb    <= in_strb;
-      spare_ecc     <= in_ecc;
-      spare_counter <= in_counter;
-      spare_lines   <= in_lines;
-    end
-  end
+  // OUTPUT SELECT
+
+  logic [7:0] head_counter;
+  logic [1:0] head_lines;
+
+  assign spad_wr_addr = read_ptr ? entry_addr[1] : entry_addr[0];
+  assign spad_wr_data = read_ptr ? entry_data[1] : entry_data[0];
+  assign spad_wr_strb = read_ptr ? entry_strb[1] : entry_strb[0];
+  assign spad_wr_ecc  = read_ptr ? entry_ecc[1]  : entry_ecc[0];
+  assign head_counter = read_ptr ? entry_counter[1] : entry_counter[0];
+  assign head_lines   = read_ptr ? entry_lines[1]   : entry_lines[0];
 
   // DECREMENT
 
@@ -108,10 +110,10 @@ module bge_spad_port (
     end
   end
 
+  // The counters read dec_counter only with dec_valid, so it loads in every cycle and
+  // keeps spad_wr_ready off its enable.
   always_ff @(posedge clk) begin
-    if (accepted) begin
-      dec_counter <= head_counter;
-    end
+    dec_counter <= head_counter;
   end
 
   // ACTIVITY
@@ -120,8 +122,7 @@ module bge_spad_port (
     if (!rst_n) begin
       spad_busy <= 1'b0;
     end else begin
-      spad_busy <= spad_wr_valid || spare_valid || dec_valid || write_done
-                || aligner_busy;
+      spad_busy <= spad_wr_valid || dec_valid || write_done || aligner_busy;
     end
   end
 
