@@ -85,6 +85,7 @@
       "+test=tile_reset",
       "+test=resets_alone",
       "+test=resets_random",
+      "+test=resets_random +tile_period_ns=2.5",
       "+test=merge_two",
       "+test=strays",
       "+test=gating"

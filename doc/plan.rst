@@ -1109,20 +1109,27 @@ Bench
      - tile drains no events for 300 completions, merged events, no deadlock
    * - ``test=csr``
      - register map, counter access at idle, in traffic and across a core
-       reset, ``cfg_rst_n`` during a counter write, ``CONTROL.ENABLE`` cleared
+       reset, a reset in each cycle of a register access between ``cfg_clk``
+       and ``core_clk`` (``cfg_rst_n`` during a counter write, ``core_rst_n``
+       and ``tile_rst_n`` during a counter read), ``CONTROL.ENABLE`` cleared
        in traffic and across a ``cfg_rst_n``
    * - ``test=core_reset``
-     - tags outstanding at reset, stale responses as strays, credit restart,
-       drain time
+     - ``core_rst_n`` alone in mid-traffic with tags outstanding and with
+       writes stalled, stale responses as strays, credit restart, drain time
    * - ``test=tile_reset``
-     - recovery with counted descriptors waiting, tile reset at idle with the
-       gates off and events left in the FIFO
+     - ``tile_rst_n`` alone with counted descriptors waiting, and at idle with
+       the gates off and events left in the FIFO
    * - ``test=resets_alone``
-     - each reset alone in mid-traffic at its minimum length, access in the
-       first cycle after release
+     - each reset alone at its minimum length, at idle with events waiting and
+       in mid-traffic with the ports stalled, a transfer on every port in the
+       first cycle after each release, ``tile_rst_n`` with ``CONTROL.ENABLE``
+       clear
    * - ``test=resets_random``
-     - all resets together from a random state, a reset in each cycle of a
-       transfer between clocks
+     - every set of resets at their minimum length from a random state, a reset
+       in each cycle of a descriptor crossing and of a completion crossing
+   * - ``test=resets_random +tile_period_ns=2.5``
+     - as above with ``tile_clk`` slower than ``core_clk``, so the core and
+       tile resets last 8 ``tile_clk`` cycles
    * - ``test=merge_two``
      - one write completing two lines, the merged-word rule, descriptors split
        across two gets on one counter

@@ -37,6 +37,7 @@ module bge_tb_axil (
   logic [31:0] read_data;
   logic [1:0] read_response;
   bit aborted = 1'b0;                    // the last access was cut by a cfg reset
+  realtime answer_time = -1.0;           // first edge with the last access's bvalid or rvalid high
 
   // HANDSHAKE STATE
   bit active = 1'b0;
@@ -52,7 +53,9 @@ module bge_tb_axil (
   bit read_open = 1'b0;
   int edges = 0;
   int fall_edge = 0;
+  int rise_edge = 0;
   realtime fall_time = -1.0;
+  realtime rise_time = -1.0;
 
   initial begin
     axil_awvalid = 1'b0;
@@ -73,16 +76,26 @@ module bge_tb_axil (
     read_open = 1'b0;
   end
 
+  always @(posedge rst_n) begin
+    rise_edge = edges;
+    rise_time = $realtime;
+  end
+
   always @(posedge clk) begin
     bit quiet;
     edges++;
     if ($realtime == fall_time)
       fall_edge = edges;
+    if ($realtime == rise_time)
+      rise_edge = edges;
     quiet = armed && !rst_n && (edges - fall_edge >= RESET_GRACE_EDGES);
 
     // PROTOCOL MONITOR
     if (quiet && (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid))
       fail("AXI4-Lite port active during the cfg reset");
+    if (armed && rst_n && !resets_bypassed && edges - rise_edge <= RESET_GRACE_EDGES &&
+        (axil_awready || axil_wready || axil_arready))
+      fail($sformatf("AXI4-Lite ready high at cfg_clk edge %0d after cfg_rst_n rose", edges - rise_edge));
     if (armed && rst_n) begin
       if (axil_bvalid && !write_open)
         fail("write response without an open write");
@@ -121,6 +134,8 @@ module bge_tb_axil (
       request_done = 1'b1;
     end
     else if (active) begin
+      if (answer_time < 0.0 && ((response_waiting && axil_bvalid) || (data_waiting && axil_rvalid)))
+        answer_time = $realtime;
       if (address_waiting && axil_awready && axil_wready) begin
         axil_awvalid <= 1'b0;
         axil_wvalid <= 1'b0;
@@ -167,6 +182,7 @@ module bge_tb_axil (
     else if (request_kind != 0 && !request_done && rst_n) begin
       active = 1'b1;
       aborted = 1'b0;
+      answer_time = -1.0;
       waited = 0;
       write_taken = 1'b0;
       write_response = 2'b11;

@@ -62,6 +62,12 @@ module bge_tb_flit (
     return count;
   endfunction
 
+  // Every response still to send becomes due at once.
+  function automatic void hurry();
+    foreach (pending_due[i])
+      pending_due[i] = 0;
+  endfunction
+
   function automatic bit held(longint unsigned line);
     if (flit_hold_all)
       return 1'b1;

@@ -14,11 +14,12 @@ package bge_tb_pkg;
   localparam int RESET_GRACE_EDGES = 4;  // a port must be quiet from this edge after its reset falls
   localparam int SWEEP_CYCLES = 128;
   localparam int SPLIT_GRACE_CYCLES = 4;
-  localparam int SPLIT_LATE_PER_GET = 2;   // a context may still send the line it has prepared
+  localparam int SPLIT_LATE_PER_GET = 3;   // two headers in the request port and the line of the held tag
   localparam int SPLIT_LATE_TOTAL = 16;
   localparam int RECENT_POST_CYCLES = 400;
 
   bit armed = 1'b0;                      // the power-up reset has acted
+  bit resets_bypassed = 1'b0;            // test mode, no reset synchronizers
   bit idle_window = 1'b0;
   bit core_reset_low = 1'b1;
   bit tile_reset_low = 1'b1;
@@ -44,7 +45,7 @@ package bge_tb_pkg;
   bit flit_hold_all = 1'b0;
   bit flit_hold[int];                    // get id -> responses held back
   int stray_tags[$];
-  bit tile_hold_valid_in_reset = 1'b0;
+  bit tile_active_in_reset = 1'b0;      // the tile drives valid and ready through its own reset
   bit event_check_off = 1'b0;
 
   // MEASUREMENT

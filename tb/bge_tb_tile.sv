@@ -69,7 +69,7 @@ module bge_tb_tile (
       last_accept_cycle = core_cycle;
       current = -1;
     end
-    if (!armed || (!tile_rst_n && !tile_hold_valid_in_reset)) begin
+    if (!armed || (!tile_rst_n && !tile_active_in_reset)) begin
       tile_desc_valid <= 1'b0;
     end
     else if (current < 0 && post_queue.size() > 0 && $urandom_range(99) >= desc_gap_percent) begin
@@ -83,6 +83,9 @@ module bge_tb_tile (
     // COMPLETION PORT
     if (armed && tile_cpl_valid && closed)
       fail("tile_cpl_valid high during a reset");
+    if (armed && tile_cpl_valid && !in_reset && core_cycle < tile_closed_until)
+      fail($sformatf("tile_cpl_valid high %0d core cycles before the counter sweep can end",
+                     tile_closed_until - core_cycle));
     if (armed && tile_cpl_valid && idle_window)
       fail("tile_cpl_valid high in the idle window");
     if (armed && !in_reset && held_event && (!tile_cpl_valid || tile_cpl_counter != held_counter))
@@ -91,7 +94,8 @@ module bge_tb_tile (
       note_event(int'(tile_cpl_counter));
     held_event = armed && !in_reset && tile_cpl_valid && !tile_cpl_ready;
     held_counter = tile_cpl_counter;
-    tile_cpl_ready <= armed && tile_rst_n && ($urandom_range(99) < cpl_ready_percent);
+    tile_cpl_ready <= armed && (tile_rst_n || tile_active_in_reset) &&
+                      ($urandom_range(99) < cpl_ready_percent);
   end
 
 endmodule

@@ -20,12 +20,16 @@ module huron_bge_tb;
   localparam int DRAINING = 1;
   localparam int RECOVERING = 2;
   localparam int BUSY = 3;
+  localparam int CORE_RESET = 1;
+  localparam int TILE_RESET = 2;
+  localparam int CFG_RESET = 4;
+  localparam int PROBE_COUNTER = 200;    // register probes, never used by traffic
 
   // CLOCKS AND RESETS
   real core_period = 0.941176;
   real tile_period = 0.8;
   real tile_stretch = 0.0;               // added once to the next low phase of tile_clk
-  real watchdog_ns = 80000.0;
+  real watchdog_ns = 200000.0;
   logic core_clk = 1'b0;
   logic cfg_clk = 1'b0;
   logic tile_clk = 1'b0;
@@ -473,9 +477,12 @@ module huron_bge_tb;
     quiet_events();
   endtask
 
+  // Recovery and its sweep follow the release, so tile_desc_ready stays low for a sweep after it.
   task automatic tile_rise();
     tile_rst_n = 1'b1;
     tile_reset_low = 1'b0;
+    if (tile_closed_until < core_cycle + SWEEP_CYCLES)
+      tile_closed_until = core_cycle + SWEEP_CYCLES;
   endtask
 
   task automatic cfg_fall();
@@ -512,6 +519,37 @@ module huron_bge_tb;
     #(length);
     cfg_rise();
   endtask
+
+  task automatic resets_fall(int which);
+    if (which & CORE_RESET)
+      core_fall();
+    if (which & TILE_RESET)
+      tile_fall();
+    if (which & CFG_RESET)
+      cfg_fall();
+  endtask
+
+  task automatic resets_rise(int which);
+    if (which & CORE_RESET)
+      core_rise();
+    if (which & TILE_RESET)
+      tile_rise();
+    if (which & CFG_RESET)
+      cfg_rise();
+  endtask
+
+  task automatic reset_pulse(int which);
+    if (which == CORE_RESET)
+      core_reset_pulse(core_tile_minimum());
+    else if (which == TILE_RESET)
+      tile_reset_pulse(core_tile_minimum());
+    else
+      cfg_reset_pulse(cfg_minimum());
+  endtask
+
+  function automatic string reset_name(int which);
+    return which == CORE_RESET ? "core_rst_n" : which == TILE_RESET ? "tile_rst_n" : "cfg_rst_n";
+  endfunction
 
   // A point between clock edges, so that no reset edge meets a clock edge.
   task automatic off_edge();
@@ -851,6 +889,7 @@ module huron_bge_tb;
     int open;
     int first_request;
     int stopped;
+    int answers [4];
 
     power_up(256);
     default_knobs();
@@ -1045,31 +1084,60 @@ module huron_bge_tb;
     wait_quiet(10000);
     check_idle();
 
-    // CFG RESET DURING A COUNTER WRITE
-    for (int step = 0; step < 10; step++) begin
+    // A RESET IN EACH CYCLE OF A REGISTER ACCESS
+    // A counter access crosses to the core and back within about 20 core cycles of
+    // the master's valid. A read cut by the core reset or by tile recovery gets SLVERR
+    // with data 0, and a write cut by the cfg reset is applied whole or not at all.
+    // CORE_READY falls within 3 core edges of the reset, so an answer that comes 8
+    // core cycles after the fall was still pending then and must be SLVERR.
+    answers = '{0, 0, 0, 0};
+    for (int step = 0; step < 3 * 26; step++) begin
+      int which = step % 3 == 0 ? CFG_RESET : step % 3 == 1 ? CORE_RESET : TILE_RESET;
+      real offset = (step / 3) * 0.9 * core_period;
+      realtime fall_time;
       logic [31:0] old_value = 32'h0F0F_0000 + 32'(step);
       logic [31:0] new_value = 32'hA5A5_0000 + 32'(step);
       csr_write(COUNTER + 12'(4 * 70), old_value);
+      set_counter(70, old_value);
       fork
-        u_axil.write(COUNTER + 12'(4 * 70), new_value, 4'hF, response);
+        begin
+          if (which == CFG_RESET)
+            u_axil.write(COUNTER + 12'(4 * 70), new_value, 4'hF, response);
+          else
+            u_axil.read(COUNTER + 12'(4 * 70), data, response);
+        end
         begin
           @(posedge cfg_clk);
-          #(core_period * (step + 0.3));
-          cfg_reset_pulse(cfg_minimum());
+          #(offset);
+          fall_time = $realtime;
+          reset_pulse(which);
         end
       join
-      cycles(4);
-      repeat (3) @(posedge cfg_clk);
-      csr_read(COUNTER + 12'(4 * 70), data);
-      if (data != old_value && data != new_value)
-        fail($sformatf("counter written across a cfg reset reads %h, neither %h nor %h", data,
-                       old_value, new_value));
-      csr_expect(CONTROL, 32'h1);
-      csr_expect(DRAIN_CYCLES, 32'h800);
+      answers[response]++;
+      if (which == CFG_RESET) begin
+        repeat (3) @(posedge cfg_clk);
+        csr_read(COUNTER + 12'(4 * 70), data);
+        if ((response == OKAY && data != new_value) || (data != old_value && data != new_value))
+          fail($sformatf("counter written %0.2f ns into the access across cfg_rst_n (answer %0d) reads %h, %s",
+                         offset, response, data, $sformatf("old %h, new %h", old_value, new_value)));
+        csr_expect(CONTROL, 32'h1);
+        csr_expect(DRAIN_CYCLES, 32'h800);
+      end
+      else begin
+        if (!(response == OKAY && data == old_value) && !(response == SLVERR && data == 0))
+          fail($sformatf("counter read %0.2f ns into the access across %s answered %0d with %h, holding %h",
+                         offset, reset_name(which), response, data, old_value));
+        if (response == OKAY && u_axil.answer_time > fall_time + 8.0 * core_period)
+          fail($sformatf("counter read answered OKAY %0.2f ns after %s fell, with the core not ready",
+                         u_axil.answer_time - fall_time, reset_name(which)));
+        wait_core_ready();
+        check_counters(70, 70);
+      end
     end
-    csr_write(COUNTER + 12'(4 * 70), 32'h0);
-    set_counter(70, 0);
+    $display("register access sweep: %0d OKAY, %0d SLVERR, %0d cut by cfg_rst_n", answers[OKAY], answers[SLVERR],
+             answers[3]);
     csr_write(DRAIN_CYCLES, 32'd256);
+    wait_drain();
     check_idle();
 
     // CFG RESET AFTER ENABLE WAS CLEARED
@@ -1195,7 +1263,7 @@ module huron_bge_tb;
       cycles(1);
     flit_hold_all = 1'b1;
     cycles(10);
-    tile_hold_valid_in_reset = 1'b1;
+    tile_active_in_reset = 1'b1;
     next = make_get(700, 3, 60, 31);
     off_edge();
     tile_fall();
@@ -1219,7 +1287,7 @@ module huron_bge_tb;
     flit_hold_all = 1'b0;
     wait_posted(next);
     wait_quiet(20000);
-    tile_hold_valid_in_reset = 1'b0;
+    tile_active_in_reset = 1'b0;
     check_idle();
     check_counters(30, 39);
 
@@ -1250,127 +1318,269 @@ module huron_bge_tb;
     end
   endtask
 
-  task automatic run_resets_alone();
+  // The models hold every port from stall cycles before the fall and let it go one
+  // cycle of its own clock before the release, so that each port carries a transfer
+  // in the first cycle after the reset ends. The AXI4-Lite master may drive valid
+  // only after the release.
+  task automatic reset_with_access(int which, int counter, bit at_idle, int stall);
+    real length;
+    int held;
+    bit stray_sent;
+    bit beat_expected;
     logic [31:0] data;
-    logic [1:0] response;
+    logic [1:0] write_answer;
+    logic [1:0] read_answer;
+
+    length = (which == CFG_RESET) ? cfg_minimum() : core_tile_minimum();
+    flit_hold_all = 1'b1;
+    request_ready_percent = 0;
+    spad_ready_percent = 0;
+    cpl_ready_percent = 0;
+    desc_gap_percent = 0;
+    beat_gap_percent = 0;
+    line_gap_percent = 0;
+    tile_active_in_reset = 1'b1;
+    held = random_get(1, 900, counter);
+    stray_sent = 1'b0;
+    beat_expected = 1'b0;
+    cycles(stall);
+    off_edge();
+    resets_fall(which);
+    fork
+      begin
+        #(length - tile_period);
+        post_queue.push_front(held);
+        cpl_ready_percent = 100;
+      end
+      begin
+        #(length - core_period);
+        flit_hold_all = 1'b0;
+        u_flit.hurry();
+        if (at_idle) begin
+          stray_tags.push_back($urandom_range(255));
+          stray_sent = 1'b1;
+        end
+        beat_expected = which != CORE_RESET && u_flit.credits > 0 && (stray_sent || flit_pending_lines > 0);
+        request_ready_percent = 100;
+        spad_ready_percent = 100;
+      end
+      begin
+        #(length);
+        resets_rise(which);
+      end
+    join
+
+    // FIRST CYCLE
+    fork
+      begin
+        @(posedge tile_clk);
+        if (!tile_desc_valid || !tile_cpl_ready)
+          fail($sformatf("bench: tile ports idle in the first tile_clk cycle after %s", reset_name(which)));
+      end
+      begin
+        @(posedge core_clk);
+        if (!spad_wr_ready || (which != CORE_RESET && !flit_req_ready))
+          fail($sformatf("bench: ready inputs low in the first core_clk cycle after %s", reset_name(which)));
+        if (beat_expected && !flit_rsp_valid)
+          fail($sformatf("bench: no response beat in the first core_clk cycle after %s", reset_name(which)));
+      end
+      u_axil.write_and_read(CONTROL, 32'h1, COUNTER + 12'(4 * PROBE_COUNTER), write_answer, data, read_answer);
+    join
+
+    // Only cfg_rst_n leaves the core registers answering.
+    if (write_answer != OKAY)
+      fail($sformatf("CONTROL written in the first cfg_clk cycle after %s answered %0d", reset_name(which),
+                     write_answer));
+    if (which == CFG_RESET && (read_answer != OKAY || data != 32'(counter_value[PROBE_COUNTER])))
+      fail($sformatf("counter %0d read in the first cfg_clk cycle after cfg_rst_n answered %0d with %h, expected %h",
+                     PROBE_COUNTER, read_answer, data, 32'(counter_value[PROBE_COUNTER])));
+    if (which != CFG_RESET && (read_answer != SLVERR || data != 0))
+      fail($sformatf("counter %0d read in the first cfg_clk cycle after %s answered %0d with %h, expected SLVERR",
+                     PROBE_COUNTER, reset_name(which), read_answer, data));
+    if (which == CFG_RESET) begin
+      csr_expect(CONTROL, 32'h1);
+      csr_expect(DRAIN_CYCLES, 32'h800);
+    end
+    else
+      wait_core_ready();
+    if (which == CORE_RESET && stray_sent && first_credit_cycle < 0)
+      fail("bench: no credit returned for the stray after core_rst_n");
+    wait_posted(held);
+    tile_active_in_reset = 1'b0;
+  endtask
+
+  task automatic run_resets_alone();
+    int order [] = '{CORE_RESET, CFG_RESET, TILE_RESET};
 
     power_up(1024);
     default_knobs();
     wait_drain();
+
+    // EACH RESET AT IDLE
+    // Events wait in the completion FIFO, and the gates are closed.
+    foreach (order[i]) begin
+      int which = order[i];
+      csr_write(COUNTER + 12'(4 * PROBE_COUNTER), 32'h5A5A_0000 + 32'(i));
+      set_counter(PROBE_COUNTER, 32'h5A5A_0000 + 32'(i));
+      cpl_ready_percent = 0;
+      for (int k = 0; k < 3; k++)
+        void'(post_random(1, 400, 100 + k));
+      wait_quiet(4000);
+      cycles(300);
+      reset_with_access(which, 110 + i, 1'b1, 0);
+      default_knobs();
+      if (which == CFG_RESET)
+        csr_write(DRAIN_CYCLES, 32'd1024);
+      wait_drain();
+      for (int k = 0; k < 6; k++)
+        void'(post_random(1, 1200, 100 + k % 3));
+      wait_quiet(10000);
+      check_idle();
+      check_counters(100, 102);
+      check_counters(110 + i, 110 + i);
+      check_counters(PROBE_COUNTER, PROBE_COUNTER);
+      if (which != TILE_RESET)
+        check_activity();
+    end
+
+    // EACH RESET IN TRAFFIC
     traffic_on = 1'b1;
     fork
       background_traffic();
     join_none
+    foreach (order[i]) begin
+      int which = order[i];
+      csr_write(COUNTER + 12'(4 * PROBE_COUNTER), 32'hA5A5_0000 + 32'(i));
+      set_counter(PROBE_COUNTER, 32'hA5A5_0000 + 32'(i));
+      cycles($urandom_range(1500, 400));
+      reset_with_access(which, 120 + i, 1'b0, $urandom_range(60, 10));
+      default_knobs();
+      if (which == CFG_RESET)
+        csr_write(DRAIN_CYCLES, 32'd1024);
+      wait_drain();
+      cycles(1000);
+    end
 
-    // CORE ALONE
-    tile_hold_valid_in_reset = 1'b1;
-    cycles(1500);
-    off_edge();
-    core_fall();
-    #(core_tile_minimum());
-    fork
-      core_rise();
-      begin
-        u_axil.read(COUNTER, data, response);
-        if (response != SLVERR)
-          fail($sformatf("counter read right after the core reset answered %0d", response));
-      end
-    join
-    wait_core_ready();
-    wait_drain();
-    cycles(1500);
-
-    // CFG ALONE
-    off_edge();
-    cfg_fall();
-    #(cfg_minimum());
-    fork
-      cfg_rise();
-      csr_expect(ID, ID_VALUE);
-    join
-    csr_expect(DRAIN_CYCLES, 32'h800);
-    csr_write(DRAIN_CYCLES, 32'd1024);
-    cycles(1500);
-
-    // TILE ALONE
+    // TILE RESET WITH ENABLE CLEAR
+    // Each context still sends the line of the tag it holds, so recovery can end.
+    csr_write(CONTROL, 32'h0);
+    cycles($urandom_range(60, 2));
     off_edge();
     tile_reset_pulse(core_tile_minimum());
-    cycles(1500);
-
+    wait_core_ready();
+    csr_write(CONTROL, 32'h1);
+    cycles(500);
     traffic_on = 1'b0;
-    tile_hold_valid_in_reset = 1'b0;
     wait_quiet(20000);
     check_idle();
+    check_counters(0, 63);
+    check_counters(120, 122);
   endtask
 
   // RESETS RANDOM
+  // Points of a sweep lie closer than the fastest clock's period, so each reset
+  // kind meets every cycle of both clocks.
+  function automatic real sweep_step();
+    return 0.45 * (core_period < tile_period ? core_period : tile_period);
+  endfunction
+
   task automatic run_resets_random();
+    int sets [] = '{CORE_RESET, TILE_RESET, CFG_RESET, CORE_RESET | TILE_RESET, CORE_RESET | CFG_RESET,
+                    TILE_RESET | CFG_RESET, CORE_RESET | TILE_RESET | CFG_RESET,
+                    CORE_RESET | TILE_RESET | CFG_RESET};
+    real span;
+    int points;
+    int outcomes;
+    int events;
+
     power_up(32'h800, 1'b1);
     default_knobs();
 
-    // ALL THREE TOGETHER
-    for (int round = 0; round < 3; round++) begin
-      real spread = core_period * 2.0;
+    // EVERY SET OF RESETS FROM A RANDOM STATE
+    sets.shuffle();
+    // Every other round spreads the falls over 150 cycles, so one reset can meet
+    // another's sweep or recovery.
+    foreach (sets[round]) begin
+      int which = sets[round];
+      int used [$];
+      real spread = core_period * (round % 2 ? 150.0 : 2.0);
       wait_drain();
       for (int i = 0; i < 12; i++)
-        void'(post_random(1, 2000, $urandom_range(255)));
+        used.push_back(gets[post_random(1, 2000, $urandom_range(255))].counter);
       cycles($urandom_range(1200, 300));
       off_edge();
       tile_stretch = tile_period * $urandom_range(999) / 1000.0;
       fork
-        begin
+        if (which & CORE_RESET) begin
           #(spread * $urandom_range(1000) / 1000.0);
           core_reset_pulse(core_tile_minimum());
         end
-        begin
+        if (which & TILE_RESET) begin
           #(spread * $urandom_range(1000) / 1000.0);
           tile_reset_pulse(core_tile_minimum());
         end
-        begin
+        if (which & CFG_RESET) begin
           #(spread * $urandom_range(1000) / 1000.0);
           cfg_reset_pulse(cfg_minimum());
         end
       join
       wait_core_ready();
+      wait_quiet(20000);
+      check_idle();
+      foreach (used[i])
+        check_counters(used[i], used[i]);
+      if (!(which & TILE_RESET))
+        check_activity();
     end
-    wait_quiet(20000);
+    wait_drain();
     csr_write(DRAIN_CYCLES, 32'd300);
 
-    // A RESET AT EACH POINT OF A DESCRIPTOR CROSSING
+    // A RESET IN EACH CYCLE OF A DESCRIPTOR CROSSING
+    // The sweep runs from the tile's write past the first header and the return of
+    // the freed entry to the tile side.
     desc_gap_percent = 0;
     response_delay_min = 4;
     response_delay_max = 12;
-    for (int step = 0; step < 24; step++) begin
+    span = 17.0 * core_period + 4.0 * tile_period;
+    points = int'(span / sweep_step()) + 1;
+    outcomes = 0;
+    for (int step = 0; step < points; step++) begin
       int id;
-      bit core_side = step % 2;
+      int counter = step % 128;
       wait_drain();
-      id = post_random(1, 400, step);
+      id = post_random(1, 400, counter);
       wait_posted(id);
-      #(0.41 * step);
-      if (core_side)
-        core_reset_pulse(core_tile_minimum());
-      else
-        tile_reset_pulse(core_tile_minimum());
+      #(step * sweep_step());
+      outcomes += gets[id].lines_requested > 0;
+      reset_pulse(step % 2 ? CORE_RESET : TILE_RESET);
       wait_core_ready();
+      check_counters(counter, counter);
       wait_quiet(4000);
     end
+    $display("descriptor crossing sweep: %0d points, %0d with a line requested before the reset", points, outcomes);
 
-    // A RESET AT EACH POINT OF A COMPLETION CROSSING
+    // A RESET IN EACH CYCLE OF A COMPLETION CROSSING
+    // The sweep runs from the last write past the event on tile_cpl_* and the return
+    // of the read pointer to the core side.
     cpl_ready_percent = 100;
-    for (int step = 0; step < 24; step++) begin
+    span = 12.0 * core_period + 5.0 * tile_period;
+    points = int'(span / sweep_step()) + 1;
+    outcomes = 0;
+    for (int step = 0; step < points; step++) begin
       int id;
-      bit core_side = step % 2;
+      int counter = 128 + step % 128;
       wait_drain();
-      id = post_random(1, 100, 32 + step);
+      id = post_random(1, 100, counter);
       wait_complete(id);
-      #(0.37 * step);
-      if (core_side)
-        core_reset_pulse(core_tile_minimum());
-      else
-        tile_reset_pulse(core_tile_minimum());
+      events = events_delivered;
+      #(step * sweep_step());
+      outcomes += events_delivered > events;
+      reset_pulse(step % 2 ? CORE_RESET : TILE_RESET);
       wait_core_ready();
+      check_counters(counter, counter);
       wait_quiet(4000);
     end
+    $display("completion crossing sweep: %0d points, %0d with the event taken before the reset", points, outcomes);
     wait_drain();
     for (int i = 0; i < 20; i++)
       void'(post_random(1, 1500, $urandom_range(255)));
@@ -1617,6 +1827,7 @@ module huron_bge_tb;
     core_period = 10.0;
     tile_period = 10.0;
     test_mode = 1'b1;
+    resets_bypassed = 1'b1;
     cycles(16);
     power_up(256);
     wait_drain();
@@ -1682,13 +1893,15 @@ module huron_bge_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("tile_period_ns=%f", tile_period));
     foreach (test_name[i])
       name_hash = name_hash * 31 + int'(test_name[i]);
     build_check_tables();
     remote_next = {8'h40 | 8'($urandom_range(127)), 24'($urandom), $urandom} & ~64'h7F;
     spad_next = $urandom_range(32'h4000_0000);
     tile_start = 0.05 + ((name_hash & 32'h7FFF_FFFF) % 997) / 1000.0 * 0.7 + $urandom_range(999) / 1.0e6;
-    $display("test %s, core_clk %0.6f ns, tile_clk phase %0.4f ns", test_name, core_period, tile_start);
+    $display("test %s, core_clk %0.6f ns, tile_clk %0.4f ns at phase %0.4f ns", test_name, core_period, tile_period,
+             tile_start);
 
     fork
       forever begin
