@@ -185,10 +185,10 @@ module bge_csr (
         end
 
         DECODE: begin
-          if (is_write & full_strobe & at_control)
+          if (is_write & full_strobe & aligned & at_control)
             control_enable <= wdata[0];
 
-          if (is_write & full_strobe & at_drain)
+          if (is_write & full_strobe & aligned & at_drain)
             drain_cycles <= wdata[15:0];
 
           if (!finish)

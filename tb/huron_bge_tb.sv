@@ -932,6 +932,18 @@ module huron_bge_tb;
     csr_expect(DRAIN_CYCLES, 32'h150, 32'hFFFF);
     csr_expect(CONTROL, 32'h1);
 
+    // UNALIGNED ADDRESSES INSIDE A REGISTER
+    for (int offset = 1; offset < 4; offset++) begin
+      u_axil.write(CONTROL + 12'(offset), 32'h0, 4'hF, response);
+      if (response != SLVERR)
+        fail($sformatf("unaligned write to CONTROL + %0d was not refused", offset));
+      u_axil.write(DRAIN_CYCLES + 12'(offset), 32'h0000_0077, 4'hF, response);
+      if (response != SLVERR)
+        fail($sformatf("unaligned write to DRAIN_CYCLES + %0d was not refused", offset));
+    end
+    csr_expect(CONTROL, 32'h1);
+    csr_expect(DRAIN_CYCLES, 32'h150, 32'hFFFF);
+
     // WRITE AND READ TOGETHER
     u_axil.write_and_read(DRAIN_CYCLES, 32'h0000_0123, DRAIN_CYCLES, response, data, read_response);
     set_drain(32'h123);
