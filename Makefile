@@ -7,7 +7,7 @@ include flow/scan.mk
 include flow/backend.mk
 include flow/power.mk
 
-.PHONY: ci function pytest model early picture
+.PHONY: ci function pytest model early picture picture-final
 
 # FUNCTION
 function:
@@ -28,6 +28,14 @@ early: $(RESULTS)/5_global_place.odb
 picture: $(RESULTS)/7_repair.odb
 	echo "read_db $(RESULTS)/7_repair.odb; write_def $(RESULTS)/7_repair.def" | openroad -exit -no_init > $(FLOW_BUILD)/logs/picture.log 2>&1
 	$(PYTHON_EXE) scripts/layout_png.py $(RESULTS)/7_repair.def $(FLOW_BUILD)/reports/placed.png >> $(FLOW_BUILD)/logs/picture.log 2>&1
+
+# README picture from the routed DEF
+FINAL_DEF ?= build/backend/results/10_final.def
+FINAL_PNG ?= build/layout.png
+
+picture-final:
+	@mkdir -p $(dir $(FINAL_PNG))
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/layout_png.py $(FINAL_DEF) $(FINAL_PNG)
 
 # CI
 ci: function pytest xcheck xcheck-fails place check-floorplan check-floorplan-fails early

@@ -88,7 +88,8 @@ the names in the run table, and checks that have not been run yet are marked so.
        while a counter write crosses, and the macro takes a half-cleared word.
      - Only reset synchronizers have asynchronous resets, and a request
        between ``cfg_clk`` and ``core_clk`` completes or drops whole.
-     - ``test=csr``, sign-off ``crossings`` and ``gatesim`` (not run yet)
+     - ``test=csr``, sign-off ``crossings`` and ``gatesim`` (both pass in
+       run ``route_r2``)
    * - DR-9
      - high
      - With the ``land`` gate on the west edge, its branch to the mirrored east
@@ -98,8 +99,10 @@ the names in the run table, and checks that have not been run yet are marked so.
        clock buffers take LVT. The wake budget is about 420 ps less the
        insertion below the gate.
      - ``place_r2`` (gate position, fixed before placement), per-region clock
-       report and sign-off ``clocks`` and ``slack`` (not run yet, since the
-       clock tree is not built)
+       report of run ``route_r2`` (``land`` sinks 264.7 to 309.5 ps, under the
+       350 ps ceiling but not the 280 ps floor), sign-off ``slack`` of run
+       ``route_r2`` (wake path from ``flit_rsp_valid`` to the ``land`` gate's
+       enable +16.1 ps at the slow corner)
    * - DR-10
      - medium
      - By the planned stages a misaligned beat took 11 cycles back to back and
@@ -115,7 +118,9 @@ the names in the run table, and checks that have not been run yet are marked so.
      - Each rail is fed along its M9 straps under the assumed 16 um pads, with
        a pad pair over the landing block, and the drop is run from the first
        placement.
-     - sign-off ``ir`` (not run yet)
+     - sign-off ``ir`` of run ``route_r2`` (4.78% on VDD and 3.36% on VSS,
+       over the limit). The grid has been changed since, and the new grid has
+       not been run
    * - DR-12
      - high
      - ``tile_rst_n`` alone clears the descriptor FIFO while descriptors that
@@ -149,7 +154,8 @@ the names in the run table, and checks that have not been run yet are marked so.
        metastable or split a state update.
      - Two ordinary flops follow the two clearing flops in each reset
        synchronizer, so the reset changes only on the clock.
-     - ``test=resets_random``, sign-off ``crossings`` (not run yet)
+     - ``test=resets_random``, sign-off ``crossings`` (passes in run
+       ``route_r2``)
    * - DR-16
      - high
      - Remote 0, scratchpad 32, length 130. Line 1 holds two bytes that fall
@@ -194,4 +200,5 @@ the outline and macro fit at 205 x 128 um (since recomputed from synthesis, see
 the Huron-BGE specification, section Outline), pin counts per edge, M6 tracks for
 the west to east buses over the macros, the counter loop (about 500 ps of logic
 against 616 ps, an estimate), the ECC trees, the splitter's issue path, and idle
-power (about 5% of full load, an estimate).
+power (about 5% of full load, an estimate, against 10.6% measured by
+``make idle-power`` on run ``route_r2``).

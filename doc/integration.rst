@@ -25,12 +25,54 @@ Clocks
   FIFOs, so it needs only to be free of glitches.
 * ``scan_clk`` runs at 100 MHz in shift mode.
 
-Inside the block, all ``core_clk`` and ``cfg_clk`` sinks, macros included, see
-280 to 350 ps of insertion at the slow corner, and ``tile_clk`` sinks under
-350 ps. Port delays are counted from the mean clock arrival at the port
-registers, so the parent's timing of the flit, scratchpad and tile interfaces
-holds when the neighbors are built to the same window. The per-region clock
-report gives the figures of each delivered layout.
+All four clock pins sit within 3 um of the middle of the south edge, on M5
+(``core_clk``) and M7 (``cfg_clk``, ``tile_clk``, ``scan_clk``). Each of
+``core_clk``, ``cfg_clk`` and ``tile_clk`` drives exactly one root mux, fixed
+one row above the pins, and ``scan_clk`` is buffered at its pin and joins all
+three muxes. The trees start at the muxes, and the ``core_clk`` trunk feeds the
+four regional gates and the ungated branch.
+
+Inside the block, all ``core_clk`` and ``cfg_clk`` sinks, macros included, are
+to see 280 to 350 ps of insertion at the slow corner, and ``tile_clk`` sinks
+under 350 ps, with under 80 ps of skew in each domain. Port delays are counted
+from the mean clock arrival at the port registers, so the parent's timing of the
+flit, scratchpad and tile interfaces holds when the neighbors are built to the
+same window. The layout of run ``route_r2`` misses the 280 ps floor in four
+``core_clk`` regions (see below).
+
+Clock report
+------------
+
+``make clock-report`` runs ``scripts/clock_report.tcl`` on the final database
+with its extracted parasitics, once at the slow and once at the fast corner,
+and ``make handoff`` delivers the same two reports. Insertion is taken at every
+register and macro clock pin, midway between its early and late arrival, which
+is the point that the port budgets count from. Each report has four parts:
+
+* A table by clock, and for ``core_clk`` also by region (``req``, ``tag``,
+  ``land``, ``spad``, ``ungated``) and for the whole domain (``all``). It gives
+  the sink count, the macro clock pins among them, the minimum, mean and
+  maximum insertion, and the spread between them (skew).
+* The three earliest and three latest sinks of each domain.
+* The port registers, one timing stage from a port, by interface and
+  direction, with their offsets from the mean arrival of their clock.
+* A ``MISS`` line for each target missed, and a last line that reads either
+  ``clock report: all targets met`` or ``clock report: N targets missed``.
+
+The window and the tile ceiling are judged at the slow corner, and the skew of
+each whole domain at both corners. The command fails on any miss. The
+port-register offsets are only reported, because sign-off's ``clocks`` check
+judges them. These lines come from run ``route_r2`` at the slow corner:
+
+::
+
+   clock     region    sinks macros      min     mean      max     skew
+   core_clk  land       1683      4    264.7    282.2    309.5     44.9
+   core_clk  all       10306      9    264.7    294.2    329.6     65.0
+   tile_clk  all          59      0    157.7    171.5    179.9     22.2
+
+Here the ``land`` region starts 15.3 ps under the floor, while the whole
+``core_clk`` domain stays inside the ceiling and the skew limit.
 
 
 Resets
@@ -38,11 +80,28 @@ Resets
 
 ``core_rst_n``, ``cfg_rst_n`` and ``tile_rst_n`` are active low. Each can be
 asserted and released at any time, alone or with the others, because the block
-synchronizes each reset into the domains it reaches. Each must be held for at
-least 8 cycles of the slowest clock it reaches. That is 7.53 ns for
-``core_rst_n`` and ``tile_rst_n`` at the nominal clocks, longer when
-``tile_clk`` runs slower than ``core_clk``, and 15.06 ns for ``cfg_rst_n``. The
-lengths are derived in the Huron-BGE specification, section Minimum reset
+synchronizes each reset into the domains it reaches. No order between them is
+required, at power-up or later. The clocks must run while a reset is held,
+because its minimum length counts their edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Reset
+     - Clocks reached
+     - Minimum length
+   * - ``core_rst_n``
+     - ``core_clk``, ``tile_clk``
+     - 8 cycles of the slower clock (7.53 ns at the nominal clocks)
+   * - ``tile_rst_n``
+     - ``core_clk``, ``tile_clk``
+     - 8 cycles of the slower clock (7.53 ns at the nominal clocks)
+   * - ``cfg_rst_n``
+     - ``cfg_clk``, ``core_clk``
+     - 8 ``cfg_clk`` cycles (15.06 ns)
+
+The lengths are derived in the Huron-BGE specification, section Minimum reset
 length. A reset reaches the logic behind each port within 3 edges of that port's
 clock after its input falls, and is released inside the block on the fourth edge
 of each clock after its input rises.
@@ -129,14 +188,27 @@ The pads are taken in three rows, 50 um apart and centred at y = 19.1, 69.1
 and 119.1 um, with VDD and VSS alternating every 25 um along each row. VDD pads
 are centred at x = 43.08, 93.08, 143.08 and 193.08 um, each over two VDD
 straps, and VSS pads at x = 18.08, 68.08, 118.08, 168.08 and 218.08 um. The
-feed points lie every 2 um along each strap under a pad. They are written from
-the power grid by ``make pads`` and read by sign-off's drop analysis.
+feed points lie every 2 um along each strap under a pad. ``make pads`` runs
+``scripts/pad_sources.tcl``, which writes them from the power grid into
+``signoff/huron_bge.pads.toml``, and sign-off's drop analysis reads that file.
+It holds 192 feed points under 12 VDD pads and 216 under 15 VSS pads. The VSS
+pads at x = 218.08 um overhang the east edge and cover one strap each.
+
+The analysis draws the block's power on the bench workload at the typical
+corner, 84.6 mW in run ``route_r2`` (sign-off's power check), of which 57.5 mW
+are the macros, their Liberty power plus the specification's 4 mW for each
+64x256 and 2 mW for each register file. At 0.7 V that is about 121 mA on each
+rail, or about 10 mA a VDD pad and 8 mA a VSS pad on average. The macro power
+rests on typical-only views, so the current is an estimate.
 
 The specification's limit of 3% static drop per rail is the block's share,
 from its M9 straps to its cells. The parent's drop up to the pads adds to it and
 must be budgeted by the parent. If the parent's pads are placed differently, the
 block's drop must be run again with the real positions. In run route_r2 the
-drop with these pads was 4.78% on VDD and 3.36% on VSS, over the limit.
+drop with these pads was 4.78% on VDD and 3.36% on VSS, over the limit. That
+run had the previous power grid (see the Huron-BGE specification, section Power
+grid and IR drop), and the present grid has not been through a drop analysis
+yet.
 
 With nothing outstanding all four regional clock gates are off, and the block
 draws only its ungated clock branch, the ``cfg_clk`` and ``tile_clk`` trees and
@@ -146,12 +218,72 @@ leakage.
 Pins
 ====
 
-* West: ``flit_req_*`` on the northern third, ``flit_rsp_*`` on the rest, on M4
-  and M6.
-* East: ``spad_wr_*`` on M4 and M6.
-* North: ``tile_desc_*``, ``tile_cpl_*`` and ``axil_*`` on M5 and M7.
-* South: the four clocks at the middle, with resets and scan ports either side,
-  on M5 and M7.
+Pins on the west and east edges are on M4 and M6, and pins on the north and
+south edges on M5 and M7, at least two tracks apart and 2 um clear of the
+corners. The floorplan script gives each group a span of its edge, and the pin
+placer chooses positions and layers inside it, so these can move from one
+layout to the next. Spans run along the edge from the south-west corner of the
+die, in um. The die is 219.94 um wide and 138.24 um high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 16 20 26
+
+   * - Edge
+     - Pins
+     - Span allowed
+     - Span in ``route_r2``
+     - Layers in ``route_r2``
+   * - west
+     - ``flit_rsp_*`` (522)
+     - 2.1 to 90.8
+     - 21.6 to 90.8
+     - 331 M4, 191 M6
+   * - west
+     - ``flit_req_*`` (67)
+     - 92.8 to 136.2
+     - 92.8 to 125.9
+     - 56 M4, 11 M6
+   * - east
+     - ``spad_wr_*`` (668)
+     - 2.1 to 99.6
+     - 2.1 to 53.2
+     - 428 M4, 240 M6
+   * - north
+     - ``tile_desc_*`` (130)
+     - 15.4 to 47.4
+     - 20.3 to 47.3
+     - 130 M5
+   * - north
+     - ``tile_cpl_*`` (10)
+     - 146.5 to 158.5
+     - 154.1 to 158.1
+     - 10 M7
+   * - north
+     - ``axil_*`` (106)
+     - 162.5 to 206.5
+     - 162.5 to 201.6
+     - 47 M5, 59 M7
+   * - south
+     - ``test_mode``, ``core_rst_n``, ``cfg_rst_n``, ``tile_rst_n``
+     - 90.0 to 105.0
+     - 90.1 to 104.9
+     - M5
+   * - south
+     - ``core_clk``, ``cfg_clk``, ``tile_clk``, ``scan_clk``
+     - 107.0 to 113.0
+     - 108.6 to 112.9
+     - ``core_clk`` M5, others M7
+   * - south
+     - ``scan_out[15:0]``, ``scan_en``, ``scan_in[15:0]``
+     - 115.0 to 140.0
+     - 115.0 to 118.1
+     - M5
+   * - top
+     - ``VDD``, ``VSS``
+     - whole die
+     - M9 straps
+     - M9
 
 Signals inside the block stay on M2 to M7, and M8 and M9 carry its supply mesh.
 
@@ -159,29 +291,132 @@ Signals inside the block stay on M2 to M7, and M8 and M9 carry its supply mesh.
 Views
 =====
 
-The repository is to build these views from a clean checkout. None has been
-built yet, since the flow currently ends at timing repair after placement.
+``make handoff`` builds the views from the final database
+(``build/backend/results/10_final.odb``) and its extracted parasitics into
+``build/handoff``, or into the folder given as ``HANDOFF_DIR``. Each view is
+read back once by the tool that consumes it, and a view that can't be read
+fails the target. ``make handoff-fails`` cuts the Liberty, LEF and GDS views
+off halfway and checks that their readers refuse the copies.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 12 38 50
 
    * - View
-     - Use
+     - File
+     - Read back
    * - GDS
-     - layout for the parent's GDS merge
+     - ``huron_bge.gds``, the flow's own stream
+     - KLayout loads it. ``huron_bge`` must be the only top cell, and its box
+       must be the die, 219.942 x 138.24 um.
    * - LEF
-     - abstract with pins, obstructions and supply pins
+     - ``huron_bge.lef``
+     - OpenROAD reads it into an empty database after the technology LEF. Its
+       size must be the die, every signal pin must have a shape on the
+       outline, VDD and VSS must be on M9, and M1 to M9 must be obstructed.
    * - Liberty
-     - timing model at the slow and fast corners
+     - ``huron_bge_func_slow.lib``, ``huron_bge_func_fast.lib``,
+       ``huron_bge_shift_slow.lib``, ``huron_bge_shift_fast.lib``
+     - OpenSTA links each model as one instance in an empty parent and
+       reports a clock-to-output arc and an input check of every clock of
+       the mode.
    * - netlist
-     - gate-level Verilog of the final layout
+     - ``huron_bge.v`` without fill and tap cells, ``huron_bge_physical.v``
+       with every cell and the supply pins
+     - OpenROAD links the first with the LEF and the Liberty of each corner,
+       and the second with the LEF alone. Every supply pin of the physical
+       netlist must be connected.
    * - SPEF
-     - parasitics of the final layout
+     - ``huron_bge_slow.spef``, ``huron_bge_fast.spef``
+     - OpenSTA reads each on the linked netlist of its corner. Every driver
+       with a load must be annotated.
    * - SDC
-     - constraints of the ``func`` and ``shift`` modes
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc`` as the flow
+       reads them, ``huron_bge_func.sdc`` and ``huron_bge_shift.sdc``
+       written from the final database
+     - OpenSTA reads the copies on the final database at the slow corner and
+       writes the other two from them. Those are read on the linked netlist
+       with its SPEF at each corner. A timer warning fails either read.
    * - clock report
-     - insertion and skew of each region and domain
+     - ``clock_slow.rpt``, ``clock_fast.rpt``, with every port register in
+       ``clock_ports_slow.rpt`` and ``clock_ports_fast.rpt``
+     - It must end with its verdict line.
+
+Notes on the views:
+
+* Each timing model is written in an OpenROAD session of its own, with one
+  corner loaded. With both corners loaded, the fast model gets the slow
+  corner's clock-to-output.
+* The models are written from copies of the constraints without
+  ``set_driving_cell``, because ``write_timing_model`` counts the clock port's
+  driving cell into every arc. The parent adds its own drivers.
+* Each clock port of a model carries the block's insertion as
+  ``min_clock_tree_path`` and ``max_clock_tree_path``, the earliest and the
+  latest sink with the 5% derates applied.
+* OpenSTA passes no clock edge through an ICG whose SE pin is held at 1, which
+  ``test_mode`` does in shift. For the shift models the SE pins of the four
+  regional gates are held at 0 instead, so the registers behind the gates and
+  the ends of the scan chains stay in the model. The written shift SDC holds
+  ``test_mode`` as the constraints do, so a parent that times it in OpenSTA
+  leaves those registers untimed.
+* The platform's extraction rules hold a single process corner, so both SPEF
+  files are the flow's one extraction. The corner comes from the Liberty read
+  with them.
+* The copies of the constraints source the sign-off's ``sdc.tcl`` to count the
+  port budgets from the mean clock arrival. The written SDC names the
+  reference register of every budget and needs no other file. Its reference
+  registers are those nearest the mean at the slow corner.
+
+We built the views from the route_r2 final database, and the read-back gave
+these figures. The slack is that of the written SDC on the netlist and SPEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 22 26
+
+   * - Model
+     - Clock
+     - Insertion in the model, earliest and latest (ps)
+     - Clock to output (ps)
+     - Worst setup and hold slack (ps)
+   * - ``func`` slow
+     - ``core_clk``
+     - 247.2, 334.4
+     - 608.1 (``flit_req_valid``)
+     - -38.4, -23.8
+   * - ``func`` fast
+     - ``core_clk``
+     - 160.2, 218.4
+     - 354.4 (``flit_req_valid``)
+     - 95.9, -9.7
+   * - ``shift`` slow
+     - ``scan_clk``
+     - 194.6, 385.7
+     - 582.7 (``scan_out[0]``)
+     - 3252.7, -138.3
+   * - ``shift`` fast
+     - ``scan_clk``
+     - 128.7, 243.7
+     - 346.9 (``scan_out[0]``)
+     - 3432.9, -90.1
+
+
+Clock report in the hand-off
+----------------------------
+
+The two reports are read as described under Clocks, section Clock report.
+Each comes with ``clock_ports_CORNER.rpt``, which lists every port register
+with its interface, direction, clock and offset in ps. The offsets count from
+the mean printed under the port register table, which is taken over the
+registers without the macros, as the port budgets take it. A report that ends
+with misses is still delivered, since a layout can be handed off before
+sign-off, but a report without its verdict line fails ``make handoff``.
+
+In the views from route_r2 the port registers lay from -29.5 ps (a flit input
+register, ``u_landing.in_data[139]``) to +26.7 ps
+(``u_spad_port.spare_data[203]``, behind ``spad_wr_ready``) of the ``core_clk`` mean of 294.2 ps at the slow corner, and from -20.3 ps to
++23.9 ps of the mean of 188.6 ps at the fast corner. The slow report ends with
+5 misses, and the fast report met every target that it holds.
 
 
 Test mode and scan
@@ -190,7 +425,90 @@ Test mode and scan
 In functional operation ``test_mode`` and ``scan_en`` must be held low. For scan
 shift both are high. Each clock root then selects ``scan_clk``, the four
 regional gates are forced on, and each reset synchronizer passes its raw reset
-through, so the three resets must be held high during shift. The block's flops
-are to form 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, timed at
-100 MHz with 3 ns of input and output delay at the ports. The SRAM macros are
-not on the chains. In run route_r2 each chain holds 649 or 650 flops.
+through, so the three resets must be held high during shift. Shift is the only
+test mode that is specified and timed.
+
+Chains
+------
+
+The flops form 16 chains, chain k from ``scan_in[k]`` to ``scan_out[k]``. They
+are stitched by location after placement. Each chain takes a vertical strip of
+equal flop count, from west to east, and runs up the west half of its strip and
+down the east half, so both of its ends lie near the scan pins. The two chains
+that start with the ``tile_clk`` or ``cfg_clk`` flops on the north edge run
+down their strip in one pass. In run ``route_r2``:
+
+* 10,399 flops are on the chains, 649 or 650 to a chain.
+* Chain 7 starts with the 30 ``tile_clk`` flops and chain 9 with the 106
+  ``cfg_clk`` flops, each group followed by a lockup latch ahead of the
+  ``core_clk`` flops.
+* The SRAM macros, the 56 synchronizer stages (plain flops) and the 10 flops
+  with an asynchronous clear are not on the chains.
+* Each scan flop passes its inverted output to the next, so a chain of odd
+  length (649) inverts the data and one of even length (650) does not.
+
+Shift procedure
+---------------
+
+#. Hold ``test_mode``, ``scan_en`` and the three resets high.
+#. Run ``scan_clk`` at up to 100 MHz. The functional clock inputs are not used.
+#. Drive ``scan_in`` and strobe ``scan_out`` on ``scan_clk``. The shift
+   constraints allow 3 ns of input and output delay on the scan ports, counted
+   from the mean arrival of ``scan_clk`` at the flops, and the same on the
+   functional data ports and the resets.
+#. A bit driven on ``scan_in[k]`` appears on ``scan_out[k]`` after as many
+   ``scan_clk`` cycles as chain k has flops, so 650 cycles load or unload every
+   chain.
+
+``make scan-sim`` simulates this on the final netlist. It pushes a
+pseudo-random pattern of twice the longest chain through every chain from a
+random start state. In run ``route_r2`` all 16 chains passed, 1,300 bits each.
+
+
+Corners and modes
+=================
+
+Sign-off times two modes, ``func`` and ``shift``, for setup and hold at three
+corners:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - Conditions
+     - Also used for
+   * - slow
+     - SS, 0.63 V, 100 C
+     - clock window, hand-off Liberty
+   * - typical
+     - TT, 0.7 V
+     - power, idle power, static drop, clock-pin slew
+   * - fast
+     - FF
+     - hand-off Liberty
+
+The kit's extraction rules hold one process corner, so all three corners use
+the same extracted parasitics.
+
+None of these modes and corners is signed off yet. The last full run,
+``route_r2``, ended with SIGNOFF FAIL, and the Status section of the README
+lists each check that is still open.
+
+
+Estimates
+=========
+
+The SRAM macros have typical views only. They are timed at every corner from
+those views with twice the cell derate (10%), and their power comes from the
+same views plus the specification's per-macro figures. These figures therefore
+rest on typical-only SRAM views and are estimates:
+
+* every setup, hold and port-budget figure of a layout run
+* clock insertion and skew at the macro clock pins
+* the workload power of 84.6 mW, the idle power ratio of 10.6% and the supply
+  current per pad
+* the static drop figures
+
+Areas, the outline, pin positions, cell counts, the scan chains and the bench
+results do not depend on them.

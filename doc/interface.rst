@@ -488,11 +488,14 @@ The AXI4-Lite slave serves one transaction at a time.
   response follows.
 * ``axil_arready`` rises for one cycle to take a read address, and the read data
   follows.
-* When a read and a write wait together, the write goes first.
+* A write is taken only when its address and its data are both valid. When
+  such a write and a read wait together, the write goes first. A read that
+  waits beside only a write address, or only write data, goes first.
 * An address whose bits 1:0 are not zero is unmapped.
 * A write must have ``axil_wstrb`` = 0xF. Any other strobe gets SLVERR and
   changes nothing.
-* An address not in the table gets SLVERR, with read data 0.
+* An address not in the table gets SLVERR, with read data 0, and a write to it
+  changes nothing.
 * A write to a read-only register (``ID``, ``STATUS``, the activity counters)
   changes nothing and gets OKAY, whatever the state of the core.
 * Registers marked core live on the core side. Any other access to them is a
@@ -589,7 +592,9 @@ and its bits are set as follows:
 * ``CORE_READY`` is set when the core side is out of reset, sweep and recovery.
 * ``DRAINING`` is set during the drain time after a core reset.
 * ``RECOVERING`` is set during the recovery after a tile reset.
-* ``BUSY`` is set while any context, tag, slot or write is outstanding.
+* ``BUSY`` is set while any context, tag, slot or write is outstanding. It does
+  not count a descriptor that is still in the descriptor FIFO, nor an update in
+  the counter loop.
 
 The cfg-side registers reset with ``cfg_rst_n`` only. The core-side registers
 reset with ``core_rst_n``, and the counters are swept to zero after it. The
@@ -599,10 +604,27 @@ activity counters wrap modulo 2^32.
 Requests that meet
 ==================
 
+Updates of the counters
+   The counter loop takes one update a cycle: a decrement whenever one is
+   ready, otherwise an add or a register access. Two updates therefore never
+   reach the counters in one cycle, and updates of one counter in consecutive
+   cycles apply in the order they were taken, with no stall.
+
 Add and decrement of one counter
    When an add and a decrement of one counter are ready in the same cycle, the
    decrement goes first and the add takes a later cycle. If the decrement
    reaches zero, the event is raised although the add follows.
+
+Register write and decrement of one counter
+   A decrement that is ready in the same cycle as a register write of its
+   counter goes first, and the write then replaces its result. If the
+   decrement reached zero, its event is raised although the counter then holds
+   the written value.
+
+Add and register access
+   When an add and a register access wait together, they take turns, so the
+   order between a descriptor that is being counted and a register access of
+   its counter is free.
 
 Descriptor posted during its counter's last decrement
    The order is free. If the descriptor is counted first, the counter does not
@@ -652,7 +674,60 @@ Error flag set and cleared together
    condition sets it again, the bit stays set.
 
 Read and write on AXI4-Lite at once
-   The write is served first, and the read follows it.
+   When a read address and a write with both its address and data are valid
+   together, the write is served first and the read follows it. A read that
+   meets only a write address, or only write data, is served first. The slave
+   serves one transaction at a time, so the two never overlap.
+
+Register read and a change of the value
+   A read of ``ERROR`` or an activity counter returns the value before any
+   change in the cycle in which the core side takes the read.
+
+Register access and the core leaving ready
+   An access to a core register that ends with SLVERR because
+   ``STATUS.CORE_READY`` fell may still have taken effect in the core, for
+   example a write of 1 that cleared an ``ERROR`` bit. A counter write taken
+   this way is cleared by the sweep that follows. Software repeats such an
+   access once ``STATUS.CORE_READY`` is set again.
+
+Descriptor and a reset
+   A descriptor that is still in the descriptor FIFO when a core or tile reset
+   reaches it is lost, whether or not the core side has counted it. That
+   includes one accepted in the up to 3 ``tile_clk`` edges before
+   ``tile_desc_ready`` falls. After a tile reset the lines already requested
+   still land and are written and their decrements reach the counters, but the
+   sweep at the end of recovery clears every counter, and no event of the
+   recovery reaches the tile. After a core reset nothing of any descriptor
+   remains.
+
+Response at the edge of its request
+   A beat 0 sampled at the same edge at which its header is accepted on
+   ``flit_req_*`` is taken as that line. One sampled at an earlier edge is a
+   stray.
+
+Landing buffer banks
+   Beat 0 of every line is written into bank 0, and beat 1 of every line that is
+   not a stray into bank 1, each in the cycle after it is sampled. A read-out reads first the bank that the next
+   beat cannot use and the other bank in the following cycle, so a read never
+   meets a write. No beat and no read-out waits for a bank.
+
+Landed lines waiting for read-out
+   Lines are read out of the landing buffer one every two cycles at most, which
+   is the rate at which they arrive, and written to the scratchpad in that
+   order. The next line of the descriptor of the line read out last goes first
+   when it has landed, and otherwise the oldest landed line. A line can be read
+   out in the cycle in which its beat 1 is written.
+
+Tag-table entry written and read
+   A line's entry is written when the line is issued and read when the line is
+   read out of the landing buffer, at least two cycles after the entry reaches
+   the table. The two never meet in one cycle, so a read-out always reads the
+   entry of its own line. A stray reads no entry.
+
+Two slots freed in one cycle
+   A stray's slot and a read-out's slot can be freed in the same cycle. Both
+   credits are returned, in consecutive cycles, and the same holds for credits
+   that fall due during the 64 initial credits.
 
 Tag reuse
    A tag is freed one cycle after its line is picked from the landing buffer,

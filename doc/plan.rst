@@ -389,7 +389,12 @@ each port register must be clocked within 30 ps of that mean. The table gives
 what is left inside the block at the slow corner after the clock uncertainty and
 the register's time (about 20 ps of setup, about 50 ps from clock to
 output). It covers the buffers, the wire to the register at the edge, and the 5%
-derate.
+derate. Each figure is the period less the uncertainty, the outside delay and
+the register's own time, for example 941.2 - 30 - 420 - 20 = 471 ps for the
+flit inputs and 941.2 - 30 - 500 - 50 = 361 ps for the scratchpad outputs.
+The 30 ps allowed between a port register's clock and the mean is not taken out
+of these figures. A register clocked early on an input path, or late on an
+output path, loses up to 30 ps of its budget.
 
 .. list-table::
    :header-rows: 1
@@ -652,10 +657,11 @@ Flops and clock buffers take LVT.
 
 Each ``core_clk`` and ``cfg_clk`` sink, macros included, must see 280 to 350 ps
 of insertion at the slow corner, because the neighbors are built to the same
-window. We aim at 315 ps. Sinks inside the window are within 70 ps of each
-other, which also meets the 80 ps skew limit per domain. ``tile_clk`` must stay
-under 350 ps with under 80 ps of skew. The figures below are the plan. The
-built tree's insertion and skew are given in the run records.
+window. We aim at 315 ps, the middle of the window, which leaves 35 ps either
+way for the spread of the built tree. Sinks inside the window are within 70 ps
+of each other, which also meets the 80 ps skew limit per domain. ``tile_clk``
+must stay under 350 ps with under 80 ps of skew. The figures below are the
+plan. The built tree's insertion and skew are given in the run records.
 
 .. list-table:: Planned insertion on the ``land`` branch, slow corner
    :header-rows: 1
@@ -726,7 +732,9 @@ register state. With nothing outstanding and no register access, all four gates
 are off. Only the ungated branch, the ``cfg_clk`` and ``tile_clk`` trees and
 leakage remain. The specification's limit for this idle power is 15% of full
 load, to be measured over the idle window at the end of ``test=workload``. In
-run route_r2 it was 9.02 mW against 85.10 mW, or 10.6%, at the typical corner.
+run route_r2 it was 9.02 mW against 85.10 mW, or 10.6%, at the typical corner
+(``make idle-power``). The macros' share rests on their typical-only views, so
+the figure is an estimate.
 
 Landing wake path
 -----------------
@@ -796,7 +804,7 @@ The floorplan follows the data, which runs west to east:
 * West: ``flit_req_*`` on the northern third of the edge and ``flit_rsp_*`` on
   the rest, with the input registers and credit logic beside them.
 * Centre: the four landing macros in two columns either side of the vertical
-  centre line, with a horizontal channel 10.26 um wide (38 rows) between the
+  centre line, with a horizontal channel of 38 rows (10.26 um) between the
   north row (bank 0) and the south row (bank 1). The west column holds bits
   255:0 in R0 with its pins facing west. The east column holds bits 511:256 and
   is mirrored (MY) to face the aligner, so the two columns stand back to back.
@@ -822,8 +830,10 @@ mux on the south edge, the way through either gate to its farthest flops is then
 about 150 um shorter.
 
 The landing block is 2 x 46.8 + 10.26 = 103.9 um tall, which leaves about 32 um
-of the height for routing and cells north and south of it. With its halos and
-pin-side channels it is about 84 um wide, so about 67 um remain on each side.
+of the height for routing and cells north and south of it. The macros are
+placed on a 48 nm grid, so the channel came out 10.22 um wide in run
+``route_r2``. With its halos and pin-side channels the landing block is about
+84 um wide, so about 67 um remain on each side.
 
 Macro channels
 --------------
@@ -836,6 +846,15 @@ inputs of a 64x256 macro need 4.1 um along its 46.8 um pin edge, and the 142 to
 of 2 um and a soft keep-out on its pin side that leaves the rows to repair and
 hold buffers. The channel is at least 6 um wide, because the M5 straps are
 5.4 um apart and a narrower channel could miss both nets of the grid.
+
+The 6 um floor is wider than all three computed channels, so every pin-side
+channel is 6.05 um (6 um rounded up to whole sites). With its two halos a macro
+takes its own width plus 10.05 um of the row.
+
+The landing channel between the bank rows holds the ``land`` gate at its west
+mouth and the hub of the ``tag`` and ``spad`` branches. Its 38 rows also give
+the west to east buses 213 M4 tracks (48 nm pitch) and 160 M6 tracks (64 nm)
+beside those over the macros.
 
 Pins
 ----
@@ -865,8 +884,11 @@ Pins
      - 41
      - M5, M7
 
-The densest edge is the east, with a pin every 192 nm on average against the
-48 nm M4 and 64 nm M6 pitches.
+The densest edge is the east. Its 668 pins may use the 97.5 um between the
+core's south edge and the counter macro's halo, a pin every 146 nm on average,
+while pins two tracks apart need 96 nm on M4 and 128 nm on M6. In run
+``route_r2`` the pin placer packed them into the southern 51 um, on 428 M4 and
+240 M6 tracks.
 
 Routing
 -------
@@ -919,11 +941,12 @@ the tag table inputs. The clock tree, routing and every check that needs them
 have not been run.
 
 In the sign-off timing of the routed run ``route_r2`` the same paths failed
-setup by 38.3 ps at the slow corner on 226 endpoints, with ``spad_wr_ready``
-fanning out to the load enables of both skid entries. The scratchpad port was
-then rebuilt as the write buffer described under Data flow. In its synthesized
-netlist (``make synth``) ``spad_wr_ready`` reaches 14 flops, 7 in the port and
-7 of the aligner's stall, against 1,373 flops with the skid buffer. No layout
+setup by 38.3 ps at the slow corner on 226 endpoints (an estimate, as above),
+with ``spad_wr_ready`` fanning out to the load enables of both skid entries.
+The scratchpad port was then rebuilt as the write buffer described under Data
+flow. In its synthesized netlist (``make synth``) ``spad_wr_ready`` reaches 14
+flops, 7 in the port and 7 of the aligner's stall, against 1,373 flops with the
+skid buffer. No layout
 run has been made with the new port yet.
 
 
@@ -934,21 +957,42 @@ The grid has:
 
 * M1 and M2 rails on each row.
 * M5 straps (0.12 um) and M6 straps (0.288 um), a VDD and VSS pair every 5.4 um,
-  over cells and macros. The macros' M4 supply bars are joined by the M5 straps.
-* An M8 and M9 mesh of 1.6 um straps, a VDD and VSS pair every 10 um. M7 is left
-  to signals, so the M5 straps reach M8 through via stacks. The block's supply
-  pins are its M9 straps.
+  over cells and macros.
+* M8 straps (1.6 um), a pair every 10.8 um, placed over the gaps between the M6
+  pairs. M7 is left to signals, so each M5 strap reaches M8 through a via stack,
+  and the stack then lands on no M6 strap. Each via array of the stack has at
+  most six rows of cuts.
+* M9 straps (1.6 um), a pair every 10 um. The block's supply pins are its M9
+  straps.
+* Over each macro and its 2 um halo, M5 straps of its own every 2.7 um, which
+  cross the macro's M4 supply bars and join the M6 and M8 straps above.
+
+The default via arrays from M5 to M8 and from M8 to M9 break the deck's V6 to
+V8 spacing rules, so their cut pitch is set (78 nm and 114 nm).
 
 The parent's pads are taken as 16 um pads, with each rail's pads 50 um apart
 and one VDD and VSS pair over the landing block. Sign-off feeds each rail along
-the M9 straps under those pads.
+the M9 straps under those pads. That gives 12 VDD and 15 VSS pads over the
+block, placed as the Huron-BGE integration notes, section Power, give them.
 
 The macros are counted at 4 mW for each 64x256 and 2 mW for each register file.
 Each register file has two clock pins, so all five count as two-clock macros.
 That is 26 mW, of which the four landing macros take 16 mW on 6,224 um2, or
-2.6 W/mm2, the densest spot of the block. The specification's limit is a static
-drop of 3% on each rail. In run route_r2 it was 4.78% on VDD and 3.36% on VSS
-at the parent pads, over the limit.
+2.6 W/mm2, the densest spot of the block.
+
+The specification's limit is a static drop of 3% on each rail, which is 21 mV
+of the 0.7 V typical supply that sign-off analyzes. Sign-off's power check gave
+84.6 mW on the workload in run ``route_r2`` (typical corner, 57.5 mW of it the
+macros), so each rail carries about 121 mA. That is about 10 mA a pad on VDD and
+8 mA on VSS on average, and the grid may have about 0.17 ohm of effective
+resistance from the pads to the cells. The power figure rests on the
+typical-only SRAM views and is an estimate.
+
+Run ``route_r2`` was built with the previous grid, whose M8 straps followed the
+M9 pitch of 10 um and whose macros had no M5 straps of their own. Its drop at
+the parent pads was 4.78% on VDD and 3.36% on VSS, over the limit, and its DRC
+found 136 M6 width markers where the M5 to M8 via stacks met M6 straps. The
+present grid has not been through a drop analysis yet.
 
 
 Sizing

@@ -100,6 +100,7 @@ starting utilization of 51.9%. The die area is the value for `die_area_um2`.
 | `make check-floorplan`, `make check-floorplan-fails` | floorplan and scan targets on the placed design, and the same check on a broken copy |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make picture` | the placed layout picture |
+| `make picture-final FINAL_DEF=...` | the layout picture of a routed DEF, cells coloured by unit, into `build/layout.png` |
 | `make xcheck`, `make xcheck-fails` | four-state reset check in Icarus, and the same bench with a planted unknown |
 | `make slvt`, `make slvt-fails` | SLVT share of the repaired placement, and the same under a 1% limit |
 | `make scan cts route eco gds` | back-end stages under `build/backend`: scan stitching by location, clock tree, routing, ECO on the routed database, fill and GDS |
@@ -112,7 +113,34 @@ starting utilization of 51.9%. The die area is the value for `die_area_um2`.
 
 The test command is `bash .ci/run`.
 
-Required tools: the `signoff` command (the project's sign-off), OpenROAD with
-OpenROAD-flow-scripts and the ASAP7 platform, Yosys with `read_slang`,
-Verilator, KLayout's Python module, Python 3 with pytest, and rumur for
-`make model`.
+## Hand-off views
+
+`make handoff` builds the views from the final database into `build/handoff`,
+and reads each one back with the tool that will consume it. `make
+handoff-fails` checks that the GDS, LEF and Liberty readers refuse a copy cut
+off halfway. None of the views is committed.
+
+| View | Files | Read back by |
+|---|---|---|
+| Layout | `huron_bge.gds` | KLayout: one top cell, its box equal to the die |
+| Abstract | `huron_bge.lef`, with every occupied layer blocked | OpenROAD, with the technology LEF: outline equal to the die, every signal pin on the outline, supply pins on M9 |
+| Timing models | `huron_bge_{func,shift}_{slow,fast}.lib` | OpenSTA, linked into a parent netlist |
+| Netlist | `huron_bge.v` without fill and tap cells, `huron_bge_physical.v` with every cell and the supply pins | OpenROAD, linked to the LEFs; the first also timed with the SPEF and SDC of each mode and corner |
+| Parasitics | `huron_bge_{slow,fast}.spef`, one extraction, since the kit's rules hold one process corner | OpenROAD, with the netlist |
+| Constraints | `constraints/{func,shift}.sdc` as read, `huron_bge_{func,shift}.sdc` as OpenSTA writes them on the final database | OpenROAD, with the netlist |
+| Clock report | `clock_{slow,fast}.rpt`, insertion and skew per region and domain, port-register offsets | taken only when it ends with its verdict line |
+
+## Tools
+
+| Tool | Used for |
+|---|---|
+| `signoff` | the project's sign-off (`signoff run`) |
+| OpenROAD, with OpenSTA | every stage after synthesis, the project's own layout checks and the hand-off; standalone `sta` reads the hand-off Liberty back |
+| OpenROAD-flow-scripts, ASAP7 platform | synthesis, the cell libraries, LEFs and SRAM macro views (`FLOW_HOME`, default `/opt/orfs/flow`) |
+| Yosys with `read_slang` | synthesis from SystemVerilog, and Verilog models of the Liberty cells for the netlist simulations |
+| KLayout | GDS merge in the finish stage; its Python module (`PYTHON_EXE`) draws the layout pictures and reads the hand-off GDS back |
+| Icarus Verilog | the four-state reset check (`make xcheck`) |
+| Verilator | the scan shift simulation and the activity for idle power |
+| Python 3 with pytest | the reference model and its tests (`make pytest`) |
+| Rumur, with gcc | the Murphi models (`make model`, Debian package `rumur`) |
+| GNU make, `taskset`, GNU `time` | the build rules |
