@@ -3,6 +3,7 @@ set platform $::env(PLATFORM_DIR)
 set database $::env(CLOCK_DB)
 set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
 set report_file [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : ""}]
+set port_file [expr {[info exists ::env(CLOCK_PORT_LIST)] ? $::env(CLOCK_PORT_LIST) : ""}]
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -100,7 +101,7 @@ foreach pin [all_registers -clock_pins] {
   }
   set region [expr {$clock eq "core_clk" ? [region_of [sta::sta_to_db_pin $pin]] : "all"}]
   set macro [[$inst getMaster] isBlock]
-  lappend rows [list $clock $region $macro [expr {($late + $early) / 2.0}] $name]
+  lappend rows [list $clock $region $macro [expr {($late + $early) / 2.0}] $name [$inst getName]]
 }
 
 # SUMMARY
@@ -164,6 +165,69 @@ foreach clock {core_clk cfg_clk tile_clk} {
     lassign $row clock region macro time name
     lappend lines [format "  %-9s %-8s %8.1f  %s" $clock $region $time $name]
   }
+}
+
+# PORT REGISTERS
+# Registers one timing stage from a port with a budget, against the mean
+# arrival that the port budgets count from. Clock gate enables are left out.
+# The offsets are reported only, since sign-off judges them.
+set sink_of {}
+foreach row $rows {
+  dict set sink_of [lindex $row 5] $row
+}
+set means {}
+foreach clock {core_clk cfg_clk tile_clk} {
+  dict set means $clock [mean_clock_arrival $clock]
+}
+
+set interfaces {
+  flit {flit_*}
+  spad {spad_wr_*}
+  tile {tile_desc_* tile_cpl_*}
+  axil {axil_*}
+  scan {scan_in* scan_out*}
+}
+set listing {}
+lappend lines "" "port registers, offset from the mean arrival of their clock, ps"
+lappend lines [format "%-9s %-9s %-9s %9s %6s %8s %8s" interface direction clock registers macros min max]
+dict for {interface patterns} $interfaces {
+  foreach direction {input output} {
+    set ports [get_ports -quiet $patterns -filter "direction == $direction"]
+    if {![llength $ports]} {
+      continue
+    }
+    if {$direction eq "input"} {
+      set cells [get_fanout -from $ports -endpoints_only -only_cells -trace_arcs enabled]
+    } else {
+      set cells [get_fanin -to $ports -startpoints_only -only_cells -trace_arcs enabled]
+    }
+    set offsets {}
+    foreach cell $cells {
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL" || ![dict exists $sink_of [$inst getName]]} {
+        continue
+      }
+      lassign [dict get $sink_of [$inst getName]] clock region macro time
+      set offset [expr {$time - [dict get $means $clock]}]
+      dict lappend offsets $clock [list $offset $macro]
+      lappend listing [format "%-9s %-9s %-9s %8.1f  %s" $interface $direction $clock $offset [get_full_name $cell]]
+    }
+    dict for {clock members} $offsets {
+      set values [lmap member $members {lindex $member 0}]
+      set macros [llength [lsearch -all -index 1 $members 1]]
+      lappend lines [format "%-9s %-9s %-9s %9d %6d %8.1f %8.1f" $interface $direction $clock \
+        [llength $members] $macros [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+  }
+}
+lappend lines "mean arrival: [join [lmap clock [dict keys $means] {format "%s %.1f" $clock [dict get $means $clock]}] {, }]"
+
+if {$port_file ne ""} {
+  set channel [open $port_file w]
+  puts $channel "port register offsets at the $corner corner, ps"
+  puts $channel [format "%-9s %-9s %-9s %8s  %s" interface direction clock offset register]
+  puts $channel [join $listing \n]
+  close $channel
 }
 
 lappend lines ""
