@@ -21,6 +21,10 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
+# Flops keep the names of their array elements, so that the proof against the
+# RTL pairs them.
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_names.tcl
+
 # MACROS
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                          $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \

@@ -39,7 +39,7 @@ TIMED_TCL := $(OPEN_TCL) $(FLOW_ROOT)/constraints/func.sdc
 # SYNTHESIS
 synth: $(RESULTS)/1_synth.odb
 
-$(RESULTS)/1_synth.odb: $(RTL_FILES) $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/constraints/func.sdc
+$(RESULTS)/1_synth.odb: $(RTL_FILES) $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/synth_names.tcl $(FLOW_ROOT)/constraints/func.sdc
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(RESULTS)
 	rm -f $(ORFS_RESULTS)/1_*
 	/usr/bin/time -f 'elapsed %e s, peak memory %M kB' $(ORFS_MAKE) synth > $(FLOW_BUILD)/logs/synth.log 2>&1 \

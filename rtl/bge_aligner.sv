@@ -231,21 +231,20 @@ module bge_aligner (
   end
 
   // The staged beat takes its source from a registered one-hot select, holding included,
-  // so no control decode sits in front of its 512-bit fanout.
+  // so no control decode sits in front of its 512-bit fanout. A line buffer is released
+  // when its beat 1 is staged.
   logic [4:0] beat_select;          // hold, beat 0 of buffer 0 or 1, beat 1 of buffer 0 or 1
+
+  assign buffer_release = beat_select[4:3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      load           <= 1'b1;
-      stage_load     <= 1'b1;
-      buffer_release <= '0;
-      beat_select    <= 5'b00001;
+      load        <= 1'b1;
+      stage_load  <= 1'b1;
+      beat_select <= 5'b00001;
     end else begin
       load       <= load_next;
       stage_load <= stage_load_next;
-      for (int b = 0; b < 2; b++) begin
-        buffer_release[b] <= stage_load_next && phase_next && head_next == 1'(b);
-      end
       beat_select[0] <= !stage_load_next;
       beat_select[1] <= stage_load_next && !phase_next && !head_next;
       beat_select[2] <= stage_load_next && !phase_next && head_next;

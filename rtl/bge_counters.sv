@@ -354,16 +354,20 @@ module bge_counters (
   // The lowest set bit above the last one served, else the lowest set bit below it,
   // else that bit again once its event has left. The base is kept decoded in flops,
   // and each group's summary is registered from the next map, so the search starts
-  // from flops on both sides. Only the base group is searched live.
+  // from flops on both sides. Only the base group is searched live. Position 1 is
+  // above the base exactly when the base is position 0, so the above masks take that
+  // bit from the hot vectors, and position 0 is never above.
   logic [255:0] pending_next;
   logic [15:0]  group_any;
   logic [3:0]   group_first [16];
   logic [15:0]  base_group_hot;
   logic [15:0]  base_bit_hot;
-  logic [15:0]  base_bits_above;
+  logic [15:2]  base_bits_above;
   logic [15:0]  base_bits_below;
-  logic [15:0]  base_groups_above;
+  logic [15:2]  base_groups_above;
   logic [15:0]  base_groups_below;
+  logic [15:0]  next_bits_above;
+  logic [15:0]  next_groups_above;
   logic [15:0]  base_group_bits;
   logic [15:0]  bits_above;
   logic [15:0]  bits_below;
@@ -380,9 +384,9 @@ module bge_counters (
       base_group_bits = base_group_bits | (pending[16 * g +: 16] & {16{base_group_hot[g]}});
   end
 
-  assign bits_above = base_group_bits & base_bits_above;
+  assign bits_above = base_group_bits & {base_bits_above, base_bit_hot[0], 1'b0};
   assign bits_below = base_group_bits & base_bits_below;
-  assign groups_above = group_any & base_groups_above;
+  assign groups_above = group_any & {base_groups_above, base_group_hot[0], 1'b0};
   assign groups_below = group_any & base_groups_below;
   assign base_again = ~held_valid & (|(base_group_bits & base_bit_hot));
 
@@ -398,6 +402,9 @@ module bge_counters (
     else
       next_counter = held_counter;
   end
+
+  assign next_bits_above = above_of_16(next_counter[3:0]);
+  assign next_groups_above = above_of_16(next_counter[7:4]);
 
   assign move = ((|bits_above) | (|groups_above) | (|groups_below) | (|bits_below) | base_again)
               & events_enable & (~held_valid | event_fire);
@@ -430,10 +437,10 @@ module bge_counters (
         held_counter <= next_counter;
         base_group_hot <= 16'd1 << next_counter[7:4];
         base_bit_hot <= 16'd1 << next_counter[3:0];
-        base_bits_above <= above_of_16(next_counter[3:0]);
-        base_bits_below <= ~above_of_16(next_counter[3:0]) & ~(16'd1 << next_counter[3:0]);
-        base_groups_above <= above_of_16(next_counter[7:4]);
-        base_groups_below <= ~above_of_16(next_counter[7:4]) & ~(16'd1 << next_counter[7:4]);
+        base_bits_above <= next_bits_above[15:2];
+        base_bits_below <= ~next_bits_above & ~(16'd1 << next_counter[3:0]);
+        base_groups_above <= next_groups_above[15:2];
+        base_groups_below <= ~next_groups_above & ~(16'd1 << next_counter[7:4]);
       end
     end
   end

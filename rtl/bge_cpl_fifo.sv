@@ -21,8 +21,11 @@ module bge_cpl_fifo (
   endfunction
 
   logic [7:0] entry [8];            // written on core_clk, read on tile_clk
-  logic [3:0] write_gray;           // core_clk, crosses to tile_clk
+  logic [2:0] write_gray;           // core_clk, crosses to tile_clk below write_ptr[3]
   logic [3:0] read_gray;            // tile_clk, crosses to core_clk_free
+
+  // A binary pointer and its Gray code have the same top bit, so each pointer keeps
+  // that bit in one flop only.
 
   // CORE SIDE
 
@@ -39,7 +42,7 @@ module bge_cpl_fifo (
     .q   (read_gray_core)
   );
 
-  assign wr_ready = core_rst_n & (write_gray != (read_gray_core ^ 4'b1100));
+  assign wr_ready = core_rst_n & ({write_ptr[3], write_gray} != (read_gray_core ^ 4'b1100));
   assign write_fire = wr_valid & wr_ready;
   assign write_ptr_next = write_ptr + 4'd1;
 
@@ -49,7 +52,7 @@ module bge_cpl_fifo (
       write_gray <= '0;
     end else if (write_fire) begin
       write_ptr <= write_ptr_next;
-      write_gray <= to_gray(write_ptr_next);
+      write_gray <= 3'(to_gray(write_ptr_next));
     end
   end
 
@@ -60,7 +63,7 @@ module bge_cpl_fifo (
 
   // TILE SIDE
 
-  logic [3:0] read_ptr;
+  logic [2:0] read_ptr;             // below read_gray[3]
   logic [3:0] read_ptr_next;
   logic [3:0] write_gray_tile;
   logic       stored;
@@ -70,7 +73,7 @@ module bge_cpl_fifo (
 
   bge_sync #(.WIDTH(4)) u_sync_write (
     .clk (tile_clk),
-    .d   (write_gray),
+    .d   ({write_ptr[3], write_gray}),
     .q   (write_gray_tile)
   );
 
@@ -78,7 +81,7 @@ module bge_cpl_fifo (
   // The head entry moves into flops so that the tile ports are driven from tile_clk flops.
   assign stored = read_gray != write_gray_tile;
   assign load = stored & (~out_valid | tile_cpl_ready);
-  assign read_ptr_next = read_ptr + 4'd1;
+  assign read_ptr_next = {read_gray[3], read_ptr} + 4'd1;
 
   always_ff @(posedge tile_clk) begin
     if (!tile_rst_n) begin
@@ -87,7 +90,7 @@ module bge_cpl_fifo (
       out_valid <= 1'b0;
     end else begin
       if (load) begin
-        read_ptr <= read_ptr_next;
+        read_ptr <= 3'(read_ptr_next);
         read_gray <= to_gray(read_ptr_next);
       end
 
@@ -102,7 +105,7 @@ module bge_cpl_fifo (
     if (!tile_rst_n)
       out_counter <= '0;
     else if (load)
-      out_counter <= entry[read_ptr[2:0]];
+      out_counter <= entry[read_ptr];
   end
 
   assign tile_cpl_valid = out_valid & tile_rst_n;

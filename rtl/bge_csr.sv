@@ -111,8 +111,7 @@ module bge_csr (
   logic [31:0] finish_value;
   logic [1:0]  response;
   logic [31:0] read_value;
-  logic        awready_q;
-  logic        wready_q;
+  logic        write_ready_q;        // address and data are taken together
   logic        arready_q;
   logic        bvalid_q;
   logic        rvalid_q;
@@ -152,8 +151,7 @@ module bge_csr (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      awready_q <= 1'b0;
-      wready_q <= 1'b0;
+      write_ready_q <= 1'b0;
       arready_q <= 1'b0;
       bvalid_q <= 1'b0;
       rvalid_q <= 1'b0;
@@ -164,8 +162,7 @@ module bge_csr (
       case (state)
         IDLE: begin
           if (axil_awvalid & axil_wvalid) begin
-            awready_q <= 1'b1;
-            wready_q <= 1'b1;
+            write_ready_q <= 1'b1;
             state <= WRITE_TAKE;
           end else if (axil_arvalid) begin
             arready_q <= 1'b1;
@@ -174,8 +171,7 @@ module bge_csr (
         end
 
         WRITE_TAKE: begin
-          awready_q <= 1'b0;
-          wready_q <= 1'b0;
+          write_ready_q <= 1'b0;
           state <= DECODE;
         end
 
@@ -256,8 +252,8 @@ module bge_csr (
   assign core_req_wdata = wdata;
 
   // The handshake outputs are masked with the reset so that they fall in its first cycle.
-  assign axil_awready = awready_q & rst_n;
-  assign axil_wready = wready_q & rst_n;
+  assign axil_awready = write_ready_q & rst_n;
+  assign axil_wready = write_ready_q & rst_n;
   assign axil_arready = arready_q & rst_n;
   assign axil_bvalid = bvalid_q & rst_n;
   assign axil_rvalid = rvalid_q & rst_n;

@@ -38,7 +38,10 @@ module bge_desc_fifo (
   endfunction
 
   logic [6:0]   free_gray;          // core_clk, crosses to tile_clk
-  logic [6:0]   write_gray;         // tile_clk, crosses to core_clk_free
+  logic [5:0]   write_gray;         // tile_clk, crosses to core_clk_free below write_ptr[6]
+
+  // A binary pointer and its Gray code have the same top bit, so each pointer keeps
+  // that bit in one flop only.
 
   logic         read_enable;
   logic [5:0]   read_address;
@@ -77,7 +80,7 @@ module bge_desc_fifo (
   assign write_ptr_next = write_ptr + 7'd1;
   assign full_gray = free_gray_tile ^ 7'b1100000;
   assign full_if_write = to_gray(write_ptr_next) == full_gray;
-  assign full_if_hold = write_gray == full_gray;
+  assign full_if_hold = {write_ptr[6], write_gray} == full_gray;
 
   always_ff @(posedge tile_clk) begin
     if (!tile_rst_n) begin
@@ -87,7 +90,7 @@ module bge_desc_fifo (
     end else begin
       if (write_fire) begin
         write_ptr <= write_ptr_next;
-        write_gray <= to_gray(write_ptr_next);
+        write_gray <= 6'(to_gray(write_ptr_next));
       end
 
       ready_q <= accept_tile & ~(write_fire ? full_if_write : full_if_hold);
@@ -127,7 +130,7 @@ module bge_desc_fifo (
 
   bge_sync #(.WIDTH(7)) u_sync_write (
     .clk (core_clk_free),
-    .d   (write_gray),
+    .d   ({write_ptr[6], write_gray}),
     .q   (write_gray_core)
   );
 
@@ -147,7 +150,7 @@ module bge_desc_fifo (
   logic [6:0]   count_ptr;          // next entry to read for its count
   logic [6:0]   counted_ptr;        // entries whose count was taken
   logic [6:0]   split_ptr;          // next entry to read for the splitter
-  logic [6:0]   free_ptr;           // entries taken by the splitter
+  logic [5:0]   free_ptr;           // entries taken by the splitter, below free_gray[6]
   logic [6:0]   free_ptr_next;
   logic [1:0]   count_inflight;
   logic [1:0]   split_inflight;
@@ -173,7 +176,7 @@ module bge_desc_fifo (
 
   assign count_accept = cnt_valid & cnt_ready;
   assign desc_accept = desc_valid & desc_ready;
-  assign free_ptr_next = free_ptr + {6'd0, desc_accept};
+  assign free_ptr_next = {free_gray[6], free_ptr} + {6'd0, desc_accept};
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -191,7 +194,7 @@ module bge_desc_fifo (
       count_ptr <= count_ptr + {6'd0, read_count};
       counted_ptr <= counted_ptr + {6'd0, count_accept};
       split_ptr <= split_ptr + {6'd0, read_split};
-      free_ptr <= free_ptr_next;
+      free_ptr <= 6'(free_ptr_next);
       free_gray <= to_gray(free_ptr_next);
       count_inflight <= count_inflight + {1'b0, read_count} - {1'b0, count_accept};
       split_inflight <= split_inflight + {1'b0, read_split} - {1'b0, desc_accept};

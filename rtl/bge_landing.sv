@@ -381,12 +381,14 @@ module bge_landing (
 
   // LINE BUFFER HANDSHAKE
 
+  // The tag entry of a pick is read in the cycle of its second bank read.
+  assign line_read_valid  = second_read;
+  assign line_read_buffer = read_buffer;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       target             <= 1'b0;
       buffer_full        <= '0;
-      line_read_valid    <= 1'b0;
-      line_read_buffer   <= 1'b0;
       line_read_continue <= 1'b0;
       bank0_capture      <= '0;
       bank1_capture      <= '0;
@@ -397,9 +399,7 @@ module bge_landing (
       for (int b = 0; b < 2; b++) begin
         buffer_full[b] <= (pick && target == 1'(b)) || (buffer_full[b] && !buffer_release[b]);
       end
-      line_read_valid <= pick;
       if (pick) begin
-        line_read_buffer   <= target;
         line_read_continue <= pick_continue;
       end
       for (int b = 0; b < 2; b++) begin
@@ -411,13 +411,7 @@ module bge_landing (
 
   // TAG FREE
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      free_valid <= 1'b0;
-    end else begin
-      free_valid <= pick;
-    end
-  end
+  assign free_valid = second_read;
 
   always_ff @(posedge clk) begin
     if (pick) begin
@@ -491,8 +485,8 @@ module bge_landing (
       line_landed    <= beat1;
       stray          <= stray_free;
       land_busy      <= in_valid || await_beat1 || |occupied || credit_count != '0
-                     || flit_rsp_credit || line_landed || stray || free_valid
-                     || line_read_valid || |bank0_capture || |bank1_capture
+                     || flit_rsp_credit || line_landed || stray || second_read
+                     || |bank0_capture || |bank1_capture
                      || (credit_start && !credit_started);
       land_wake_spad <= in_valid || await_beat1 || |occupied
                      || line_read_valid || |bank0_capture || |bank1_capture;

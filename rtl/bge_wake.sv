@@ -4,8 +4,7 @@ module bge_wake (
 
   // RESETS REACHING THE REGIONS
   input  logic core_rst_n,
-  input  logic desc_core_rst_n,
-  input  logic cpl_core_rst_n,
+  input  logic fifo_rst_n,
 
   // REQ
   input  logic desc_not_empty,
@@ -40,21 +39,17 @@ module bge_wake (
   // flops leave reset before the gate can close.
 
   logic [1:0] core_after;
-  logic [1:0] desc_after;
-  logic [1:0] cpl_after;
+  logic [1:0] fifo_after;
   logic       core_reset;
-  logic       desc_reset;
-  logic       cpl_reset;
+  logic       fifo_reset;
 
   always_ff @(posedge clk) begin
     core_after <= {core_after[0], ~core_rst_n};
-    desc_after <= {desc_after[0], ~desc_core_rst_n};
-    cpl_after <= {cpl_after[0], ~cpl_core_rst_n};
+    fifo_after <= {fifo_after[0], ~fifo_rst_n};
   end
 
   assign core_reset = ~core_rst_n | (|core_after);
-  assign desc_reset = ~desc_core_rst_n | (|desc_after);
-  assign cpl_reset = ~cpl_core_rst_n | (|cpl_after);
+  assign fifo_reset = ~fifo_rst_n | (|fifo_after);
 
   // REGION TERMS
   // tag exchanges handshakes with every other region, so it runs whenever any of them does.
@@ -68,10 +63,10 @@ module bge_wake (
   logic spad_term;
   logic tag_term;
 
-  assign req_term = core_reset | desc_reset | stop_contexts | desc_not_empty | splitter_busy | request_held;
+  assign req_term = core_reset | fifo_reset | stop_contexts | desc_not_empty | splitter_busy | request_held;
   assign land_term = core_reset | flit_rsp_valid | beat_seen | land_busy | spad_busy | credit_wake;
   assign spad_term = core_reset | spad_busy | land_wake_spad;
-  assign tag_term = req_term | land_term | spad_term | cpl_reset | counters_busy | pending_any
+  assign tag_term = req_term | land_term | spad_term | fifo_reset | counters_busy | pending_any
                   | csr_request | csr_busy | sequence_wake;
 
   logic enable_land_q;

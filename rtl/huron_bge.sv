@@ -97,16 +97,15 @@ module huron_bge #(
 
   // RESET SYNCHRONIZERS
   // Both halves of each two-clock FIFO take the AND of the core and tile resets, so
-  // that either reset clears both pointers.
+  // that either reset clears both pointers. The two FIFOs share one synchronizer in
+  // each clock.
 
   logic fifo_rst_in_n;
   logic core_rst_sync_n;
   logic cfg_rst_sync_n;
   logic tile_rst_core_n;                // tile reset seen on core_clk
-  logic desc_tile_rst_n;
-  logic desc_core_rst_n;
-  logic cpl_core_rst_n;
-  logic cpl_tile_rst_n;
+  logic fifo_tile_rst_n;
+  logic fifo_core_rst_n;
 
   assign fifo_rst_in_n = core_rst_n & tile_rst_n;
 
@@ -131,32 +130,18 @@ module huron_bge #(
     .rst_n     (tile_rst_core_n)
   );
 
-  bge_rst_sync u_rst_desc_tile (
+  bge_rst_sync u_rst_fifo_tile (
     .clk       (tile_clk_root),
     .rst_in_n  (fifo_rst_in_n),
     .test_mode (test_mode),
-    .rst_n     (desc_tile_rst_n)
+    .rst_n     (fifo_tile_rst_n)
   );
 
-  bge_rst_sync u_rst_desc_core (
+  bge_rst_sync u_rst_fifo_core (
     .clk       (core_clk_free),
     .rst_in_n  (fifo_rst_in_n),
     .test_mode (test_mode),
-    .rst_n     (desc_core_rst_n)
-  );
-
-  bge_rst_sync u_rst_cpl_core (
-    .clk       (core_clk_free),
-    .rst_in_n  (fifo_rst_in_n),
-    .test_mode (test_mode),
-    .rst_n     (cpl_core_rst_n)
-  );
-
-  bge_rst_sync u_rst_cpl_tile (
-    .clk       (tile_clk_root),
-    .rst_in_n  (fifo_rst_in_n),
-    .test_mode (test_mode),
-    .rst_n     (cpl_tile_rst_n)
+    .rst_n     (fifo_core_rst_n)
   );
 
   // REGIONAL CLOCK GATES
@@ -242,13 +227,13 @@ module huron_bge #(
 
   bge_desc_fifo u_desc_fifo (
     .tile_clk        (tile_clk_root),
-    .tile_rst_n      (desc_tile_rst_n),
+    .tile_rst_n      (fifo_tile_rst_n),
     .tile_desc_valid (tile_desc_valid),
     .tile_desc_ready (tile_desc_ready),
     .tile_desc_data  (tile_desc_data),
     .core_clk_free   (core_clk_free),
     .core_clk        (clk_req),
-    .core_rst_n      (desc_core_rst_n),
+    .core_rst_n      (fifo_core_rst_n),
     .core_accept     (core_accept),
     .not_empty       (desc_not_empty),
     .cnt_valid       (cnt_valid),
@@ -502,12 +487,12 @@ module huron_bge #(
   bge_cpl_fifo u_cpl_fifo (
     .core_clk_free    (core_clk_free),
     .core_clk         (clk_tag),
-    .core_rst_n       (cpl_core_rst_n),
+    .core_rst_n       (fifo_core_rst_n),
     .wr_valid         (evt_valid),
     .wr_ready         (evt_ready),
     .wr_counter       (evt_counter),
     .tile_clk         (tile_clk_root),
-    .tile_rst_n       (cpl_tile_rst_n),
+    .tile_rst_n       (fifo_tile_rst_n),
     .tile_cpl_valid   (tile_cpl_valid),
     .tile_cpl_ready   (tile_cpl_ready),
     .tile_cpl_counter (tile_cpl_counter)
@@ -617,8 +602,7 @@ module huron_bge #(
   bge_wake u_wake (
     .clk             (core_clk_free),
     .core_rst_n      (core_rst_sync_n),
-    .desc_core_rst_n (desc_core_rst_n),
-    .cpl_core_rst_n  (cpl_core_rst_n),
+    .fifo_rst_n      (fifo_core_rst_n),
     .desc_not_empty  (desc_not_empty),
     .splitter_busy   (splitter_busy),
     .request_held    (flit_req_valid),
