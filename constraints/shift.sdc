@@ -3,6 +3,11 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
+# scan_clk reaches the flops through the core_clk, cfg_clk and tile_clk
+# trees, which are built to one insertion. Paths between flops of different
+# functional clocks, such as the synchronizers' first stages, then see no
+# more skew than paths inside one tree, and take no exception.
+
 # MODE
 # Scan shift: test_mode puts scan_clk on every root mux, opens the four gates
 # and bypasses the reset synchronizers, and scan_en selects the scan inputs.
@@ -34,22 +39,20 @@ set_output_delay {*}$scan_outside -max 3000 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 
 # FUNCTIONAL PORTS
-# The tester drives the functional inputs on scan_clk with the scan ports'
-# budget. The functional outputs are not strobed during shift and get a
-# nominal 100 ps, which leaves the test-mode reset paths to them inside the
-# 800 ps reset bound.
+# The tester drives and strobes the functional ports on scan_clk with the
+# scan ports' budget.
 set data_ports {flit_* spad_wr_* tile_desc_* tile_cpl_* axil_*}
 set data_inputs [get_ports $data_ports -filter "direction == input"]
 set data_outputs [get_ports $data_ports -filter "direction == output"]
 set_input_delay {*}$scan_outside -max 3000 $data_inputs
 set_input_delay {*}$scan_outside -min 0 $data_inputs
-set_output_delay {*}$scan_outside -max 100 $data_outputs
+set_output_delay {*}$scan_outside -max 3000 $data_outputs
 set_output_delay {*}$scan_outside -min 0 $data_outputs
 
 # RESETS
+# In test the tester drives the resets on scan_clk, and the synchronizer
+# bypass takes them straight to the clear pins. They are timed as scan_clk
+# inputs, with recovery and removal at those pins.
 set resets [get_ports {core_rst_n cfg_rst_n tile_rst_n}]
-
-# Resets stay asynchronous in test, and reach the registers straight through
-# the synchronizer bypass. They keep the functional bound and no hold check.
-set_max_delay 800 -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets
+set_input_delay {*}$scan_outside -max 3000 $resets
+set_input_delay {*}$scan_outside -min 0 $resets

@@ -33,7 +33,7 @@ endef
 OPEN_TCL := $(BACKEND_ROOT)/flow/open.tcl
 FUNC_SDC := $(BACKEND_ROOT)/constraints/func.sdc
 
-.PHONY: backend-input scan cts route eco gds clock-report clock-report-fails
+.PHONY: backend-input scan cts shift-repair route eco gds clock-report clock-report-fails
 .DELETE_ON_ERROR:
 
 # INPUT
@@ -57,10 +57,17 @@ cts: $(BACKEND_RESULTS)/8_cts.odb
 $(BACKEND_RESULTS)/8_cts.odb: $(BACKEND_RESULTS)/7_scan.odb $(BACKEND_ROOT)/flow/cts.tcl $(OPEN_TCL) $(FUNC_SDC)
 	$(call backend_stage,cts,$(STAGE_THREADS),$(STAGE_CPUS))
 
+# SHIFT-MODE HOLD
+shift-repair: $(BACKEND_RESULTS)/8_shift.odb
+
+$(BACKEND_RESULTS)/8_shift.odb: $(BACKEND_RESULTS)/8_cts.odb $(BACKEND_ROOT)/flow/shift_repair.tcl $(OPEN_TCL) \
+		$(BACKEND_ROOT)/constraints/shift.sdc
+	$(call backend_stage,shift_repair,$(STAGE_THREADS),$(STAGE_CPUS))
+
 # ROUTING
 route: $(BACKEND_RESULTS)/9_route.odb
 
-$(BACKEND_RESULTS)/9_route.odb: $(BACKEND_RESULTS)/8_cts.odb $(BACKEND_ROOT)/flow/route.tcl $(OPEN_TCL) $(FUNC_SDC)
+$(BACKEND_RESULTS)/9_route.odb: $(BACKEND_RESULTS)/8_shift.odb $(BACKEND_ROOT)/flow/route.tcl $(OPEN_TCL) $(FUNC_SDC)
 	$(call backend_stage,route,$(ROUTE_THREADS),$(ROUTE_CPUS))
 
 # ECO
@@ -86,7 +93,7 @@ CLOCK_REPORT_RUN = $(BACKEND_ENV) CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) 
 	taskset -c $(STAGE_CPUS) openroad -exit -no_init -threads $(STAGE_THREADS) $(BACKEND_ROOT)/scripts/clock_report.tcl
 
 clock-report:
-	@mkdir -p $(BACKEND_REPORTS)
+	@mkdir -p $(BACKEND_REPORTS) $(BACKEND_LOGS)
 	status=0; \
 	for corner in slow fast; do \
 		CLOCK_CORNER=$$corner CLOCK_REPORT=$(BACKEND_REPORTS)/clock_$$corner.rpt $(CLOCK_REPORT_RUN) \

@@ -56,7 +56,9 @@ proc buffer {net load_iterms cell point name} {
 
 # CLOCK WIRE ESTIMATE
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
-# to M7, where M5's 19 ohm/um is the nearer figure.
+# to M7, where M5's 19 ohm/um is the nearer figure. A tree built to a lower
+# figure came out 30 ps slower in its own estimate, so the estimate stays and
+# the aim below allows for its error instead.
 set_wire_rc -clock -layer M5
 
 # ROOT MUXES AND GATES
@@ -214,8 +216,18 @@ clock_tree_synthesis -clk_nets [dict keys $zone_clock] \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_levels 2 -sink_clustering_size 30 -sink_clustering_max_diameter 50
 
+# A zone of a few sinks gets no tree, so its driver goes beside them. Left at
+# the hub, one drove a single flop 100 um away at 98 ps of slew.
 dict for {net point} $zone_point {
   set driver [[[$block findNet $net] getFirstOutput] getInst]
+  set sinks [loads [$block findNet $net]]
+  set treeless [expr {[llength [lsearch -all -glob [lmap iterm $sinks {[[$iterm getInst] getMaster] getName}] BUF*]] == 0}]
+  if {$treeless && [llength $sinks] < 4} {
+    set point [list \
+      [expr {[tcl::mathop::+ {*}[lmap iterm $sinks {lindex [location [$iterm getInst]] 0}]] / [llength $sinks]}] \
+      [expr {[tcl::mathop::+ {*}[lmap iterm $sinks {lindex [location [$iterm getInst]] 1}]] / [llength $sinks]}]]
+    dict set zone_point $net $point
+  }
   lassign $point x y
   $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
 }
@@ -296,7 +308,10 @@ estimate_parasitics -placement
 # BALANCE
 # Each zone is padded with delay buffers ahead of its driver, up to the aim or
 # to the latest zone of its group where that is later. cfg_clk is balanced
-# with core_clk, since paths between them are timed. Arrivals here are the
+# with core_clk, since paths between them are timed. tile_clk is brought to
+# the same aim, because in shift scan_clk drives all three trees, and the
+# completion FIFO's synchronizer then missed hold by 138 ps behind a tile tree
+# 130 ps shorter than the core tree. Arrivals here are the
 # slow corner's late ones, 5% above the mid arrival that the budgets use.
 proc sinks_below {net} {
   set sinks {}
@@ -316,7 +331,9 @@ proc mean_arrival {net} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-set aim [expr {315.0 * 1.05}]
+# On the extracted clock nets of route_r2 the sinks arrived 8 ps before this
+# estimate on average, so the aim is 8 ps above the window's middle.
+set aim [expr {323.0 * 1.05}]
 set pad_delay 25.0
 
 # A zone that the tree cannot bring inside the window holds the others within
@@ -333,11 +350,12 @@ for {set round 1} {$round <= 2} {incr round} {
   dict for {group members} $means {
     if {$round == 1} {
       set latest [tcl::mathfunc::max {*}[dict values $members]]
-      set group_target($group) [expr {$group eq "tile" ? $latest : max($aim, $latest - $spread)}]
+      set group_target($group) [expr {$group eq "tile" ? max($aim, $latest) : max($aim, $latest - $spread)}]
     }
     set target $group_target($group)
     dict for {net mean} $members {
-      set pads [expr {int(($target - $mean) / $pad_delay + 0.5)}]
+      # The second round rounds down, so that no zone ends above the aim.
+      set pads [expr {int(($target - $mean) / $pad_delay + ($round == 1 ? 0.5 : 0.0))}]
       puts [format "round %d  %-30s mean %6.1f ps  target %6.1f ps  pads %d" $round $net $mean $target $pads]
       set driver [[[$block findNet $net] getFirstOutput] getInst]
       for {set i 0} {$i < $pads} {incr i} {
@@ -352,9 +370,11 @@ for {set round 1} {$round <= 2} {incr round} {
 # FLOOR
 # The tree builder hangs a few sinks on buffers high in their tree, and those
 # arrive well ahead of their zone. Each core_clk or cfg_clk sink, macros
-# included, more than half a pad under the floor gets pads of its own in front
-# of its clock pin.
-set floor [expr {292.0 * 1.05}]
+# included, more than 5 ps under the floor gets pads of its own in front of
+# its clock pin. The floor is 20 ps above the window's lower edge, which
+# covers the routed arrivals of route_r2, up to 15 ps before the estimate in
+# the landing region.
+set floor [expr {300.0 * 1.05}]
 set floor_sinks {}
 dict for {net clock} $zone_clock {
   if {$clock ne "tile_clk"} {
@@ -364,7 +384,7 @@ dict for {net clock} $zone_clock {
 set floor_pads 0
 foreach iterm $floor_sinks {
   set arrival [get_property [sta_pin $iterm] arrival_max_rise]
-  set pads [expr {int(($floor - $arrival) / $pad_delay + 0.5)}]
+  set pads [expr {int(ceil(($floor - $arrival - 5.0) / $pad_delay))}]
   for {set i 0} {$i < $pads} {incr i} {
     buffer [$iterm getNet] [list $iterm] BUFx4_ASAP7_75t_L [location [$iterm getInst]] clock_floor
     incr floor_pads

@@ -13,7 +13,11 @@ foreach port {test_mode scan_en} {
 }
 
 # DESIGN RULES
-repair_design
+# Routed nets came out up to 22% above their placement estimate, and six nets
+# of route_r2 (three buffer trees of 53 to 98 loads and three flop outputs
+# across the landing block) ended over the 320 ps slew limit. The repair
+# keeps a quarter of the limit in hand.
+repair_design -slew_margin 25 -cap_margin 10
 
 # SETUP
 estimate_parasitics -placement

@@ -1,5 +1,5 @@
 source $::env(PROJECT_DIR)/flow/open.tcl
-open_stage 8_cts
+open_stage 8_shift
 free_scan_enable
 
 proc slack_summary {label} {
@@ -46,6 +46,7 @@ read_budgets
 set summary [slack_summary "global route"]
 
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement

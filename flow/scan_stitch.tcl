@@ -252,7 +252,7 @@ puts [join $report \n]
 # The holds are lifted here, so that both nets get buffer trees.
 unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 25 -cap_margin 10
 report_check_types -max_slew -max_capacitance -violators
 
 # LEGALIZATION

@@ -40,6 +40,12 @@ driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "*_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*_rst_n"
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
@@ -54,7 +60,7 @@ driver = "BUFx2_ASAP7_75t_R"
 name = "flit_*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
-output_ns = [0.0, 0.1]
+output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -62,7 +68,7 @@ load_ff = 5
 name = "spad_wr_*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
-output_ns = [0.0, 0.1]
+output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -70,7 +76,7 @@ load_ff = 5
 name = "tile_desc_*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
-output_ns = [0.0, 0.1]
+output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -78,7 +84,7 @@ load_ff = 5
 name = "tile_cpl_*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
-output_ns = [0.0, 0.1]
+output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -86,7 +92,7 @@ load_ff = 5
 name = "axil_*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
-output_ns = [0.0, 0.1]
+output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
