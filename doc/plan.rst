@@ -532,30 +532,21 @@ stay timed through a reset.
      - ``tile_rst_n``
      - core
      - starts tile-reset recovery
-   * - ``u_rst_desc_tile``
+   * - ``u_rst_fifo_tile``
      - ``core_rst_n`` and ``tile_rst_n``
      - tile
-     - descriptor FIFO write side
-   * - ``u_rst_desc_core``
+     - descriptor FIFO write side, completion FIFO read side
+   * - ``u_rst_fifo_core``
      - ``core_rst_n`` and ``tile_rst_n``
      - core
-     - descriptor FIFO read side
-   * - ``u_rst_cpl_core``
-     - ``core_rst_n`` and ``tile_rst_n``
-     - core
-     - completion FIFO write side
-   * - ``u_rst_cpl_tile``
-     - ``core_rst_n`` and ``tile_rst_n``
-     - tile
-     - completion FIFO read side
+     - descriptor FIFO read side, completion FIFO write side
 
 Each FIFO half is reset by the AND of both raw resets, so both pointers, their
 synchronizers and the ready and valid outputs clear together when either reset
 falls. Each half releases on its clock once both resets are high. The
-descriptors or events inside are lost. ``u_rst_desc_core`` and
-``u_rst_cpl_core`` have the same clock and input, and synthesis merges them into
-one. It merges ``u_rst_desc_tile`` and ``u_rst_cpl_tile`` likewise. The merged
-synchronizer is logically the same as the pair it replaces.
+descriptors or events inside are lost. The two halves in one clock share one
+synchronizer, since separate ones would be equal flops, which synthesis merges
+and the proof against the RTL then cannot pair.
 
 Each reset alone
 ----------------
@@ -958,14 +949,18 @@ The grid has:
 * M1 and M2 rails on each row.
 * M5 straps (0.12 um) and M6 straps (0.288 um), a VDD and VSS pair every 5.4 um,
   over cells and macros.
-* M8 straps (1.6 um), a pair every 10.8 um, placed over the gaps between the M6
-  pairs. M7 is left to signals, so each M5 strap reaches M8 through a via stack,
-  and the stack then lands on no M6 strap. Each via array of the stack has at
-  most six rows of cuts.
+* M8 straps (2.0 um, the layer's widest), a pair every 10.8 um, placed over the
+  gaps between the M6 pairs. M7 is left to signals, so each M5 strap reaches M8
+  through a via stack, and the stack then lands on no M6 strap. Each via array
+  of the stack has at most six rows of cuts, which keeps its M6 pad under the
+  640 nm height limit of M6.
 * M9 straps (1.6 um), a pair every 10 um. The block's supply pins are its M9
   straps.
-* Over each macro and its 2 um halo, M5 straps of its own every 2.7 um, which
-  cross the macro's M4 supply bars and join the M6 and M8 straps above.
+* Over each register file and its 2 um halo, M5 straps of its own (0.216 um) in
+  pairs every 2.7 um, with one pair over the macro's middle. They cross the
+  macro's M4 supply bars and join the M6 and M8 straps above. The landing
+  macros keep the core's M5 straps, which also serve the channel between their
+  rows.
 
 The default via arrays from M5 to M8 and from M8 to M9 break the deck's V6 to
 V8 spacing rules, so their cut pitch is set (78 nm and 114 nm).
@@ -991,8 +986,16 @@ typical-only SRAM views and is an estimate.
 Run ``route_r2`` was built with the previous grid, whose M8 straps followed the
 M9 pitch of 10 um and whose macros had no M5 straps of their own. Its drop at
 the parent pads was 4.78% on VDD and 3.36% on VSS, over the limit, and its DRC
-found 136 M6 width markers where the M5 to M8 via stacks met M6 straps. The
-present grid has not been through a drop analysis yet.
+found 136 M6 width markers where the M5 to M8 via stacks met M6 straps. Its
+M8 straps at 10 um against M6 pairs at 5.4 um left bands of 30 um in which no
+M5 strap of a rail reached M8, which gave the south edge its drop.
+
+With the present grid laid on route_r2's placed and routed cells, sign-off's
+drop analysis gave 2.43% on VDD (at the descriptor FIFO's low macro) and 1.53%
+on VSS, and the grid alone drew no M6 width or V7 enclosure marker. Each macro's
+current enters that analysis at the middle of its supply bars, which is why the
+register files have a strap pair there. The figures of the routed run are in
+its record.
 
 
 Sizing
