@@ -56,9 +56,8 @@ proc buffer {net load_iterms cell point name} {
 
 # CLOCK WIRE ESTIMATE
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
-# to M7, where M5's 19 ohm/um is the nearer figure. A tree built to a lower
-# figure came out 30 ps slower in its own estimate, so the estimate stays and
-# the aim below allows for its error instead.
+# to M7, where M5's 19 ohm/um is the nearer figure. The aim below allows for
+# the error that this estimate showed against the routed tree.
 set_wire_rc -clock -layer M5
 
 # ROOT MUXES AND GATES
