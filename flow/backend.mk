@@ -71,12 +71,13 @@ $(BACKEND_RESULTS)/9_route.odb: $(BACKEND_RESULTS)/8_shift.odb $(BACKEND_ROOT)/f
 	$(call backend_stage,route,$(ROUTE_THREADS),$(ROUTE_CPUS))
 
 # ECO
-# Timing of the routed database on its extracted parasitics. The resizer's
-# repair does not run on it yet, so the stage reports and passes it on.
+# Repair on the routed database, with its own detailed route and extraction.
+# An ECO route that fails or adds markers is rejected, and the routed
+# database goes on. Its detailed route needs the route stage's memory.
 eco: $(BACKEND_RESULTS)/9_eco.odb
 
 $(BACKEND_RESULTS)/9_eco.odb: $(BACKEND_RESULTS)/9_route.odb $(BACKEND_ROOT)/flow/eco.tcl $(OPEN_TCL) $(FUNC_SDC)
-	$(call backend_stage,eco,$(STAGE_THREADS),$(STAGE_CPUS))
+	$(call backend_stage,eco,$(ROUTE_THREADS),$(ROUTE_CPUS))
 
 # FINISHING
 gds: $(BACKEND_RESULTS)/10_final.gds

@@ -24,36 +24,241 @@ proc slack_summary {label} {
         $label $corner $check $worst $total $failing]
     }
   }
+  lappend lines [format "%-18s both  max slew violations %d  max capacitance violations %d" \
+    $label [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   puts [join $lines \n]
   return [join $lines \n]
 }
 
-proc failing {} {
-  set count 0
-  foreach corner {slow fast} {
-    foreach side {max min} {
-      incr count [llength [find_timing_paths -path_delay $side -corner $corner -group_path_count 100000 \
-        -endpoint_path_count 1 -slack_max 0]]
-    }
-  }
-  return $count
-}
-
 # TIMING ON EXTRACTED PARASITICS
-# The route stage's extraction is read back. Extracting here would drop the
-# router's patches from the database that this stage writes.
+# The route stage's extraction is read back for each corner. Extracting here
+# would drop the router's patches from the routed database.
 set_routing_layers -signal M2-M7 -clock M4-M7
-read_spef $results/9_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/9_route.spef
+}
 read_budgets
 set summary [slack_summary "routed"]
 
-# Repair on the routed database stops in the resizer here: with an
-# incremental global route it cannot rebuild a net's tree from the routed
-# guides (RSZ-0074), and without one it crashes. The stage reports the
-# routed timing and passes the database on, and its misses stand as they are.
+# THRESHOLD SWAPS
+# The three flavours of a cell share every pin and routing shape and differ
+# only in their implant layers, so a swap needs no new wiring. Inside the
+# incremental route, though, the router removes the wires of every net on a
+# swapped cell, the 100-pin loads of the enable buffers among them. The
+# resizer therefore picks its swaps in a scratch run of this script, which
+# stops after the setup repair and lists the cells that changed flavour in
+# place. They are swapped here by odb before the router starts, and keep
+# their wires and extracted parasitics.
+set swap_list $build/reports/eco_swaps.txt
+proc flavourless {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+  return $base
+}
+
+if {[info exists ::env(ECO_SCRATCH)]} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning
+  set list [open $swap_list w]
+  dict for {name place} $before {
+    lassign $place master location
+    set inst [$block findInst $name]
+    set now [[$inst getMaster] getName]
+    if {$now ne $master && [flavourless $now] eq [flavourless $master] && [$inst getLocation] eq $location} {
+      puts $list [list $name $now]
+    }
+  }
+  close $list
+  exit
+}
+
+file mkdir $build/logs
+exec env ECO_SCRATCH=1 openroad -exit -no_init -threads [thread_count] $project/flow/eco.tcl \
+  > $build/logs/eco_scratch.log 2>@ stderr
+set list [open $swap_list]
+set swaps 0
+while {[gets $list line] >= 0} {
+  lassign $line name master
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  incr swaps
+}
+close $list
+set swap_line "ECO: $swaps threshold swaps in place, kept wires"
+puts $swap_line
+append summary \n [slack_summary "after swaps"]
+
+# REPAIR
+# Each cell's master and place are kept, so that new, resized and moved cells
+# can be found after the repair.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair on a routed database updates the global route of every net that it
+# edits, and a fresh session holds none. Without -start_incremental the
+# router has no nets, and the first resized cell crashes it (null net in
+# GlobalRouter::addDirtyNet). With it, each net's route is still empty, since
+# the saved guides are not loaded, so rebuffering finds the driver's own gcell
+# only (RSZ-0074 on net7097, 1 of 118 loads). Loading the guides first
+# (grt::have_routes) leaves pins that no guide reaches (EST-0026), and the
+# rebuffering then crashed in a recursion. Setup is therefore repaired by
+# sizing and threshold swaps only, and hold by buffers in front of the
+# failing loads. Cells that change here lose their nets' wires.
+global_route -start_incremental
+
+repair_design
+repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_buffering -skip_buffer_removal \
+  -skip_gate_cloning
+repair_timing -hold -hold_margin 5
+
+# The new and changed nets are timed on the resizer's estimates until the
+# route is extracted.
+append summary \n [slack_summary "repair estimate"]
+
+# LEGALIZATION
+# Every unchanged cell is locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# WIRES OF CHANGED NETS
+# The incremental router already removes the wires of nets that it saw
+# change. Every net on a new, resized or moved cell is cleared here as well,
+# so that none keeps a wire to a pin that has gone.
+set added 0
+set changed 0
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr changed
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+set eco_line "ECO: $added cells added, $changed resized or moved, [dict size $nets] nets to route again\
+  ($destroyed still had wires)"
+puts $eco_line
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+
+# DETAILED ROUTE
+# A pin beside a resized or new cell can lose its access point, on a net that
+# the repair did not touch (DRT-1231). The router then stops. That net's wires
+# are removed as well and the route starts again, up to five times.
+proc count_markers {report} {
+  set markers 0
+  set drc [open $report]
+  foreach line [split [read $drc] \n] {
+    if {[string match "violation type*" $line]} {
+      incr markers
+    }
+  }
+  close $drc
+  return $markers
+}
+set route_markers [count_markers $build/reports/route_drc.rpt]
+
+proc eco_route {} {
+  set cleared {}
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::build/reports/eco_drc.rpt -droute_end_iter 20 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $log]
+    if {$attempt >= 5 || $pins eq ""} {
+      error "ECO route failed: $message"
+    }
+    foreach {match inst_name pin_name} $pins {
+      set net [[[$::block findInst $inst_name] findITerm $pin_name] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend cleared [$net getName]
+      puts "ECO: route attempt $attempt stopped at $inst_name/$pin_name, wires of [$net getName] removed"
+    }
+  }
+  if {![design_is_routed]} {
+    error "unrouted nets remain after the ECO route"
+  }
+  return [list [expr {$attempt - 1}] $cleared]
+}
+
+# An ECO route that fails, or leaves more markers than the routed database
+# had, is worse than none. The routed database then goes on unrepaired, and
+# the report says so.
+set accepted 0
+if {[catch {eco_route} outcome]} {
+  set marker_line "ECO: rejected, $outcome; the routed database goes on unrepaired"
+} else {
+  lassign $outcome restarts cleared
+  set markers [count_markers $build/reports/eco_drc.rpt]
+  set marker_line "ECO: route ended with $markers markers (routed database: $route_markers) after $restarts\
+    restarts ([llength $cleared] untouched nets cleared for pin access)"
+  if {$markers > $route_markers} {
+    append marker_line "; rejected, the routed database goes on unrepaired"
+  } else {
+    set accepted 1
+  }
+}
+puts $marker_line
+
+if {$accepted} {
+  check_placement -verbose
+
+  # The router's patches are dropped by extraction, so the database is
+  # written first.
+  write_db $results/9_eco.odb
+
+  # TIMING AFTER THE ECO
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/9_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results/9_eco.spef
+  }
+  append summary \n [slack_summary "after ECO"]
+} else {
+  write_db $results/9_eco_rejected.odb
+  file copy -force $build/reports/route_drc.rpt $build/reports/eco_drc.rpt
+  file copy -force $results/9_route.odb $results/9_eco.odb
+  file copy -force $results/9_route.spef $results/9_eco.spef
+}
+
 set report [open $build/reports/eco_timing.rpt w]
 puts $report $summary
-puts $report "failing endpoints at both corners: [failing]"
+puts $report $swap_line
+puts $report $eco_line
+puts $report $marker_line
 close $report
-file copy -force $build/reports/route_drc.rpt $build/reports/eco_drc.rpt
-file copy -force $results/9_route.odb $results/9_eco.odb
