@@ -1159,7 +1159,9 @@ Bench
        reset, a reset in each cycle of a register access between ``cfg_clk``
        and ``core_clk`` (``cfg_rst_n`` during a counter write, ``core_rst_n``
        and ``tile_rst_n`` during a counter read), ``CONTROL.ENABLE`` cleared
-       in traffic and across a ``cfg_rst_n``
+       in traffic and across a ``cfg_rst_n``, each ``axil_*`` ready output
+       high for one cycle and only to take a waiting access (checked in every
+       run)
    * - ``test=core_reset``
      - ``core_rst_n`` alone in mid-traffic with tags outstanding and with
        writes stalled, stale responses as strays, credit restart, drain time
@@ -1184,7 +1186,9 @@ Bench
      - stray lines at idle and in traffic, zero-length descriptors
    * - ``test=gating``
      - resets with the gates closed, wake of each region from idle, test mode
-       with the clocks on ``scan_clk`` and the reset synchronizers bypassed
+       with the clocks on ``scan_clk`` and the reset synchronizers bypassed.
+       A gate left open at idle changes no port, so it shows only in the idle
+       power figure and not in the bench
 
 In the bench a port is quiet from the 4th edge of its own clock after its reset
 falls, and each response leaves the flit model when its own random delay of 10

@@ -54,6 +54,8 @@ module bge_tb_axil (
   int edges = 0;
   int fall_edge = 0;
   int rise_edge = 0;
+  bit write_ready_last = 1'b0;           // awready or wready at the previous edge
+  bit read_ready_last = 1'b0;
   realtime fall_time = -1.0;
   realtime rise_time = -1.0;
 
@@ -97,6 +99,18 @@ module bge_tb_axil (
         (axil_awready || axil_wready || axil_arready))
       fail($sformatf("AXI4-Lite ready high at cfg_clk edge %0d after cfg_rst_n rose", edges - rise_edge));
     if (armed && rst_n) begin
+      if ((axil_awready || axil_wready) && !(axil_awvalid && axil_wvalid))
+        fail("awready or wready high with no write waiting");
+      if ((axil_awready || axil_wready) && (write_open || read_open))
+        fail("awready or wready high while an access was open");
+      if ((axil_awready || axil_wready) && write_ready_last)
+        fail("awready or wready high for more than one cycle");
+      if (axil_arready && !axil_arvalid)
+        fail("arready high with no read waiting");
+      if (axil_arready && (write_open || read_open))
+        fail("arready high while an access was open");
+      if (axil_arready && read_ready_last)
+        fail("arready high for more than one cycle");
       if (axil_bvalid && !write_open)
         fail("write response without an open write");
       if (axil_rvalid && !read_open)
@@ -115,6 +129,8 @@ module bge_tb_axil (
         read_open = 1'b1;
       end
     end
+    write_ready_last = rst_n && (axil_awready || axil_wready);
+    read_ready_last = rst_n && axil_arready;
 
     // MASTER
     if (active && !rst_n) begin
