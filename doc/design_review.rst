@@ -6,7 +6,9 @@ The plan was reviewed against the requirements before design work began. Each
 row below is a fault shown with a worked case, and the Huron-BGE specification
 carries its fix. Rows DR-12 to DR-16 come from the review of the plan with the
 first fixes in place. Row DR-17 was found later by the Murphi message model, and
-its fix changed the stray rule. Bench runs are named by run name, layout runs by
+its fix changed the stray rule. Rows DR-18 to DR-20 come from closure: a
+timing report, a reading of the register decode against the interface
+specification, and the proof of the netlist against the RTL. Bench runs are named by run name, layout runs by
 the names in the run table, and checks that have not been run yet are marked so.
 
 .. list-table::
@@ -192,6 +194,23 @@ the names in the run table, and checks that have not been run yet are marked so.
        ``test=core_reset`` (reset with writes stalled at 20%), the other runs
        at 85%, each with the held-write check, sign-off ``slack`` (not run yet
        on the new port)
+   * - DR-19
+     - medium
+     - A write with all four strobes to byte address 0x005 of ``CONTROL``
+       (or 0x011 of ``DRAIN_CYCLES``) was answered SLVERR, as for any
+       unmapped address, but still cleared ``CONTROL.ENABLE``.
+     - The register decode writes ``CONTROL`` and ``DRAIN_CYCLES`` only at an
+       aligned address.
+     - ``test=csr`` (every unaligned offset of both registers)
+   * - DR-20
+     - medium
+     - Synthesis merged registers that the RTL held twice (the CSR write
+       ready, the FIFO reset synchronizers of one clock, the landing read
+       flags) and packed array words, so the proof of the netlist against the
+       RTL left 2,772 register next states unproved in ``route_r2``.
+     - Each of those registers is held once in the RTL, and arrays are mapped
+       to flops before synthesis packs them.
+     - sign-off ``rtl`` (on the synthesized netlist; layout run pending)
 
 The review also worked these cases and found them closing: the rotation, tag
 entries and strobes of a three-line unaligned descriptor, back-to-back
