@@ -29,13 +29,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization 0.52
-set aspect 1.6
+# The outline was sized at RTL freeze from the synthesized cell area at 52%
+# and a 1.6:1 core, rounded to rows and sites, and is held there since: later
+# RTL changes grew the cells by 1% and would have grown the die past the
+# specification's area goal. The floorplan check keeps the starting
+# utilization within a point of 52%.
 set site_width 0.054
 set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($aspect * $core_height / $site_width) * $site_width}]
+set core_width 217.782
+set core_height 136.08
 set margin [expr {4 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
