@@ -4,6 +4,17 @@ open_stage 6_detail_place
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
+# TIE CELLS
+# Synthesis drives each constant from one tie cell. In route_r3 the constant
+# 1 reached 272 pins across the die (macro write masks, synchronizer set
+# pins) from one TIEHI at 2.0 ns of slew. Each load gets a tie cell of its
+# own beside it.
+foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
+  repair_tie_fanout $library/$cell/$pin
+}
+estimate_parasitics -placement
+
 # PORT BUFFERS
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 

@@ -31,6 +31,54 @@ detailed_placement
 estimate_parasitics -placement
 append summary \n [hold_summary "shift repair"]
 
+# RESET AND SYNCHRONIZER GUARD
+# In route_r3 the routed shift hold came out up to 68 ps short of this
+# stage's estimate at two kinds of pin: the reset synchronizers' clear pins
+# and the synchronizers' first stages, clocked late on the cfg_clk and
+# tile_clk zones. Their functional paths are held only by the 800 ps reset
+# and crossing bounds, so each such pin gets delay buffers in front of it up
+# to 100 ps of shift hold slack. The buffers are kept from later repair.
+set block [ord::get_db_block]
+set guard 100.0
+set buffer_delay 15.0
+set guarded {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match {u_rst_*.release_chain*} $name]} {
+    set pin_name RESETN
+  } elseif {[string match {*u_sync_*.capture*} $name]} {
+    set pin_name D
+  } else {
+    continue
+  }
+  set pin [sta::find_pin "[string map {\\ {}} $name]/$pin_name"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    continue
+  }
+  set slack 1e9
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -to $pin -path_delay min -corner $corner] {
+      set slack [expr {min($slack, [get_property $path slack])}]
+    }
+  }
+  if {$slack >= $guard} {
+    continue
+  }
+  set count [expr {int(ceil(($guard - $slack) / $buffer_delay))}]
+  set iterm [$inst findITerm $pin_name]
+  for {set i 0} {$i < $count} {incr i} {
+    set new [insert_buffer -net [sta::find_net [[$iterm getNet] getName]] -load_pins [list $pin] \
+      -buffer_cell BUFx2_ASAP7_75t_L -buffer_name shift_guard -net_name shift_guard_net]
+    [sta::sta_to_db_inst $new] setDoNotTouch 1
+  }
+  lappend guarded [format "%s/%s %.1f ps, %d buffers" $name $pin_name $slack $count]
+}
+puts "shift guard on [llength $guarded] pins"
+puts [join $guarded \n]
+detailed_placement
+estimate_parasitics -placement
+append summary \n [hold_summary "shift guard"]
+
 check_placement -verbose
 write_db $results/8_shift.odb
 
