@@ -86,6 +86,39 @@ figure that rests on them is an estimate.
      - 18 router markers at one spot
      - see the record
      -
+   * - grid_g1
+     - 2210050
+     - 4
+     - drop analysis of six grids on route_r2's layout
+     -
+     -
+     -
+     -
+     - 0 on the grid alone (v1, v6)
+     -
+     -
+   * - cts_t1
+     - 2210050
+     - 4
+     - global route
+     - -0.1 at global route
+     - -0.2
+     - -21.3 slow, -15.5 fast (one endpoint)
+     - 0
+     - not run
+     - 66,980 at global route
+     -
+   * - route_r3
+     - 1d1c6c7 (flow at 2ea479d)
+     - 4
+     - GDS and sign-off in both modes
+     - +0.4 after the ECO (-19.9 routed)
+     - 0
+     - +8.4 slow, +2.7 fast after the ECO
+     - 0
+     - 0 router markers, 0 DRC
+     - 68,435 placed (61,265 at synthesis)
+     - 9,481 placed
 
 Standard-cell area is the synthesized area less the 7,354 um2 that synthesis
 counts for the nine macros.

@@ -10,68 +10,94 @@ reaches zero. The block is one flat level, `huron_bge`, in ASAP7 at a 1.0625 GHz
 core clock, with nine SRAM macros. The specification is in `doc/plan.rst`, the
 ports and registers in `doc/interface.rst`.
 
-![Routed layout, run route_r2](runs/route_r2.png)
+![Routed layout of run route_r3: the nine macros in dark blue with their halos, the pin-side channels in beige, and the cells coloured by unit](runs/route_r3.png)
 
 ## Targets and results
 
-Figures come from commit 2210050 (RTL) and 6fe8b9d (bench) unless a row says
-otherwise. Layout figures rest on typical-only SRAM views and are estimates.
+Figures come from run route_r3 (`make signoff` in a clean clone, RTL at
+commit 1d1c6c7, flow at 2ea479d; record in `runs/route_r3.rst`) unless a row
+says otherwise. Layout, power and timing figures rest on typical-only SRAM
+views and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Scratchpad write rate (`bench_write_gbps`) | at least 425 Gb/s | 490.9 | `signoff --only bench`, test=workload |
-| Beat trip without contention (`bench_beat_latency_cycles`) | at most 11 cycles | 10 | `signoff --only bench`, test=workload |
-| Bench runs | all pass | 11 of 11 (seeds 1 to 6 also) | `signoff --only bench` |
-| Line and branch coverage | 90% | 98.8% lines, 97.5% branches | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | `signoff --only mutants` |
-| Placed setup on core_clk, slow corner | WNS no worse than -47 ps | +2.8 ps, TNS 0 | place_r2 |
-| Cells | about 50,000 | 60,562 synthesized (CONTEXTS = 4) | place_r2 |
-| Outline | 1.6:1 at 52% | core 217.78 x 136.08 um | place_r2 |
-| Clock insertion, core_clk and cfg_clk, slow corner | 280 to 350 ps | core_clk 264.7 to 329.6 ps (req, tag, land and spad minima under 280), cfg_clk 301.8 to 334.9 ps, routed (`make clock-report`) | route_r2 |
-| Clock skew | under 80 ps per domain | 65.0 ps core_clk, 33.1 cfg_clk, 22.2 tile_clk, routed | route_r2 |
-| tile_clk insertion | under 350 ps | 179.9 ps, routed | route_r2 |
-| Global route overflow | none | none | route_r2 |
-| Routed setup and hold, flow's view | WNS 0 | slow setup -36.1 ps (191 endpoints), hold -21.2 ps slow and -10.4 ps fast | route_r2 |
-| Detailed route | no marker | 18 router markers after ten iterations (19 by sign-off's checker), all but one at a spot east of the tag table's second bank | route_r2 |
-| Static IR drop at the parent pads | at most 3% a rail | VDD 4.78%, VSS 3.36% | route_r2 |
-| SLVT share | at most 35% of cells | 8.61% (`make slvt` on the final database) | route_r2 |
-| Idle cell power with nothing outstanding | under 15% of full load | 9.02 mW against 85.10 mW, 10.6% (`make idle-power`, typical corner, extracted parasitics) | route_r2 |
-| No control output unknown after reset | none | none in 3,000 core cycles (`make xcheck`) | route_r2 |
-| Scan shift through every chain | all bits | 16 chains of 649 and 650, no mismatch (`make scan-sim` on the final database) | route_r2 |
+| Scratchpad write rate (`bench_write_gbps`) | at least 425 Gb/s | 490.9 | route_r3, sign-off bench, test=workload |
+| Beat trip without contention (`bench_beat_latency_cycles`) | at most 11 cycles | 10 | route_r3, sign-off bench |
+| Bench runs | all pass | 12 of 12 on the RTL, 24 of 24 gate-level | route_r3, sign-off bench and gatesim |
+| Line and branch coverage | 90% | 99.0% lines, 98.2% branches | route_r3 |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 (20 of 20 with the AXI4-Lite ready checks of commit ab78c85) | route_r3; `signoff --only mutants` after ab78c85 |
+| Die area (`die_area_um2`) | at most 30,405 um2 | 30,524 (220.374 x 138.51 um); the floorplan now holds the 219.942 x 138.24 um outline | route_r3 |
+| Cells | about 60,000 | 61,265 synthesized, 68,435 placed | route_r3 |
+| Netlist against RTL | proved | pass | route_r3, sign-off rtl |
+| Setup and hold, func, slow and fast corners | 0 | setup -0.4 ps on 2 endpoints, hold met | route_r3, sign-off slack |
+| Setup and hold, shift | 0 | setup met; removal -67.9 ps (8 endpoints), hold -59.1 ps (11) | route_r3, sign-off slack |
+| Flow's routed timing after the ECO | 0 | setup +0.4 ps, hold +8.4 ps slow and +2.7 ps fast | route_r3, `reports/eco_timing.rpt` |
+| Clock insertion, core_clk and cfg_clk, slow corner | 280 to 350 ps | core_clk 266.3 to 337.4 ps (land, req and spad minima under 280), cfg_clk 300.2 to 341.8 ps (`make clock-report`) | route_r3 |
+| Clock skew | under 80 ps per domain | 71.2 ps core_clk, 41.7 cfg_clk, 31.0 tile_clk | route_r3 |
+| tile_clk insertion | under 350 ps | 334.7 ps | route_r3 |
+| Clock-pin slew, typical corner | at most 60 ps | 35.8 ps | route_r3, sign-off clocks |
+| Signal slew | at most 320 ps | 16 pins over (13 on the constant-1 net, 2.0 ns) | route_r3, sign-off electrical |
+| Routing | no marker, no overflow | 0 router markers, no overflow | route_r3 |
+| DRC and LVS | no class beyond a stock block's | pass | route_r3 |
+| Static IR drop at the parent pads | at most 3% a rail | VDD 2.39%, VSS 1.45% | route_r3 |
+| SLVT share | at most 35% of cells | 6.69% (`make slvt`) | route_r3 |
+| Idle cell power with nothing outstanding | under 15% of full load | 9.14 mW against 88.10 mW, 10.4% (`make idle-power`, typical corner, extracted parasitics) | route_r3 |
+| No control output unknown after reset | none | none (`make xcheck`) | route_r3 |
+| Scan shift through every chain | all bits | 16 chains of 650, no mismatch (`make scan-sim`) | route_r3 |
+| Power on the workload | reported | 86.3 mW, typical corner, 57.5 mW of it the macros | route_r3, sign-off power |
 
 `runs/runs.rst` holds the run table and a record of each run that decided
 something.
 
 ## Status
 
-The first full pass has run from a clean checkout to the GDS, with sign-off
-in both modes (run route_r2, `runs/route_r2.rst`). The design is not signed
-off: the verdict was SIGNOFF FAIL, and every miss stands in `signoff/pending`
-with its figure.
+The design is not signed off. Run route_r3 gave SIGNOFF FAIL; every miss
+stands in `signoff/pending` with its figure and cause. Against route_r2 it
+closed the netlist proof, routing, LVS, DRC, static drop and clock-pin slew.
 
-| Check | Result in route_r2 |
+| Check | Result in route_r3 |
 |---|---|
-| gatesim, equiv, structure, crossings, macros, grid, antenna, power, corners, parasitics | pass (failed only on pending rows left from before the run, now removed) |
-| size, placement, design, bench, coverage, mutants, constrained, exceptions, sdc, goals | pass |
-| rtl | 2 outputs, 2,769 register next states and 40 macro inputs unmatched against the RTL; not yet analysed |
-| routing, lvs | 19 router markers and 6 shorts, 18 of them at one spot east of the tag table's second bank |
-| drc | 153 markers on the power grid's via stacks (M6.W.2, V7.M7.EN.1) |
-| ir | VDD 4.78%, VSS 3.36% at the parent pads (limit 3%) |
-| slack | func: scan-input paths between tile_clk and core_clk (-429 ps setup); with the bounds since added to the functional constraints, -38.3 ps setup (scratchpad skid registers) and -23.8 ps hold on the same layout; shift: reset fan-out (-162 ps) and synchronizer hold (-138 ps) |
-| clocks, electrical | one clock pin at 98.3 ps slew; 156 signal pins over 320 ps |
-| record | no `runs/signoff.csv` yet |
+| size, placement, structure, design, grid, crossings, coverage, bench, equiv, macros, parasitics, corners, power, gatesim, mutants, constrained, exceptions, sdc | pass |
+| rtl, routing, lvs, drc, ir, clocks | pass (failed only on route_r2's pending rows, now removed) |
+| slack | func setup -0.4 ps on 2 endpoints; shift removal at `u_rst_cfg` -67.9 ps and hold into the descriptor FIFO's free-pointer synchronizer -59.1 ps, both met by the shift-mode stage on placement estimates and short after routing |
+| electrical | 16 pins over 320 ps, 13 on the constant-1 net from one TIEHI; the repair stage now fans the ties out (not yet run) |
+| goals | die 30,524 um2 against 30,405; the floorplan now holds the frozen outline (not yet run) |
+| record | no `runs/signoff.csv`, since no run is signed off |
+| own checks | scan shift, four-state check, SLVT and idle power pass; the clock report misses the 280 ps floor in three regions |
 
-Repair on the routed database does not run yet (the resizer stops with
-RSZ-0074 inside an incremental global route, and crashes without one), so the
-ECO stage reports the routed timing and passes the database on. The per-region
-clock report misses the 280 ps floor in four regions after routing.
+Open work, in order: a full run with the frozen outline and the tie fan-out;
+a shift-mode hold margin taken from this run's routed paths (reset removal and
+synchronizer hold); the clock floor in the landing region, whose flops came
+out up to 34 ps before their estimate.
 
-`lock` is N/A in a clone without the locked limits beside it; in the working
-checkout it passes.
+Known weak spots of the bench: one mutant survives, which forces the
+scratchpad region's clock gate on through its test enable. It changes power
+only, and no port shows it.
 
-Known weak spots of the bench: two mutants survive, both of which force a
-clock gate on (the `spad` gate's test enable, and the completion FIFO reset
-term of the `tag` enable). They change power only, and no port shows them.
+## Release 1.0
+
+Release 1.0 is the commit that carries this section, and it is **not signed
+off**. It goes out from the best routed database, run route_r3 (record
+`runs/route_r3.rst`; RTL at commit 1d1c6c7, flow at 2ea479d, ECO script at
+ba70229), because that run gave SIGNOFF FAIL and no run has given SIGNOFF PASS.
+`signoff run --release` was not run, since its bars allow nothing open.
+
+Open rows, each with its figure and cause (also in `signoff/pending`):
+
+| Row | Figure in route_r3 | Cause |
+|---|---|---|
+| goals | die 30,524 um2 against 30,405 | outline sized from each synthesis; fixed in the floorplan since, not yet run |
+| electrical | 16 pins over 320 ps, worst 2.0 ns | one TIEHI drives the constant 1 to 272 pins; tie fan-out added to the repair stage since, not yet run |
+| slack | func setup -0.4 ps (2 endpoints); shift removal -67.9 ps, shift hold -59.1 ps | shift-mode hold met only on placement estimates; the route took up to 68 ps |
+| record | no `runs/signoff.csv` | no run is signed off |
+| clock_report | core_clk minimum 266.3 ps against the 280 ps floor | landing queue flops routed up to 34 ps before their padded estimate |
+
+The hand-off views were built from route_r3's final database with `make
+handoff` in the run's clean clone. The Liberty models of both modes and
+corners, both netlists, both SPEF files, both written SDC files and the clock
+reports were built and read back. The GDS and LEF read-backs refused the views,
+because the die they show (220.374 x 138.51 um) is not the frozen outline that
+they check; that is the open goals row above.
 
 ## RTL freeze
 
@@ -103,7 +129,7 @@ starting utilization of 51.9%. The die area is the value for `die_area_um2`.
 | `make picture-final FINAL_DEF=...` | the layout picture of a routed DEF, cells coloured by unit, into `build/layout.png` |
 | `make xcheck`, `make xcheck-fails` | four-state reset check in Icarus, and the same bench with a planted unknown |
 | `make slvt`, `make slvt-fails` | SLVT share of the repaired placement, and the same under a 1% limit |
-| `make scan cts route eco gds` | back-end stages under `build/backend`: scan stitching by location, clock tree, routing, ECO on the routed database, fill and GDS |
+| `make scan cts shift-repair route eco gds` | back-end stages under `build/backend`: scan stitching by location, clock tree, shift-mode hold repair, routing, ECO on the routed database, fill and GDS |
 | `make scan-sim scan-sim-fails SCAN_DB=...` | shift simulation through every chain of a stitched database, and the same with a broken chain |
 | `make clock-report`, `make clock-report-fails` | per-region insertion and skew at both corners on the final database with its parasitics, and the same under a tightened ceiling |
 | `make idle-power`, `make idle-power-fails` | idle against full-load cell power of the final netlist at the typical corner, and the same on a bad input |
