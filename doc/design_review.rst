@@ -192,8 +192,8 @@ the names in the run table, and checks that have not been run yet are marked so.
        aligner's registered stall.
      - ``test=workload`` (tail at 60% ready), ``test=merge_two`` (50%),
        ``test=core_reset`` (reset with writes stalled at 20%), the other runs
-       at 85%, each with the held-write check, sign-off ``slack`` (not run yet
-       on the new port)
+       at 85%, each with the held-write check, sign-off ``slack`` in
+       ``route_r3`` (no port path of the scratchpad fails)
    * - DR-19
      - medium
      - A write with all four strobes to byte address 0x005 of ``CONTROL``
@@ -210,7 +210,7 @@ the names in the run table, and checks that have not been run yet are marked so.
        RTL left 2,772 register next states unproved in ``route_r2``.
      - Each of those registers is held once in the RTL, and arrays are mapped
        to flops before synthesis packs them.
-     - sign-off ``rtl`` (on the synthesized netlist; layout run pending)
+     - sign-off ``rtl`` in ``route_r3`` (final netlist, pass)
 
 The review also worked these cases and found them closing: the rotation, tag
 entries and strobes of a three-line unaligned descriptor, back-to-back
