@@ -119,6 +119,17 @@ figure that rests on them is an estimate.
      - 0 router markers, 0 DRC
      - 68,435 placed (61,265 at synthesis)
      - 9,481 placed
+   * - cts_t2
+     - 1d1c6c7 (flow at a6a7b4d)
+     - 4
+     - shift-mode hold stage
+     - +1.3 after the tree
+     - 0
+     - +6.0 slow, +5.0 fast
+     - not run
+     - not run
+     -
+     -
 
 Standard-cell area is the synthesized area less the 7,354 um2 that synthesis
 counts for the nine macros.
