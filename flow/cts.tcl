@@ -55,10 +55,8 @@ proc buffer {net load_iterms cell point name} {
 }
 
 # CLOCK WIRE ESTIMATE
-# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
-# to M7, where M5's 19 ohm/um is the nearer figure. The aim below allows for
-# the error that this estimate showed against the routed tree.
-set_wire_rc -clock -layer M5
+# open_stage estimates clock wires as M5 (19 ohm/um). The aim below allows
+# for the error that this estimate showed against the routed tree.
 
 # ROOT MUXES AND GATES
 # The root muxes come from synthesis as weak RVT AO21 cells, and the gates as

@@ -50,6 +50,13 @@ set summary [slack_summary "routed"]
 # place. They are swapped here by odb before the router starts, and keep
 # their wires and extracted parasitics.
 set swap_list $build/reports/eco_swaps.txt
+
+# SETUP MARGIN
+# In route_r3 the ECO's view read +0.4 ps where sign-off read -0.4 ps on the
+# same endpoints (tile_desc_data into the desc FIFO macros). The sizing
+# repair aims 3 ps past zero to cover that difference.
+set setup_margin 3
+
 proc flavourless {master} {
   regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
   return $base
@@ -61,8 +68,8 @@ if {[info exists ::env(ECO_SCRATCH)]} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
-  repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_buffering -skip_buffer_removal \
-    -skip_gate_cloning
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffering \
+    -skip_buffer_removal -skip_gate_cloning
   set list [open $swap_list w]
   dict for {name place} $before {
     lassign $place master location
@@ -112,8 +119,8 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 repair_design
-repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_buffering -skip_buffer_removal \
-  -skip_gate_cloning
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffering \
+  -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin 5
 
 # The new and changed nets are timed on the resizer's estimates until the

@@ -31,6 +31,10 @@ foreach {corner process} {slow SS fast FF} {
 proc open_stage {name {constraints func}} {
   read_db $::results/$name.odb
   source $::platform/setRC.tcl
+  # The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
+  # to M7, where M5's 19 ohm/um is the nearer figure. Every stage that times
+  # the built tree on estimates uses the same figure.
+  set_wire_rc -clock -layer M5
 
   # Scan flops and clock gates come in by script only.
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -61,6 +65,24 @@ proc free_scan_enable {} {
     set_false_path -through [get_pins scan_lockup_tile/Q]
     set_false_path -from [get_ports scan_in*] -to [get_clocks tile_clk]
   }
+}
+
+# CLOCK GATES IN THE SHIFT VIEW
+# In shift, test_mode holds each clock gate's SE at 1 and the gate passes
+# every edge. OpenSTA passes no rising edge through an ICG whose SE is held
+# at 1 (CLK to GCLK is disabled as constant), so the registers behind the
+# four gates launch and capture no shift paths in the flow's view, while the
+# sign-off timer times them. route_r3 missed shift hold by 59 ps at the
+# desc FIFO's free-pointer synchronizer for that reason. Stages that time
+# shift hold SE at 0 on the gates instead, which lets CLK reach GCLK, and
+# cut the checks at ENA, whose value does not reach GCLK while SE is 1.
+proc shift_clock_gates {} {
+  set gates [get_cells -filter "ref_name =~ ICG*" *]
+  if {[llength $gates] != 4} {
+    utl::error FLW 2 "expected 4 clock gates in the shift view, found [llength $gates]"
+  }
+  set_case_analysis 0 [get_pins -of_objects $gates -filter "name == SE"]
+  set_false_path -to [get_pins -of_objects $gates -filter "name == ENA"]
 }
 
 # Port budgets count from the register nearest the mean clock arrival, which

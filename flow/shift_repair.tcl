@@ -4,6 +4,7 @@ source $::env(PROJECT_DIR)/flow/open.tcl
 # constraints are read on the built tree.
 set ::clock_tree_built 1
 open_stage 8_cts shift
+shift_clock_gates
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -32,10 +33,10 @@ estimate_parasitics -placement
 append summary \n [hold_summary "shift repair"]
 
 # RESET AND SYNCHRONIZER GUARD
-# In route_r3 the routed shift hold came out up to 68 ps short of this
-# stage's estimate at two kinds of pin: the reset synchronizers' clear pins
-# and the synchronizers' first stages, clocked late on the cfg_clk and
-# tile_clk zones. Their functional paths are held only by the 800 ps reset
+# In route_r3 the routed shift hold missed by up to 68 ps at two kinds of
+# pin: the reset synchronizers' clear pins and the synchronizers' first
+# stages, clocked late on the cfg_clk and tile_clk zones. (The second kind
+# was then untimed in this view; see shift_clock_gates.) Their functional paths are held only by the 800 ps reset
 # and crossing bounds, so each such pin gets delay buffers in front of it up
 # to 100 ps of shift hold slack. The buffers are kept from later repair.
 set block [ord::get_db_block]
