@@ -302,14 +302,49 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# BALANCE
-# Each zone is padded with delay buffers ahead of its driver, up to the aim or
-# to the latest zone of its group where that is later. cfg_clk is balanced
-# with core_clk, since paths between them are timed. tile_clk is brought to
-# the same aim, because in shift scan_clk drives all three trees, and the
-# completion FIFO's synchronizer then missed hold by 138 ps behind a tile tree
-# 130 ps shorter than the core tree. Arrivals here are the
-# slow corner's late ones, 5% above the mid arrival that the budgets use.
+# ROUTED OFFSET OF THE ESTIMATE
+# On route_r3's extracted clock nets the sinks of each zone arrived at a
+# steady offset from this stage's estimate on the finished tree (within a
+# zone the offset's standard deviation was under 4 ps), from 39 ps early on
+# the request region's north zone, whose trunk is longest, to 4 ps late on
+# zones built of pads at the hub. With one offset for every zone, the lowest
+# routed sinks came 34 ps under the estimate and missed the window's lower
+# edge. The balance and floor below therefore aim the predicted routed
+# arrival, the estimate's mid arrival plus its zone's offset, at the window.
+# Offsets are slow-corner mid arrivals, routed minus estimate, in ps, by zone
+# driver. A zone that route_r3 did not have takes its region's mean.
+set routed_offset {
+  cfg_clk_zone_north 2.5 cfg_clk_zone_northeast -3.2
+  clk_land_zone_channel -7.1 clk_land_zone_northeast -16.4 clk_land_zone_northwest -9.2
+  clk_land_zone_southwest -16.3
+  clk_req_zone_north -39.1 clk_req_zone_northwest -26.9
+  clk_spad_zone_channel -2.7 clk_spad_zone_northeast -11.0 clk_spad_zone_northwest -2.9
+  clk_spad_zone_south -8.6 clk_spad_zone_southeast -14.1 clk_spad_zone_southwest -10.8
+  clk_tag_zone_north -3.1 clk_tag_zone_northeast -12.1 clk_tag_zone_northwest -4.9
+  clk_tag_zone_southwest -4.2
+  core_clk_ungated_north 2.9 core_clk_ungated_northeast 3.3 core_clk_ungated_northwest -4.3
+  tile_clk_zone_north 0.8 tile_clk_zone_northeast 4.5 tile_clk_zone_northwest -0.7
+}
+
+proc zone_offset {net} {
+  regsub {_net[0-9]+$} $net {} key
+  if {[dict exists $::routed_offset $key]} {
+    return [dict get $::routed_offset $key]
+  }
+  regsub {_[a-z]+$} $key {} region
+  set offsets [dict values [dict filter $::routed_offset key ${region}_*]]
+  set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+  puts [format "zone %s: no offset from route_r3, region mean %.1f ps" $key $offset]
+  dict set ::routed_offset $key $offset
+  return $offset
+}
+
+# The sinks are timed at the slow corner's late arrival, which carries the
+# 1.05 derate of cells and nets; the window counts the mid arrival.
+proc predicted {iterm offset} {
+  return [expr {[get_property [sta_pin $iterm] arrival_max_rise] / 1.05 + $offset}]
+}
+
 proc sinks_below {net} {
   set sinks {}
   foreach iterm [loads $net] {
@@ -323,41 +358,63 @@ proc sinks_below {net} {
   return $sinks
 }
 
-proc mean_arrival {net} {
-  set times [lmap iterm [sinks_below $net] {get_property [sta_pin $iterm] arrival_max_rise}]
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+# Predicted routed minimum, mean and maximum of a zone's sinks, macros
+# included.
+proc zone_spread {net} {
+  set offset [zone_offset $net]
+  set times [lmap iterm [sinks_below [$::block findNet $net]] {predicted $iterm $offset}]
+  return [list [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+    [tcl::mathfunc::max {*}$times]]
 }
 
-# On the extracted clock nets of route_r2 the sinks arrived 8 ps before this
-# estimate on average, so the aim is 8 ps above the window's middle.
-set aim [expr {323.0 * 1.05}]
+proc zone_table {label} {
+  set lines {}
+  dict for {net clock} $::zone_clock {
+    lassign [zone_spread $net] low mean high
+    lappend lines [format "%-14s %-8s %-34s offset %6.1f  predicted min %6.1f mean %6.1f max %6.1f ps" \
+      $label $clock $net [zone_offset $net] $low $mean $high]
+  }
+  puts [join $lines \n]
+  return [join $lines \n]
+}
+
+# BALANCE
+# Each zone is padded with delay buffers ahead of its driver. Its predicted
+# mean is aimed at the window's middle, 315 ps, but no further than keeps its
+# predicted latest sink 10 ps under the upper edge and its earliest, where
+# that allows, 10 ps over the lower edge. cfg_clk is balanced with core_clk,
+# since paths between them are timed. tile_clk is brought to the same aim,
+# because in shift scan_clk drives all three trees, and the completion FIFO's
+# synchronizer then missed hold by 138 ps behind a tile tree 130 ps shorter
+# than the core tree. A pad adds about 25 ps to the mid arrival. The first
+# round rounds down and the second to the nearest pad, short of the upper
+# limit.
+set window_low 280.0
+set window_high 350.0
+set window_mid [expr {($window_low + $window_high) / 2}]
+set edge_margin 10.0
 set pad_delay 25.0
 
-# A zone that the tree cannot bring inside the window holds the others within
-# 50 ps of it, so that the skew target still holds.
-set spread 50.0
+proc zone_shift {net} {
+  lassign [zone_spread $net] low mean high
+  set up [expr {$::window_high - $::edge_margin - $high}]
+  set wanted [expr {min($::window_mid - $mean, $up)}]
+  return [list [expr {max($wanted, min($::window_low + $::edge_margin - $low, $up))}] $up]
+}
 
+set balance_log [zone_table "before balance"]
 for {set round 1} {$round <= 2} {incr round} {
-  set means {}
   dict for {net clock} $zone_clock {
-    set group [expr {$clock eq "tile_clk" ? "tile" : "core"}]
-    dict set means $group $net [mean_arrival [$block findNet $net]]
-  }
-
-  dict for {group members} $means {
+    lassign [zone_shift $net] shift up
     if {$round == 1} {
-      set latest [tcl::mathfunc::max {*}[dict values $members]]
-      set group_target($group) [expr {$group eq "tile" ? max($aim, $latest) : max($aim, $latest - $spread)}]
+      set pads [expr {max(0, int(floor($shift / $pad_delay)))}]
+    } else {
+      set pads [expr {max(0, min(int(floor($shift / $pad_delay + 0.5)), int(floor($up / $pad_delay))))}]
     }
-    set target $group_target($group)
-    dict for {net mean} $members {
-      # The second round rounds down, so that no zone ends above the aim.
-      set pads [expr {int(($target - $mean) / $pad_delay + ($round == 1 ? 0.5 : 0.0))}]
-      puts [format "round %d  %-30s mean %6.1f ps  target %6.1f ps  pads %d" $round $net $mean $target $pads]
-      set driver [[[$block findNet $net] getFirstOutput] getInst]
-      for {set i 0} {$i < $pads} {incr i} {
-        buffer [input_net $driver] [list [$driver findITerm A]] BUFx4_ASAP7_75t_L [location $driver] clock_pad
-      }
+    puts [format "round %d  %-34s shift %6.1f ps  pads %d" $round $net $shift $pads]
+    set driver [[[$block findNet $net] getFirstOutput] getInst]
+    for {set i 0} {$i < $pads} {incr i} {
+      buffer [input_net $driver] [list [$driver findITerm A]] BUFx4_ASAP7_75t_L [location $driver] clock_pad
     }
   }
   detailed_placement
@@ -367,29 +424,28 @@ for {set round 1} {$round <= 2} {incr round} {
 # FLOOR
 # The tree builder hangs a few sinks on buffers high in their tree, and those
 # arrive well ahead of their zone. Each core_clk or cfg_clk sink, macros
-# included, more than 5 ps under the floor gets pads of its own in front of
-# its clock pin. The floor is 20 ps above the window's lower edge, which
-# covers the routed arrivals of route_r2, up to 15 ps before the estimate in
-# the landing region.
-set floor [expr {300.0 * 1.05}]
-set floor_sinks {}
-dict for {net clock} $zone_clock {
-  if {$clock ne "tile_clk"} {
-    lappend floor_sinks {*}[sinks_below [$block findNet $net]]
-  }
-}
+# included, predicted under 290 ps gets pads of its own in front of its
+# clock pin, up to at least 290 ps.
+set floor [expr {$window_low + $edge_margin}]
 set floor_pads 0
-foreach iterm $floor_sinks {
-  set arrival [get_property [sta_pin $iterm] arrival_max_rise]
-  set pads [expr {int(ceil(($floor - $arrival - 5.0) / $pad_delay))}]
-  for {set i 0} {$i < $pads} {incr i} {
-    buffer [$iterm getNet] [list $iterm] BUFx4_ASAP7_75t_L [location [$iterm getInst]] clock_floor
-    incr floor_pads
+dict for {net clock} $zone_clock {
+  if {$clock eq "tile_clk"} {
+    continue
+  }
+  set offset [zone_offset $net]
+  foreach iterm [sinks_below [$block findNet $net]] {
+    set time [predicted $iterm $offset]
+    set pads [expr {int(ceil(($floor - $time) / $pad_delay))}]
+    for {set i 0} {$i < $pads} {incr i} {
+      buffer [$iterm getNet] [list $iterm] BUFx4_ASAP7_75t_L [location [$iterm getInst]] clock_floor
+      incr floor_pads
+    }
   }
 }
 puts "floor pads $floor_pads"
 detailed_placement
 estimate_parasitics -placement
+append balance_log \n [zone_table "after floor"]
 
 write_db $results/8_cts_tree.odb
 
@@ -436,6 +492,7 @@ write_db $results/8_cts.odb
 
 # REPORTS
 append summary \n [slack_summary "after tree repair"]
+append summary \n $balance_log \n [zone_table "after repair"]
 file mkdir $build/reports
 set report [open $build/reports/cts_timing.rpt w]
 puts $report $summary
