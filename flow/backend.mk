@@ -129,7 +129,7 @@ pads: $(BACKEND_ROOT)/build/flow/results/3_pdn.odb
 SIGNOFF_FULL_OUT ?= $(BACKEND_ROOT)/build/signoff/full
 FINAL_DB := $(BACKEND_RESULTS)/10_final.odb
 
-.PHONY: signoff signoff-run own-checks pads
+.PHONY: signoff signoff-run own-checks own-scan own-xcheck own-clock own-slvt own-power pads
 
 signoff: $(BACKEND_RESULTS)/10_final.gds
 	$(MAKE) --no-print-directory signoff-run; status=$$?; \
@@ -140,9 +140,20 @@ signoff-run: $(BACKEND_RESULTS)/10_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_FULL_OUT) 2>&1 | tee $(BACKEND_LOGS)/signoff.log; \
 	tail -n 1 $(BACKEND_LOGS)/signoff.log | grep -Eq 'SIGNOFF (PASS|OPEN)'
 
-own-checks: $(FINAL_DB)
+# One target a check, so that make -k runs every check past a failing one.
+own-checks: own-scan own-xcheck own-clock own-slvt own-power
+
+own-scan: $(FINAL_DB)
 	$(MAKE) --no-print-directory SCAN_DB=$(FINAL_DB) SCAN_BUILD=$(BACKEND_BUILD)/scan scan-sim scan-sim-fails
+
+own-xcheck:
 	$(MAKE) --no-print-directory xcheck xcheck-fails
+
+own-clock: $(FINAL_DB)
 	$(MAKE) --no-print-directory clock-report clock-report-fails
+
+own-slvt: $(FINAL_DB)
 	$(MAKE) --no-print-directory SLVT_DB=$(FINAL_DB) slvt slvt-fails
+
+own-power: $(FINAL_DB)
 	$(MAKE) --no-print-directory POWER_DB=$(FINAL_DB) POWER_SPEF=$(BACKEND_RESULTS)/10_final.spef idle-power idle-power-fails
