@@ -118,6 +118,98 @@ foreach inst [$block getInsts] {
 # failing loads. Cells that change here lose their nets' wires.
 global_route -start_incremental
 
+# CLOCK FLOOR
+# The tree stage balances on placement estimates, and the routed tree can
+# still leave sinks under the insertion window's lower edge (route_r4: 194
+# core_clk and cfg_clk sinks under 280 ps, down to 276.7 ps). The clock
+# report's own script gives every sink's mid arrival on the routed database
+# and its extraction at the slow corner, as the report counts it. A leaf net
+# with a sink under 285 ps gets delay pads in front of its driver when its
+# latest sink then stays under 340 ps; otherwise each such sink gets pads in
+# front of its own clock pin. A pad adds about 24 ps.
+set clock_floor 285.0
+set clock_ceiling 340.0
+set clock_pad 24.0
+set arrivals_file $build/reports/eco_clock_arrivals.txt
+file delete -force $arrivals_file
+catch {exec env PROJECT_DIR=$project PLATFORM_DIR=$platform CLOCK_DB=$results/9_route.odb \
+  CLOCK_SPEF=$results/9_route.spef CLOCK_CORNER=slow CLOCK_ARRIVALS=$arrivals_file \
+  openroad -exit -no_init -threads [thread_count] $project/scripts/clock_report.tcl \
+  >& $build/logs/eco_clock_report.log}
+set arrival {}
+if {[file exists $arrivals_file]} {
+  set in [open $arrivals_file]
+  while {[gets $in line] >= 0} {
+    lassign [split $line \t] clock pin time
+    if {$clock ne "tile_clk"} {
+      dict set arrival $pin $time
+    }
+  }
+  close $in
+}
+if {[dict size $arrival] < 10000} {
+  utl::error FLW 3 "clock floor: [dict size $arrival] sink arrivals read from $arrivals_file"
+}
+
+proc sta_name {iterm} {
+  return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+proc clock_pads {iterm count} {
+  lassign [[$iterm getInst] getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -net [sta::find_net [[$iterm getNet] getName]] -load_pins [list [sta::find_pin [sta_name $iterm]]] \
+      -buffer_cell BUFx4_ASAP7_75t_L -location $location -buffer_name eco_clock_pad -net_name eco_clock_pad_net
+  }
+}
+
+set low_sinks {}
+dict for {pin time} $arrival {
+  if {$time < $clock_floor} {
+    set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
+    dict lappend low_sinks [[$iterm getNet] getName] $iterm
+  }
+}
+set leaf_nets 0
+set leaf_pads 0
+set sink_pads 0
+dict for {net_name iterms} $low_sinks {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  set times {}
+  set leaf 1
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set name [sta_name $load]
+    if {[dict exists $arrival $name]} {
+      lappend times [dict get $arrival $name]
+    } else {
+      set leaf 0
+    }
+  }
+  set count [expr {int(ceil(($clock_floor - [tcl::mathfunc::min {*}$times]) / $clock_pad))}]
+  if {$leaf && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+      && [tcl::mathfunc::max {*}$times] + $count * $clock_pad <= $clock_ceiling} {
+    clock_pads [[$driver getInst] findITerm A] $count
+    incr leaf_nets
+    incr leaf_pads $count
+  } else {
+    foreach iterm $iterms {
+      set time [dict get $arrival [sta_name $iterm]]
+      set count [expr {int(ceil(($clock_floor - $time) / $clock_pad))}]
+      clock_pads $iterm $count
+      incr sink_pads $count
+    }
+  }
+}
+set clock_line [format "ECO: clock floor: %d sinks under %.0f ps; %d pads ahead of %d leaf drivers, %d pads at single sinks" \
+  [tcl::mathop::+ 0 {*}[lmap {net iterms} $low_sinks {llength $iterms}]] $clock_floor $leaf_pads $leaf_nets $sink_pads]
+puts $clock_line
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffering \
   -skip_buffer_removal -skip_gate_cloning
@@ -266,6 +358,7 @@ if {$accepted} {
 set report [open $build/reports/eco_timing.rpt w]
 puts $report $summary
 puts $report $swap_line
+puts $report $clock_line
 puts $report $eco_line
 puts $report $marker_line
 close $report

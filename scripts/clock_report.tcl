@@ -104,6 +104,19 @@ foreach pin [all_registers -clock_pins] {
   lappend rows [list $clock $region $macro [expr {($late + $early) / 2.0}] $name [$inst getName]]
 }
 
+# ARRIVALS
+# On request every sink's arrival is written out, one line a sink: clock,
+# clock pin and mid arrival in ps. The ECO stage reads it to pad the sinks
+# under the window.
+if {[info exists ::env(CLOCK_ARRIVALS)] && $::env(CLOCK_ARRIVALS) ne ""} {
+  set out [open $::env(CLOCK_ARRIVALS) w]
+  foreach row $rows {
+    lassign $row clock region macro time name
+    puts $out [format "%s\t%s\t%.2f" $clock $name $time]
+  }
+  close $out
+}
+
 # SUMMARY
 proc summary {rows} {
   set times [lmap row $rows {lindex $row 3}]
