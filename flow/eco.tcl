@@ -126,7 +126,9 @@ global_route -start_incremental
 # and its extraction at the slow corner, as the report counts it. A leaf net
 # with a sink under 285 ps gets delay pads in front of its driver when its
 # latest sink then stays under 340 ps; otherwise each such sink gets pads in
-# front of its own clock pin. A pad adds about 24 ps.
+# front of its own clock pin. A pad adds about 24 ps. A leaf driver fed by a
+# net with the tree's non-default rule gets no pad (its sinks get theirs), so
+# that no zone net is cut (see WIRES OF CHANGED NETS).
 set clock_floor 285.0
 set clock_ceiling 340.0
 set clock_pad 24.0
@@ -193,6 +195,7 @@ dict for {net_name iterms} $low_sinks {
   }
   set count [expr {int(ceil(($clock_floor - [tcl::mathfunc::min {*}$times]) / $clock_pad))}]
   if {$leaf && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+      && [[[[$driver getInst] findITerm A] getNet] getNonDefaultRule] eq "NULL"
       && [tcl::mathfunc::max {*}$times] + $count * $clock_pad <= $clock_ceiling} {
     clock_pads [[$driver getInst] findITerm A] $count
     incr leaf_nets
@@ -265,8 +268,24 @@ dict for {name net} $nets {
     incr destroyed
   }
 }
+
+# The zone nets and the macro clock feeds carry the tree's non-default rule
+# (double spacing). In the first ECO of route_r4, with 327 clock pads and 180
+# repair buffers beside the registers, 199 markers (spacing and shorts, most
+# on M1 and M2) stayed through 20 passes, and the ECO was rejected. One more
+# pass on the rejected database left 76 spacing markers, every one of them
+# against one of those 29 nets. The rule is taken off every net before the
+# ECO route, so that the router may lay them again at the default spacing;
+# wires that stay keep their width.
+set rules_cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr rules_cleared
+  }
+}
 set eco_line "ECO: $added cells added, $changed resized or moved, [dict size $nets] nets to route again\
-  ($destroyed still had wires)"
+  ($destroyed still had wires, $rules_cleared lost their non-default rule)"
 puts $eco_line
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
@@ -350,6 +369,9 @@ if {$accepted} {
   append summary \n [slack_summary "after ECO"]
 } else {
   write_db $results/9_eco_rejected.odb
+  if {[file exists $build/reports/eco_drc.rpt]} {
+    file copy -force $build/reports/eco_drc.rpt $build/reports/eco_drc_rejected.rpt
+  }
   file copy -force $build/reports/route_drc.rpt $build/reports/eco_drc.rpt
   file copy -force $results/9_route.odb $results/9_eco.odb
   file copy -force $results/9_route.spef $results/9_eco.spef
