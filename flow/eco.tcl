@@ -1,5 +1,14 @@
 source $::env(PROJECT_DIR)/flow/open.tcl
-open_stage 9_route
+
+# ROUNDS
+# The first round repairs the routed database (9_route into 9_eco). The
+# second repeats the repair on the first round's result (9_eco into
+# 9_eco2), since the first round's new cells and routes are timed on
+# estimates until they are extracted, and leave a few ps of miss behind.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+lassign [dict get {1 {9_route 9_eco eco route_drc} 2 {9_eco 9_eco2 eco2 eco_drc}} $eco_round] \
+  eco_in eco_out tag base_drc
+open_stage $eco_in
 free_scan_enable
 
 set block [ord::get_db_block]
@@ -35,7 +44,7 @@ proc slack_summary {label} {
 # would drop the router's patches from the routed database.
 set_routing_layers -signal M2-M7 -clock M4-M7
 foreach corner {slow fast} {
-  read_spef -corner $corner $results/9_route.spef
+  read_spef -corner $corner $results/$eco_in.spef
 }
 read_budgets
 set summary [slack_summary "routed"]
@@ -49,7 +58,7 @@ set summary [slack_summary "routed"]
 # stops after the setup repair and lists the cells that changed flavour in
 # place. They are swapped here by odb before the router starts, and keep
 # their wires and extracted parasitics.
-set swap_list $build/reports/eco_swaps.txt
+set swap_list $build/reports/${tag}_swaps.txt
 
 # SETUP MARGIN
 # In route_r3 the ECO's view read +0.4 ps where sign-off read -0.4 ps on the
@@ -85,7 +94,7 @@ if {[info exists ::env(ECO_SCRATCH)]} {
 
 file mkdir $build/logs
 exec env ECO_SCRATCH=1 openroad -exit -no_init -threads [thread_count] $project/flow/eco.tcl \
-  > $build/logs/eco_scratch.log 2>@ stderr
+  > $build/logs/${tag}_scratch.log 2>@ stderr
 set list [open $swap_list]
 set swaps 0
 while {[gets $list line] >= 0} {
@@ -132,12 +141,12 @@ global_route -start_incremental
 set clock_floor 285.0
 set clock_ceiling 340.0
 set clock_pad 24.0
-set arrivals_file $build/reports/eco_clock_arrivals.txt
+set arrivals_file $build/reports/${tag}_clock_arrivals.txt
 file delete -force $arrivals_file
-catch {exec env PROJECT_DIR=$project PLATFORM_DIR=$platform CLOCK_DB=$results/9_route.odb \
-  CLOCK_SPEF=$results/9_route.spef CLOCK_CORNER=slow CLOCK_ARRIVALS=$arrivals_file \
+catch {exec env PROJECT_DIR=$project PLATFORM_DIR=$platform CLOCK_DB=$results/$eco_in.odb \
+  CLOCK_SPEF=$results/$eco_in.spef CLOCK_CORNER=slow CLOCK_ARRIVALS=$arrivals_file \
   openroad -exit -no_init -threads [thread_count] $project/scripts/clock_report.tcl \
-  >& $build/logs/eco_clock_report.log}
+  >& $build/logs/${tag}_clock_report.log}
 set arrival {}
 if {[file exists $arrivals_file]} {
   set in [open $arrivals_file]
@@ -163,7 +172,7 @@ proc clock_pads {iterm count} {
   set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   for {set i 0} {$i < $count} {incr i} {
     insert_buffer -net [sta::find_net [[$iterm getNet] getName]] -load_pins [list [sta::find_pin [sta_name $iterm]]] \
-      -buffer_cell BUFx4_ASAP7_75t_L -location $location -buffer_name eco_clock_pad -net_name eco_clock_pad_net
+      -buffer_cell BUFx4_ASAP7_75t_L -location $location -buffer_name ${::tag}_clock_pad -net_name ${::tag}_clock_pad_net
   }
 }
 
@@ -213,7 +222,9 @@ set clock_line [format "ECO: clock floor: %d sinks under %.0f ps; %d pads ahead 
   [tcl::mathop::+ 0 {*}[lmap {net iterms} $low_sinks {llength $iterms}]] $clock_floor $leaf_pads $leaf_nets $sink_pads]
 puts $clock_line
 
-repair_design
+# The margins are the route stage's: sign-off read three pins of route_r3
+# 10 ps over the slew limit that this repair had met.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffering \
   -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin 5
@@ -304,13 +315,13 @@ proc count_markers {report} {
   close $drc
   return $markers
 }
-set route_markers [count_markers $build/reports/route_drc.rpt]
+set route_markers [count_markers $build/reports/$base_drc.rpt]
 
 proc eco_route {} {
   set cleared {}
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::build/reports/eco_drc.rpt -droute_end_iter 20 -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $::build/reports/${::tag}_drc.rpt -droute_end_iter 20 -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       break
@@ -342,7 +353,7 @@ if {[catch {eco_route} outcome]} {
   set marker_line "ECO: rejected, $outcome; the routed database goes on unrepaired"
 } else {
   lassign $outcome restarts cleared
-  set markers [count_markers $build/reports/eco_drc.rpt]
+  set markers [count_markers $build/reports/${tag}_drc.rpt]
   set marker_line "ECO: route ended with $markers markers (routed database: $route_markers) after $restarts\
     restarts ([llength $cleared] untouched nets cleared for pin access)"
   if {$markers > $route_markers} {
@@ -358,26 +369,26 @@ if {$accepted} {
 
   # The router's patches are dropped by extraction, so the database is
   # written first.
-  write_db $results/9_eco.odb
+  write_db $results/$eco_out.odb
 
   # TIMING AFTER THE ECO
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $results/9_eco.spef
+  write_spef $results/$eco_out.spef
   foreach corner {slow fast} {
-    read_spef -corner $corner $results/9_eco.spef
+    read_spef -corner $corner $results/$eco_out.spef
   }
   append summary \n [slack_summary "after ECO"]
 } else {
-  write_db $results/9_eco_rejected.odb
-  if {[file exists $build/reports/eco_drc.rpt]} {
-    file copy -force $build/reports/eco_drc.rpt $build/reports/eco_drc_rejected.rpt
+  write_db $results/${eco_out}_rejected.odb
+  if {[file exists $build/reports/${tag}_drc.rpt]} {
+    file copy -force $build/reports/${tag}_drc.rpt $build/reports/${tag}_drc_rejected.rpt
   }
-  file copy -force $build/reports/route_drc.rpt $build/reports/eco_drc.rpt
-  file copy -force $results/9_route.odb $results/9_eco.odb
-  file copy -force $results/9_route.spef $results/9_eco.spef
+  file copy -force $build/reports/$base_drc.rpt $build/reports/${tag}_drc.rpt
+  file copy -force $results/$eco_in.odb $results/$eco_out.odb
+  file copy -force $results/$eco_in.spef $results/$eco_out.spef
 }
 
-set report [open $build/reports/eco_timing.rpt w]
+set report [open $build/reports/${tag}_timing.rpt w]
 puts $report $summary
 puts $report $swap_line
 puts $report $clock_line

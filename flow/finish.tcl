@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/open.tcl
-open_stage 9_eco
+open_stage 9_eco2
 
 set block [ord::get_db_block]
 file mkdir $build/reports
@@ -14,7 +14,22 @@ foreach vt {L R SL} {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 filler_placement $fillers
+
+# global_connect skips cells marked do-not-touch (ODB-0383), which left the
+# supply pins of the shift stage's 185 guard buffers unconnected in
+# route_r4. The mark is lifted for the connection and put back after it.
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend kept $inst
+  }
+}
 global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+puts "supply pins connected on [llength $kept] do-not-touch cells"
 
 # FINAL CHECKS
 check_placement -verbose
@@ -38,7 +53,7 @@ if {$unconnected} {
 }
 
 set markers 0
-set drc [open $build/reports/eco_drc.rpt]
+set drc [open $build/reports/eco2_drc.rpt]
 foreach line [split [read $drc] \n] {
   if {[string match "violation type*" $line]} {
     incr markers
