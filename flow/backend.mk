@@ -76,11 +76,11 @@ $(BACKEND_RESULTS)/9_route.odb: $(BACKEND_RESULTS)/8_shift.odb $(BACKEND_ROOT)/f
 # database goes on. Its detailed route needs the route stage's memory.
 eco: $(BACKEND_RESULTS)/9_eco2.odb
 
-$(BACKEND_RESULTS)/9_eco.odb: $(BACKEND_RESULTS)/9_route.odb $(BACKEND_ROOT)/flow/eco.tcl $(OPEN_TCL) $(FUNC_SDC)
+$(BACKEND_RESULTS)/9_eco.odb: $(BACKEND_RESULTS)/9_route.odb $(BACKEND_ROOT)/flow/eco.tcl $(BACKEND_ROOT)/flow/eco_shift.tcl $(OPEN_TCL) $(FUNC_SDC)
 	$(call backend_stage,eco,$(ROUTE_THREADS),$(ROUTE_CPUS))
 
 # The second round repeats the repair on the first round's extraction.
-$(BACKEND_RESULTS)/9_eco2.odb: $(BACKEND_RESULTS)/9_eco.odb $(BACKEND_ROOT)/flow/eco.tcl $(BACKEND_ROOT)/flow/eco2.tcl $(OPEN_TCL) $(FUNC_SDC)
+$(BACKEND_RESULTS)/9_eco2.odb: $(BACKEND_RESULTS)/9_eco.odb $(BACKEND_ROOT)/flow/eco.tcl $(BACKEND_ROOT)/flow/eco2.tcl $(BACKEND_ROOT)/flow/eco_shift.tcl $(OPEN_TCL) $(FUNC_SDC)
 	$(call backend_stage,eco2,$(ROUTE_THREADS),$(ROUTE_CPUS))
 
 # FINISHING

@@ -229,6 +229,51 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap 
   -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin 5
 
+# SHIFT HOLD
+# This session times func, with scan_en free. Shift times the same paths on
+# scan_clk through the same trees, and sign-off read route_r4's first round
+# 1 to 9 ps short in shift at 16 endpoints (scan inputs and flit_rsp_data
+# inputs into the landing flops) where func held. A session of its own times
+# shift on this round's input database and lists each endpoint under 5 ps;
+# each gets delay buffers in front of it, about 8 ps each at the fast
+# corner, where func setup at the pin allows 25 ps a buffer.
+set shift_list $build/reports/${tag}_shift_hold.txt
+file delete -force $shift_list
+catch {exec env ECO_IN=$eco_in ECO_SHIFT_LIST=$shift_list ECO_SHIFT_MARGIN=5.0 \
+  openroad -exit -no_init -threads [thread_count] $project/flow/eco_shift.tcl \
+  >& $build/logs/${tag}_shift.log}
+if {![file exists $shift_list]} {
+  utl::error FLW 4 "shift hold list not written; see $build/logs/${tag}_shift.log"
+}
+set shift_pins 0
+set shift_buffers 0
+set shift_skipped {}
+set in [open $shift_list]
+while {[gets $in line] >= 0} {
+  lassign [split $line \t] pin slack
+  set count [expr {int(ceil((5.0 - $slack) / 8.0))}]
+  set setup 1e9
+  foreach path [find_timing_paths -to [sta::find_pin $pin] -path_delay max] {
+    set setup [expr {min($setup, [get_property $path slack])}]
+  }
+  if {$setup < 25.0 * $count} {
+    lappend shift_skipped [format "%s %.1f ps (func setup %.1f ps)" $pin $slack $setup]
+    continue
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -load_pins [list [sta::find_pin $pin]] -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name ${tag}_shift_hold -net_name ${tag}_shift_hold_net
+  }
+  incr shift_pins
+  incr shift_buffers $count
+}
+close $in
+set shift_line "ECO: shift hold: $shift_buffers buffers at $shift_pins pins; [llength $shift_skipped] left for want of func setup"
+if {[llength $shift_skipped]} {
+  append shift_line ": [join $shift_skipped {, }]"
+}
+puts $shift_line
+
 # The new and changed nets are timed on the resizer's estimates until the
 # route is extracted.
 append summary \n [slack_summary "repair estimate"]
@@ -392,6 +437,7 @@ set report [open $build/reports/${tag}_timing.rpt w]
 puts $report $summary
 puts $report $swap_line
 puts $report $clock_line
+puts $report $shift_line
 puts $report $eco_line
 puts $report $marker_line
 close $report
