@@ -74,19 +74,23 @@ $(BACKEND_RESULTS)/9_route.odb: $(BACKEND_RESULTS)/8_shift.odb $(BACKEND_ROOT)/f
 # Repair on the routed database, with its own detailed route and extraction.
 # An ECO route that fails or adds markers is rejected, and the routed
 # database goes on. Its detailed route needs the route stage's memory.
-eco: $(BACKEND_RESULTS)/9_eco2.odb
+eco: $(BACKEND_RESULTS)/9_eco3.odb
 
 $(BACKEND_RESULTS)/9_eco.odb: $(BACKEND_RESULTS)/9_route.odb $(BACKEND_ROOT)/flow/eco.tcl $(BACKEND_ROOT)/flow/eco_shift.tcl $(OPEN_TCL) $(FUNC_SDC)
 	$(call backend_stage,eco,$(ROUTE_THREADS),$(ROUTE_CPUS))
 
-# The second round repeats the repair on the first round's extraction.
+# The second and third rounds repeat the repair on the previous round's
+# extraction.
 $(BACKEND_RESULTS)/9_eco2.odb: $(BACKEND_RESULTS)/9_eco.odb $(BACKEND_ROOT)/flow/eco.tcl $(BACKEND_ROOT)/flow/eco2.tcl $(BACKEND_ROOT)/flow/eco_shift.tcl $(OPEN_TCL) $(FUNC_SDC)
 	$(call backend_stage,eco2,$(ROUTE_THREADS),$(ROUTE_CPUS))
+
+$(BACKEND_RESULTS)/9_eco3.odb: $(BACKEND_RESULTS)/9_eco2.odb $(BACKEND_ROOT)/flow/eco.tcl $(BACKEND_ROOT)/flow/eco3.tcl $(BACKEND_ROOT)/flow/eco_shift.tcl $(OPEN_TCL) $(FUNC_SDC)
+	$(call backend_stage,eco3,$(ROUTE_THREADS),$(ROUTE_CPUS))
 
 # FINISHING
 gds: $(BACKEND_RESULTS)/10_final.gds
 
-$(BACKEND_RESULTS)/10_final.gds: $(BACKEND_RESULTS)/9_eco2.odb $(BACKEND_ROOT)/flow/finish.tcl $(OPEN_TCL)
+$(BACKEND_RESULTS)/10_final.gds: $(BACKEND_RESULTS)/9_eco3.odb $(BACKEND_ROOT)/flow/finish.tcl $(OPEN_TCL)
 	$(call backend_stage,finish,$(STAGE_THREADS),$(STAGE_CPUS))
 
 # CLOCK REPORT

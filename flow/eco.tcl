@@ -2,12 +2,14 @@ source $::env(PROJECT_DIR)/flow/open.tcl
 
 # ROUNDS
 # The first round repairs the routed database (9_route into 9_eco). The
-# second repeats the repair on the first round's result (9_eco into
-# 9_eco2), since the first round's new cells and routes are timed on
-# estimates until they are extracted, and leave a few ps of miss behind.
+# second and third repeat the repair on the previous round's result (into
+# 9_eco2 and 9_eco3), since each round's new cells and routes are timed on
+# estimates until they are extracted, and leave a few ps of miss behind: in
+# route_r4 the first round left fast hold at -4.7 ps on 11 endpoints and the
+# second -1.3 ps on 2.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-lassign [dict get {1 {9_route 9_eco eco route_drc} 2 {9_eco 9_eco2 eco2 eco_drc}} $eco_round] \
-  eco_in eco_out tag base_drc
+lassign [dict get {1 {9_route 9_eco eco route_drc} 2 {9_eco 9_eco2 eco2 eco_drc}
+  3 {9_eco2 9_eco3 eco3 eco2_drc}} $eco_round] eco_in eco_out tag base_drc
 open_stage $eco_in
 free_scan_enable
 

@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/open.tcl
-open_stage 9_eco2
+open_stage 9_eco3
 
 set block [ord::get_db_block]
 file mkdir $build/reports
@@ -53,7 +53,7 @@ if {$unconnected} {
 }
 
 set markers 0
-set drc [open $build/reports/eco2_drc.rpt]
+set drc [open $build/reports/eco3_drc.rpt]
 foreach line [split [read $drc] \n] {
   if {[string match "violation type*" $line]} {
     incr markers
