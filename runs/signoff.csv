@@ -1,0 +1,18 @@
+name,figure,value
+huron_bge,bench_beat_latency_cycles,10
+huron_bge,bench_idle_end_ns,17269
+huron_bge,bench_idle_start_ns,14769
+huron_bge,bench_write_gbps,490.9
+huron_bge,cell_area_um2,9647.13
+huron_bge,core_area_um2,29635.8
+huron_bge,die_area_um2,30404.8
+huron_bge,excepted_endpoints,95
+huron_bge,exceptions,15
+huron_bge,hold_slack_ns,0.005042
+huron_bge,max_delays_ns,0.8
+huron_bge,period_ns,0.941176
+huron_bge,power_mw,88.9175
+huron_bge,setup_slack_ns,0.00306
+huron_bge,synth_cells,61265
+huron_bge,timed_endpoints,46385
+huron_bge,wire_length_um,599811
