@@ -37,8 +37,8 @@ to see 280 to 350 ps of insertion at the slow corner, and ``tile_clk`` sinks
 under 350 ps, with under 80 ps of skew in each domain. Port delays are counted
 from the mean clock arrival at the port registers, so the parent's timing of the
 flit, scratchpad and tile interfaces holds when the neighbors are built to the
-same window. The layout of run ``route_r2`` misses the 280 ps floor in four
-``core_clk`` regions (see below).
+same window. The layout of run ``route_r4`` meets the window in every region
+(see below).
 
 Clock report
 ------------
@@ -62,17 +62,21 @@ is the point that the port budgets count from. Each report has four parts:
 The window and the tile ceiling are judged at the slow corner, and the skew of
 each whole domain at both corners. The command fails on any miss. The
 port-register offsets are only reported, because sign-off's ``clocks`` check
-judges them. These lines come from run ``route_r2`` at the slow corner:
+judges them. These lines come from run ``route_r4`` at the slow corner:
 
 ::
 
    clock     region    sinks macros      min     mean      max     skew
-   core_clk  land       1683      4    264.7    282.2    309.5     44.9
-   core_clk  all       10306      9    264.7    294.2    329.6     65.0
-   tile_clk  all          59      0    157.7    171.5    179.9     22.2
+   core_clk  req        1076      2    286.4    299.7    316.9     30.5
+   core_clk  all       10307      9    286.4    306.7    330.2     43.8
+   cfg_clk   all         111      0    289.4    299.8    316.2     26.8
+   tile_clk  all          59      0    287.5    298.6    307.0     19.5
 
-Here the ``land`` region starts 15.3 ps under the floor, while the whole
-``core_clk`` domain stays inside the ceiling and the skew limit.
+Here the earliest ``core_clk`` sink, in the ``req`` region, is 6.4 ps over the
+floor and the latest 19.8 ps under the ceiling. The routed tree was brought
+there by the ECO's clock floor, which pads every sink under 285 ps on the
+routed extraction; the parent can read the same margins from the delivered
+reports.
 
 
 Resets
@@ -195,20 +199,19 @@ It holds 192 feed points under 12 VDD pads and 216 under 15 VSS pads. The VSS
 pads at x = 218.08 um overhang the east edge and cover one strap each.
 
 The analysis draws the block's power on the bench workload at the typical
-corner, 84.6 mW in run ``route_r2`` (sign-off's power check), of which 57.5 mW
+corner, 88.9 mW in run ``route_r4`` (sign-off's power check), of which 57.5 mW
 are the macros, their Liberty power plus the specification's 4 mW for each
-64x256 and 2 mW for each register file. At 0.7 V that is about 121 mA on each
-rail, or about 10 mA a VDD pad and 8 mA a VSS pad on average. The macro power
+64x256 and 2 mW for each register file. At 0.7 V that is about 127 mA on each
+rail, or about 11 mA a VDD pad and 8.5 mA a VSS pad on average. The macro power
 rests on typical-only views, so the current is an estimate.
 
 The specification's limit of 3% static drop per rail is the block's share,
 from its M9 straps to its cells. The parent's drop up to the pads adds to it and
 must be budgeted by the parent. If the parent's pads are placed differently, the
-block's drop must be run again with the real positions. In run route_r2 the
-drop with these pads was 4.78% on VDD and 3.36% on VSS, over the limit. That
-run had the previous power grid (see the Huron-BGE specification, section Power
-grid and IR drop), and the present grid has not been through a drop analysis
-yet.
+block's drop must be run again with the real positions. In run ``route_r4`` the
+drop with these pads was 2.47% on VDD (17.3 mV, at the descriptor FIFO's
+``u_ram_lo`` macro in the north-west) and 1.54% on VSS (10.8 mV, at
+``u_ram_hi``), inside the limit.
 
 With nothing outstanding all four regional clock gates are off, and the block
 draws only its ungated clock branch, the ``cfg_clk`` and ``tile_clk`` trees and
@@ -232,38 +235,38 @@ die, in um. The die is 219.94 um wide and 138.24 um high.
    * - Edge
      - Pins
      - Span allowed
-     - Span in ``route_r2``
-     - Layers in ``route_r2``
+     - Span in ``route_r4``
+     - Layers in ``route_r4``
    * - west
      - ``flit_rsp_*`` (522)
      - 2.1 to 90.8
-     - 21.6 to 90.8
-     - 331 M4, 191 M6
+     - 25.6 to 90.7
+     - 375 M4, 147 M6
    * - west
      - ``flit_req_*`` (67)
      - 92.8 to 136.2
-     - 92.8 to 125.9
-     - 56 M4, 11 M6
+     - 92.8 to 131.4
+     - 38 M4, 29 M6
    * - east
      - ``spad_wr_*`` (668)
      - 2.1 to 99.6
-     - 2.1 to 53.2
-     - 428 M4, 240 M6
+     - 2.1 to 46.3
+     - 411 M4, 257 M6
    * - north
      - ``tile_desc_*`` (130)
      - 15.4 to 47.4
-     - 20.3 to 47.3
-     - 130 M5
+     - 15.4 to 42.4
+     - 128 M5, 2 M7
    * - north
      - ``tile_cpl_*`` (10)
      - 146.5 to 158.5
-     - 154.1 to 158.1
+     - 153.1 to 158.5
      - 10 M7
    * - north
      - ``axil_*`` (106)
      - 162.5 to 206.5
-     - 162.5 to 201.6
-     - 47 M5, 59 M7
+     - 162.5 to 205.4
+     - 78 M5, 28 M7
    * - south
      - ``test_mode``, ``core_rst_n``, ``cfg_rst_n``, ``tile_rst_n``
      - 90.0 to 105.0
@@ -367,38 +370,39 @@ Notes on the views:
   reference register of every budget and needs no other file. Its reference
   registers are those nearest the mean at the slow corner.
 
-We built the views from the route_r2 final database, and the read-back gave
-these figures. The slack is that of the written SDC on the netlist and SPEF.
+We built the views from the route_r4 final database, and every view read back.
+The slack is that of the written SDC on the netlist and SPEF, in the read-back
+session of each mode and corner; the insertion is the model's earliest and
+latest clock tree path on the clock port, with the 5% derates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 24 22 26
+   :widths: 20 16 32 32
 
    * - Model
      - Clock
      - Insertion in the model, earliest and latest (ps)
-     - Clock to output (ps)
      - Worst setup and hold slack (ps)
    * - ``func`` slow
      - ``core_clk``
-     - 247.2, 334.4
-     - 608.1 (``flit_req_valid``)
-     - -38.4, -23.8
+     - 269.4, 338.8
+     - 3.06, 7.66
    * - ``func`` fast
      - ``core_clk``
-     - 160.2, 218.4
-     - 354.4 (``flit_req_valid``)
-     - 95.9, -9.7
+     - 167.2, 221.2
+     - 132.24, 5.04
    * - ``shift`` slow
      - ``scan_clk``
-     - 194.6, 385.7
-     - 582.7 (``scan_out[0]``)
-     - 3252.7, -138.3
+     - 320.4, 392.9
+     - 3248.84, 13.01
    * - ``shift`` fast
      - ``scan_clk``
-     - 128.7, 243.7
-     - 346.9 (``scan_out[0]``)
-     - 3432.9, -90.1
+     - 193.3, 248.8
+     - 3439.30, 4.83
+
+The shift models hold the gates' SE pins at 0 (see above), so their read-back
+times the registers behind the gates; sign-off's shift hold on the same
+database was 5.0 ps.
 
 
 Clock report in the hand-off
@@ -412,11 +416,9 @@ registers without the macros, as the port budgets take it. A report that ends
 with misses is still delivered, since a layout can be handed off before
 sign-off, but a report without its verdict line fails ``make handoff``.
 
-In the views from route_r2 the port registers lay from -29.5 ps (a flit input
-register, ``u_landing.in_data[139]``) to +26.7 ps
-(``u_spad_port.spare_data[203]``, behind ``spad_wr_ready``) of the ``core_clk`` mean of 294.2 ps at the slow corner, and from -20.3 ps to
-+23.9 ps of the mean of 188.6 ps at the fast corner. The slow report ends with
-5 misses, and the fast report met every target that it holds.
+In the views from route_r4 the port registers lay from -20.0 ps to +19.6 ps of
+the ``core_clk`` mean of 306.7 ps at the slow corner, and both reports end
+with ``clock report: all targets met``.
 
 
 Test mode and scan
@@ -436,16 +438,17 @@ are stitched by location after placement. Each chain takes a vertical strip of
 equal flop count, from west to east, and runs up the west half of its strip and
 down the east half, so both of its ends lie near the scan pins. The two chains
 that start with the ``tile_clk`` or ``cfg_clk`` flops on the north edge run
-down their strip in one pass. In run ``route_r2``:
+down their strip in one pass. In run ``route_r4``:
 
-* 10,399 flops are on the chains, 649 or 650 to a chain.
-* Chain 7 starts with the 30 ``tile_clk`` flops and chain 9 with the 106
+* 10,400 flops are on the chains, 650 to a chain.
+* Chain 7 starts with the 30 ``tile_clk`` flops and chain 11 with the 106
   ``cfg_clk`` flops, each group followed by a lockup latch ahead of the
   ``core_clk`` flops.
 * The SRAM macros, the 56 synchronizer stages (plain flops) and the 10 flops
   with an asynchronous clear are not on the chains.
 * Each scan flop passes its inverted output to the next, so a chain of odd
-  length (649) inverts the data and one of even length (650) does not.
+  length inverts the data and one of even length does not; every chain of
+  route_r4 has 650 flops and passes its data unchanged.
 
 Shift procedure
 ---------------
@@ -462,7 +465,7 @@ Shift procedure
 
 ``make scan-sim`` simulates this on the final netlist. It pushes a
 pseudo-random pattern of twice the longest chain through every chain from a
-random start state. In run ``route_r2`` all 16 chains passed, 1,300 bits each.
+random start state. In run ``route_r4`` all 16 chains passed, 1,300 bits each.
 
 
 Corners and modes
@@ -491,9 +494,8 @@ corners:
 The kit's extraction rules hold one process corner, so all three corners use
 the same extracted parasitics.
 
-None of these modes and corners is signed off yet. The last full run,
-``route_r2``, ended with SIGNOFF FAIL, and the Status section of the README
-lists each check that is still open.
+Run ``route_r4`` is signed off in both modes at all three corners (SIGNOFF
+PASS, figures in ``runs/signoff.csv``).
 
 
 Estimates

@@ -681,6 +681,22 @@ land near 315 ps. The ungated branch and the ``cfg_clk`` tree are short and are
 padded into the window. The per-region clock report gives insertion and skew for
 each region after the tree is built.
 
+The tree is balanced on placement estimates, and the routed tree arrives
+earlier than they say, by an amount that is steady within each zone of a
+region and differs between zones: on route_r3 from 39 ps early on the request
+region's north zone, whose trunk is longest, to 4 ps late on the zones built
+of delay pads at the hub. The balance therefore works on a predicted routed
+arrival, the estimate plus its zone's offset measured on the last routed run,
+and pads each zone towards 315 ps, short of 340 ps at its latest sink. Every
+``core_clk`` and ``cfg_clk`` sink then predicted under 290 ps gets delay pads
+of its own in front of its clock pin. The 10 ps kept from each edge was meant
+to cover the change of the offsets from one run to the next; on route_r4 the
+routed tree still came 3 to 13 ps under the prediction, with 194 sinks under
+280 ps. The ECO therefore measures every sink on the routed extraction and
+pads each leaf net, or each sink, under 285 ps (the clock floor). After it the
+routed ``core_clk`` insertion of route_r4 was 286.4 to 330.2 ps with 43.8 ps of
+skew, and ``cfg_clk`` 289.4 to 316.2 ps.
+
 Gate enables
 ------------
 

@@ -130,6 +130,17 @@ figure that rests on them is an estimate.
      - not run
      -
      -
+   * - route_r4
+     - 1d1c6c7 (flow at 9237cf1 to cf3261c)
+     - 4
+     - GDS, SIGNOFF PASS in both modes, own checks pass
+     - +3.1 sign-off (-26.3 routed)
+     - 0
+     - +7.7 slow, +5.0 fast (sign-off)
+     - 0
+     - 0 router markers, 0 DRC
+     - 70,193 placed (61,265 at synthesis)
+     - 9,647 placed
 
 Standard-cell area is the synthesized area less the 7,354 um2 that synthesis
 counts for the nine macros.

@@ -10,94 +10,102 @@ reaches zero. The block is one flat level, `huron_bge`, in ASAP7 at a 1.0625 GHz
 core clock, with nine SRAM macros. The specification is in `doc/plan.rst`, the
 ports and registers in `doc/interface.rst`.
 
-![Routed layout of run route_r3: the nine macros in dark blue with their halos, the pin-side channels in beige, and the cells coloured by unit](runs/route_r3.png)
+![Routed layout of run route_r4: the nine macros in dark blue with their halos, the pin-side channels in beige, and the cells coloured by unit](runs/route_r4.png)
 
 ## Targets and results
 
-Figures come from run route_r3 (`make signoff` in a clean clone, RTL at
-commit 1d1c6c7, flow at 2ea479d; record in `runs/route_r3.rst`) unless a row
-says otherwise. Layout, power and timing figures rest on typical-only SRAM
-views and are estimates.
+Figures come from run route_r4 (`make signoff` in a clean clone, RTL at
+commit 1d1c6c7, final stages at cf3261c; record in `runs/route_r4.rst`, sign-off
+figures in `runs/signoff.csv`) unless a row says otherwise. Layout, power and
+timing figures rest on typical-only SRAM views and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Scratchpad write rate (`bench_write_gbps`) | at least 425 Gb/s | 490.9 | route_r3, sign-off bench, test=workload |
-| Beat trip without contention (`bench_beat_latency_cycles`) | at most 11 cycles | 10 | route_r3, sign-off bench |
-| Bench runs | all pass | 12 of 12 on the RTL, 24 of 24 gate-level | route_r3, sign-off bench and gatesim |
-| Line and branch coverage | 90% | 99.0% lines, 98.2% branches | route_r3 |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 (20 of 20 with the AXI4-Lite ready checks of commit ab78c85) | route_r3; `signoff --only mutants` after ab78c85 |
-| Die area (`die_area_um2`) | at most 30,405 um2 | 30,524 (220.374 x 138.51 um); the floorplan now holds the 219.942 x 138.24 um outline | route_r3 |
-| Cells | about 60,000 | 61,265 synthesized, 68,435 placed | route_r3 |
-| Netlist against RTL | proved | pass | route_r3, sign-off rtl |
-| Setup and hold, func, slow and fast corners | 0 | setup -0.4 ps on 2 endpoints, hold met | route_r3, sign-off slack |
-| Setup and hold, shift | 0 | setup met; removal -67.9 ps (8 endpoints), hold -59.1 ps (11) | route_r3, sign-off slack |
-| Flow's routed timing after the ECO | 0 | setup +0.4 ps, hold +8.4 ps slow and +2.7 ps fast | route_r3, `reports/eco_timing.rpt` |
-| Clock insertion, core_clk and cfg_clk, slow corner | 280 to 350 ps | core_clk 266.3 to 337.4 ps (land, req and spad minima under 280), cfg_clk 300.2 to 341.8 ps (`make clock-report`) | route_r3 |
-| Clock skew | under 80 ps per domain | 71.2 ps core_clk, 41.7 cfg_clk, 31.0 tile_clk | route_r3 |
-| tile_clk insertion | under 350 ps | 334.7 ps | route_r3 |
-| Clock-pin slew, typical corner | at most 60 ps | 35.8 ps | route_r3, sign-off clocks |
-| Signal slew | at most 320 ps | 16 pins over (13 on the constant-1 net, 2.0 ns) | route_r3, sign-off electrical |
-| Routing | no marker, no overflow | 0 router markers, no overflow | route_r3 |
-| DRC and LVS | no class beyond a stock block's | pass | route_r3 |
-| Static IR drop at the parent pads | at most 3% a rail | VDD 2.39%, VSS 1.45% | route_r3 |
-| SLVT share | at most 35% of cells | 6.69% (`make slvt`) | route_r3 |
-| Idle cell power with nothing outstanding | under 15% of full load | 9.14 mW against 88.10 mW, 10.4% (`make idle-power`, typical corner, extracted parasitics) | route_r3 |
-| No control output unknown after reset | none | none (`make xcheck`) | route_r3 |
-| Scan shift through every chain | all bits | 16 chains of 650, no mismatch (`make scan-sim`) | route_r3 |
-| Power on the workload | reported | 86.3 mW, typical corner, 57.5 mW of it the macros | route_r3, sign-off power |
+| Scratchpad write rate (`bench_write_gbps`) | at least 425 Gb/s | 490.9 | route_r4, sign-off bench, test=workload |
+| Beat trip without contention (`bench_beat_latency_cycles`) | at most 11 cycles | 10 | route_r4, sign-off bench |
+| Bench runs | all pass | 12 of 12 on the RTL, 24 of 24 gate-level | route_r4, sign-off bench and gatesim |
+| Line and branch coverage | 90% | 99.0% lines, 98.2% branches | route_r4 |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | route_r4 |
+| Die area (`die_area_um2`) | at most 30,405 um2 | 30,404.8 (219.942 x 138.24 um) | route_r4 |
+| Cells | about 60,000 | 61,265 synthesized, 70,193 placed | route_r4 |
+| Netlist against RTL | proved | pass | route_r4, sign-off rtl |
+| Setup and hold, func, slow and fast corners | 0 | setup +3.1 ps, hold +5.0 ps (worst of the corners) | route_r4, sign-off slack |
+| Setup and hold, shift | 0 | setup +3,249 ps, hold +5.0 ps (recovery and removal included) | route_r4, sign-off slack |
+| Clock insertion, core_clk and cfg_clk, slow corner | 280 to 350 ps | core_clk 286.4 to 330.2 ps, cfg_clk 289.4 to 316.2 ps (`make clock-report`) | route_r4 |
+| Clock skew | under 80 ps per domain | 43.8 ps core_clk, 26.8 cfg_clk, 19.5 tile_clk (slow corner) | route_r4 |
+| tile_clk insertion | under 350 ps | 307.0 ps | route_r4 |
+| Clock-pin slew, typical corner | at most 60 ps | 36.3 ps | route_r4, sign-off clocks |
+| Signal slew | at most 320 ps | no pin over | route_r4, sign-off electrical |
+| Routing | no marker, no overflow | 0 router markers, no overflow | route_r4 |
+| DRC and LVS | no class beyond a stock block's | pass | route_r4 |
+| Static IR drop at the parent pads | at most 3% a rail | 2.47% (worst rail) | route_r4 |
+| SLVT share | at most 35% of cells | 6.54% (`make slvt`) | route_r4 |
+| Idle cell power with nothing outstanding | under 15% of full load | 9.08 mW against 92.10 mW, 9.9% (`make idle-power`, typical corner, extracted parasitics) | route_r4 |
+| No control output unknown after reset | none | none (`make xcheck`) | route_r4 |
+| Scan shift through every chain | all bits | 16 chains of 650, no mismatch (`make scan-sim`) | route_r4 |
+| Power on the workload | reported | 88.9 mW, typical corner, 57.5 mW of it the macros | route_r4, sign-off power |
 
 `runs/runs.rst` holds the run table and a record of each run that decided
 something.
 
 ## Status
 
-The design is not signed off. Run route_r3 gave SIGNOFF FAIL; every miss
-stands in `signoff/pending` with its figure and cause. Against route_r2 it
-closed the netlist proof, routing, LVS, DRC, static drop and clock-pin slew.
+Run route_r4 gave **SIGNOFF PASS** for `huron_bge` in `func` and `shift` at
+the slow, typical and fast corners, inside the RTL-freeze outline, with its
+figures recorded in `runs/signoff.csv` (`signoff run --record`). The own
+checks passed on the same database: scan shift, the four-state check, the
+clock report (every region inside 280 to 350 ps), SLVT share and idle power.
+`signoff/pending` holds no row.
 
-| Check | Result in route_r3 |
+| Check | Result in route_r4 |
 |---|---|
-| size, placement, structure, design, grid, crossings, coverage, bench, equiv, macros, parasitics, corners, power, gatesim, mutants, constrained, exceptions, sdc | pass |
-| rtl, routing, lvs, drc, ir, clocks | pass (failed only on route_r2's pending rows, now removed) |
-| slack | func setup -0.4 ps on 2 endpoints; shift removal at `u_rst_cfg` -67.9 ps and hold into the descriptor FIFO's free-pointer synchronizer -59.1 ps, both met by the shift-mode stage on placement estimates and short after routing |
-| electrical | 16 pins over 320 ps, 13 on the constant-1 net from one TIEHI; the repair stage now fans the ties out (not yet run) |
-| goals | die 30,524 um2 against 30,405; the floorplan now holds the frozen outline (not yet run) |
-| record | no `runs/signoff.csv`, since no run is signed off |
-| own checks | scan shift, four-state check, SLVT and idle power pass; the clock report misses the 280 ps floor in three regions |
+| size, placement, structure, design, grid, crossings, coverage, bench, equiv, lvs, parasitics, electrical, corners, slack, power, macros, routing, rtl, ir, gatesim, drc, mutants, clocks, constrained, exceptions, sdc, goals | pass |
+| lock, frozen, antenna, rebuilt, levels, faults, record | not applicable (record: written by this run) |
+| own checks | scan shift, four-state check, clock report, SLVT, idle power: pass |
 
-Open work, in order: a full run with the frozen outline and the tie fan-out;
-a shift-mode hold margin taken from this run's routed paths (reset removal and
-synchronizer hold); the clock floor in the landing region, whose flops came
-out up to 34 ps before their estimate.
+Against route_r3 it closed the die area, signal slew (tie fan-out), shift-mode
+removal and synchronizer hold (the shift view now passes edges through the
+clock gates), the last 0.4 ps of func setup (ECO setup margin), and the clock
+window (tree balanced to predicted routed arrivals, then the ECO's clock floor
+on the routed extraction).
 
-Known weak spots of the bench: one mutant survives, which forces the
-scratchpad region's clock gate on through its test enable. It changes power
-only, and no port shows it.
+Known weak spots:
+
+* One mutant survives, which forces the scratchpad region's clock gate on
+  through its test enable. It changes power only, and no port shows it.
+* The tree stage's predicted routed arrival is off by up to 13 ps (see
+  `runs/route_r4.rst`): it reads the late arrival with both corners loaded,
+  where the clock report reads the mid arrival at the slow corner, and its
+  per-zone offsets move when a zone's padding changes. The ECO's clock floor
+  measures every sink on the routed extraction and pads the low ones, which
+  closed the window in route_r4.
+* The ECO needed three rounds in route_r4, each timed on estimates for its new
+  cells until extracted.
+* route_r4 ran its stages at several commits, each stage from the one whose
+  script changed (table in `runs/route_r4.rst`); its first ECO round ran
+  before the repair margins and the shift-mode guard were added to the ECO
+  script. No single `make signoff` has yet run the present flow from a clean
+  checkout end to end.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section, and it is **not signed
-off**. It goes out from the best routed database, run route_r3 (record
-`runs/route_r3.rst`; RTL at commit 1d1c6c7, flow at 2ea479d, ECO script at
-ba70229), because that run gave SIGNOFF FAIL and no run has given SIGNOFF PASS.
-`signoff run --release` was not run, since its bars allow nothing open.
+Release 1.0 is the commit that carries this section. It goes out from run
+route_r4 (record `runs/route_r4.rst`, figures `runs/signoff.csv`; RTL at
+commit 1d1c6c7, final stages at cf3261c), which gave SIGNOFF PASS in both
+modes at every corner and passed the own checks. `signoff run --release` on
+that database at commit ac6a427 gave SIGNOFF PASS under the release bars:
+28 checks passed, the record among them (every figure within its bar of
+`runs/signoff.csv`), and lock, frozen, antenna, rebuilt, levels and faults had
+nothing to judge.
 
-Open rows, each with its figure and cause (also in `signoff/pending`):
-
-| Row | Figure in route_r3 | Cause |
-|---|---|---|
-| goals | die 30,524 um2 against 30,405 | outline sized from each synthesis; fixed in the floorplan since, not yet run |
-| electrical | 16 pins over 320 ps, worst 2.0 ns | one TIEHI drives the constant 1 to 272 pins; tie fan-out added to the repair stage since, not yet run |
-| slack | func setup -0.4 ps (2 endpoints); shift removal -67.9 ps, shift hold -59.1 ps | shift-mode hold met only on placement estimates; the route took up to 68 ps |
-| record | no `runs/signoff.csv` | no run is signed off |
-| clock_report | core_clk minimum 266.3 ps against the 280 ps floor | landing queue flops routed up to 34 ps before their padded estimate |
-
-The hand-off views were built from route_r3's final database with `make
-handoff` in the run's clean clone. The Liberty models of both modes and
-corners, both netlists, both SPEF files, both written SDC files and the clock
-reports were built and read back. The GDS and LEF read-backs refused the views,
-because the die they show (220.374 x 138.51 um) is not the frozen outline that
-they check; that is the open goals row above.
+The hand-off views were built from route_r4's final database with `make
+handoff` in the run's clean clone: the GDS, the LEF abstract, the Liberty models of both
+modes at both corners, both netlists, both SPEF files, both modes' constraints
+as read and as written, and the clock reports at both corners. Every view read
+back: the GDS and LEF with the die at the frozen outline, the netlist with
+each mode's SDC and the SPEF at setup +3.06 ps and hold +7.66 ps (func, slow)
+and +5.04 ps (func, fast), and both clock reports end with all targets met.
+The views are not committed.
 
 ## RTL freeze
 
@@ -129,12 +137,12 @@ starting utilization of 51.9%. The die area is the value for `die_area_um2`.
 | `make picture-final FINAL_DEF=...` | the layout picture of a routed DEF, cells coloured by unit, into `build/layout.png` |
 | `make xcheck`, `make xcheck-fails` | four-state reset check in Icarus, and the same bench with a planted unknown |
 | `make slvt`, `make slvt-fails` | SLVT share of the repaired placement, and the same under a 1% limit |
-| `make scan cts shift-repair route eco gds` | back-end stages under `build/backend`: scan stitching by location, clock tree, shift-mode hold repair, routing, ECO on the routed database, fill and GDS |
+| `make scan cts shift-repair route eco gds` | back-end stages under `build/backend`: scan stitching by location, clock tree, shift-mode hold repair, routing, three ECO rounds on the routed database (clock floor, threshold swaps, repair, shift-mode hold guard, incremental route), fill and GDS |
 | `make scan-sim scan-sim-fails SCAN_DB=...` | shift simulation through every chain of a stitched database, and the same with a broken chain |
 | `make clock-report`, `make clock-report-fails` | per-region insertion and skew at both corners on the final database with its parasitics, and the same under a tightened ceiling |
 | `make idle-power`, `make idle-power-fails` | idle against full-load cell power of the final netlist at the typical corner, and the same on a bad input |
 | `make pads` | writes the parent pad feed points for the drop analysis (`signoff/huron_bge.pads.toml`) from the power grid |
-| `make signoff` | from a clean checkout: every stage to the GDS, `signoff run` in both modes at both corners, then the own checks on the final database; hours, outside CI |
+| `make signoff` | from a clean checkout: every stage to the GDS, `signoff run` in both modes at every corner, then the own checks on the final database (`make -k own-checks` runs each past a failing one); about three hours on 12 cores, outside CI |
 | `make ci` | function, pytest, xcheck, placement, the floorplan checks and early sign-off; `.ci/run` calls it |
 
 The test command is `bash .ci/run`.
