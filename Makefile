@@ -7,6 +7,7 @@ include flow/scan.mk
 include flow/backend.mk
 include flow/power.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 .PHONY: ci function pytest model early picture picture-final
 
@@ -39,4 +40,4 @@ picture-final:
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/layout_png.py $(FINAL_DEF) $(FINAL_PNG)
 
 # CI
-ci: function pytest xcheck xcheck-fails place check-floorplan check-floorplan-fails early
+ci: function eco-function pytest xcheck xcheck-fails place check-floorplan check-floorplan-fails early

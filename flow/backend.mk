@@ -98,27 +98,28 @@ $(BACKEND_RESULTS)/10_final.gds: $(BACKEND_RESULTS)/9_eco3.odb $(BACKEND_ROOT)/f
 # for example INSERTION_MAX=300.
 CLOCK_DB ?= $(BACKEND_RESULTS)/10_final.odb
 CLOCK_SPEF ?= $(if $(filter %10_final.odb,$(CLOCK_DB)),$(BACKEND_RESULTS)/10_final.spef)
+CLOCK_OUT ?= $(BACKEND_BUILD)
 CLOCK_REPORT_RUN = $(BACKEND_ENV) CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) \
 	taskset -c $(STAGE_CPUS) openroad -exit -no_init -threads $(STAGE_THREADS) $(BACKEND_ROOT)/scripts/clock_report.tcl
 
 clock-report:
-	@mkdir -p $(BACKEND_REPORTS) $(BACKEND_LOGS)
+	@mkdir -p $(CLOCK_OUT)/reports $(CLOCK_OUT)/logs
 	status=0; \
 	for corner in slow fast; do \
-		CLOCK_CORNER=$$corner CLOCK_REPORT=$(BACKEND_REPORTS)/clock_$$corner.rpt $(CLOCK_REPORT_RUN) \
-			> $(BACKEND_LOGS)/clock_report_$$corner.log 2>&1 || status=1; \
-		cat $(BACKEND_REPORTS)/clock_$$corner.rpt || status=1; \
+		CLOCK_CORNER=$$corner CLOCK_REPORT=$(CLOCK_OUT)/reports/clock_$$corner.rpt $(CLOCK_REPORT_RUN) \
+			> $(CLOCK_OUT)/logs/clock_report_$$corner.log 2>&1 || status=1; \
+		cat $(CLOCK_OUT)/reports/clock_$$corner.rpt || status=1; \
 	done; \
 	exit $$status
 
 # The report must fail when a target is missed: here the insertion ceiling is
 # set below the tree's.
 clock-report-fails:
-	@mkdir -p $(BACKEND_LOGS)
-	if CLOCK_CORNER=slow INSERTION_MAX=300 $(CLOCK_REPORT_RUN) > $(BACKEND_LOGS)/clock_report_tight.log 2>&1; then \
+	@mkdir -p $(CLOCK_OUT)/logs
+	if CLOCK_CORNER=slow INSERTION_MAX=300 $(CLOCK_REPORT_RUN) > $(CLOCK_OUT)/logs/clock_report_tight.log 2>&1; then \
 		echo "clock report passed a 300 ps ceiling"; exit 1; \
 	fi
-	grep MISS $(BACKEND_LOGS)/clock_report_tight.log
+	grep MISS $(CLOCK_OUT)/logs/clock_report_tight.log
 
 # PAD SOURCES
 # Writes the parent pad feed points for sign-off's drop analysis from the
@@ -130,10 +131,11 @@ pads: $(BACKEND_ROOT)/build/flow/results/3_pdn.odb
 		openroad -exit -no_init -threads 1 $(BACKEND_ROOT)/scripts/pad_sources.tcl
 
 # FULL SIGN-OFF
-# From a clean checkout this builds every stage to the GDS, runs sign-off in
-# both modes at both corners, and then the project's own checks on the final
-# database. Each own check is followed by its forced failure. The run takes
-# hours and stays out of CI.
+# From a clean checkout this builds every stage of release 1.0 to the GDS,
+# runs sign-off in both modes at both corners, and then the project's own
+# checks on the final database. It then applies the ECO of release 1.1 to that
+# database and signs it off and checks it the same way. Each own check is
+# followed by its forced failure. The run takes hours and stays out of CI.
 SIGNOFF_FULL_OUT ?= $(BACKEND_ROOT)/build/signoff/full
 FINAL_DB := $(BACKEND_RESULTS)/10_final.odb
 
@@ -142,6 +144,7 @@ FINAL_DB := $(BACKEND_RESULTS)/10_final.odb
 signoff: $(BACKEND_RESULTS)/10_final.gds
 	$(MAKE) --no-print-directory signoff-run; status=$$?; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 signoff-run: $(BACKEND_RESULTS)/10_final.gds

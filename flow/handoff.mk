@@ -2,7 +2,8 @@ HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 HANDOFF_DIR ?= $(HANDOFF_ROOT)/build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
-HANDOFF_DB := $(BACKEND_RESULTS)/10_final.odb
+HANDOFF_RESULTS ?= $(BACKEND_RESULTS)
+HANDOFF_DB := $(HANDOFF_RESULTS)/10_final.odb
 HANDOFF_CPUS ?= $(STAGE_CPUS)
 HANDOFF_THREADS ?= 1
 
@@ -43,7 +44,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_READS)
 	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/constraints
 
 # GDS
-$(HANDOFF_DIR)/huron_bge.gds: $(BACKEND_RESULTS)/10_final.gds
+$(HANDOFF_DIR)/huron_bge.gds: $(HANDOFF_RESULTS)/10_final.gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
@@ -54,7 +55,7 @@ $(HANDOFF_LAYOUT) &: $(HANDOFF_DB) $(HANDOFF_ROOT)/scripts/handoff_layout.tcl
 # PARASITICS
 # The platform's extraction rules hold a single process corner, so the flow's
 # one extraction serves as the SPEF of both corners.
-$(HANDOFF_SPEFS): $(HANDOFF_DIR)/huron_bge_%.spef: $(BACKEND_RESULTS)/10_final.spef
+$(HANDOFF_SPEFS): $(HANDOFF_DIR)/huron_bge_%.spef: $(HANDOFF_RESULTS)/10_final.spef
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 

@@ -26,7 +26,8 @@ for tool in iverilog vvp python3; do
 done
 
 # COMPILE
-mapfile -t rtl < <(cd "$root" && python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+design=${XCHECK_DESIGN:-$root/design.json}
+mapfile -t rtl < <(cd "$root" && python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 start=$SECONDS
 if ! (cd "$root" && iverilog -g2012 -o "$image" -s huron_bge_xcheck_tb "${defines[@]}" \
     tests/xcheck/huron_bge_xcheck_tb.sv tests/xcheck/ICGx2_ASAP7_75t_L.sv sim/*.sv "${rtl[@]}") > "$log" 2>&1; then

@@ -1,6 +1,7 @@
 XCHECK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 XCHECK_BUILD ?= $(XCHECK_ROOT)/build/xcheck
-XCHECK_RUN = XCHECK_BUILD=$(XCHECK_BUILD) $(XCHECK_ROOT)/tests/xcheck/run_xcheck.sh
+XCHECK_DESIGN ?= $(XCHECK_ROOT)/design.json
+XCHECK_RUN = XCHECK_BUILD=$(XCHECK_BUILD) XCHECK_DESIGN=$(XCHECK_DESIGN) $(XCHECK_ROOT)/tests/xcheck/run_xcheck.sh
 
 SLVT_DB ?= $(XCHECK_ROOT)/build/flow/results/7_repair.odb
 SLVT_LIMIT ?= 35
