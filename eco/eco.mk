@@ -44,13 +44,16 @@ $(ECO_SRC)/patched: $(wildcard $(ECO_ROOT)/rtl/*.sv) $(wildcard $(ECO_ROOT)/tb/*
 # SYNTHESIS
 # The patched RTL is synthesized as the release's is. Its netlist is the
 # reference of the equivalence check and the source of the copied gates.
-eco-synth: $(ECO_FLOW)/results/1_synth.odb
+# The flow's own rule builds it under build/eco/flow, and this one only
+# stamps the result.
+eco-synth: $(ECO_BUILD)/synth.done
 
-$(ECO_FLOW)/results/1_synth.odb: $(ECO_SRC)/patched $(ECO_ROOT)/flow/config.mk $(ECO_ROOT)/flow/synth_names.tcl \
+$(ECO_BUILD)/synth.done: $(ECO_SRC)/patched $(ECO_ROOT)/flow/config.mk $(ECO_ROOT)/flow/synth_names.tcl \
 		$(ECO_ROOT)/constraints/func.sdc
 	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_FLOW) VERILOG_FILES="$(ECO_RTL)"
+	touch $@
 
-$(ECO_BUILD)/patch.json: $(ECO_FLOW)/results/1_synth.odb $(ECO_ROOT)/eco/cone.py $(ECO_ROOT)/eco/targets.txt
+$(ECO_BUILD)/patch.json: $(ECO_BUILD)/synth.done $(ECO_ROOT)/eco/cone.py $(ECO_ROOT)/eco/targets.txt
 	python3 $(ECO_ROOT)/eco/cone.py --netlist $(ECO_FLOW)/results/1_synth.v --targets $(ECO_ROOT)/eco/targets.txt \
 		--macro-lef $(ECO_MACRO_LEFS) --out $@
 

@@ -29,17 +29,19 @@ diff -ru a/rtl/bge_cpl_fifo.sv b/rtl/bge_cpl_fifo.sv
    assign write_fire = wr_valid & wr_ready;
    assign write_ptr_next = write_ptr + 4'd1;
  
-@@ -66,6 +71,9 @@
+@@ -66,6 +71,11 @@
    logic [2:0] read_ptr;             // below read_gray[3]
    logic [3:0] read_ptr_next;
    logic [3:0] write_gray_tile;
 +  logic       take;
-+  logic [2:0] head_ptr;             // the entry that the output register loads next
-+  logic [3:0] head_gray;
++  logic       stored_now;
++  logic       stored_after;         // after the event on tile_cpl_* is taken
++  logic [7:0] entry_now;
++  logic [7:0] entry_after;
    logic       stored;
    logic       load;
    logic       out_valid;
-@@ -78,10 +86,14 @@
+@@ -78,10 +88,18 @@
    );
  
    // Output register
@@ -48,16 +50,20 @@ diff -ru a/rtl/bge_cpl_fifo.sv b/rtl/bge_cpl_fifo.sv
 -  assign load = stored & (~out_valid | tile_cpl_ready);
 +  // The oldest entry is copied into flops so that the tile ports are driven from tile_clk
 +  // flops. It stays in the FIFO, and the read pointer passes it, when the tile takes it.
++  // The next entry is looked up both ways ahead of tile_cpl_ready, which arrives late
++  // from the port and only selects.
 +  assign take = out_valid & tile_cpl_ready;
    assign read_ptr_next = {read_gray[3], read_ptr} + 4'd1;
-+  assign head_ptr = take ? read_ptr_next[2:0] : read_ptr;
-+  assign head_gray = take ? to_gray(read_ptr_next) : read_gray;
-+  assign stored = head_gray != write_gray_tile;
++  assign stored_now = read_gray != write_gray_tile;
++  assign stored_after = to_gray(read_ptr_next) != write_gray_tile;
++  assign entry_now = entry[read_ptr];
++  assign entry_after = entry[read_ptr_next[2:0]];
++  assign stored = take ? stored_after : stored_now;
 +  assign load = stored & (~out_valid | tile_cpl_ready);
  
    always_ff @(posedge tile_clk) begin
      if (!tile_rst_n) begin
-@@ -89,7 +101,7 @@
+@@ -89,7 +107,7 @@
        read_gray <= '0;
        out_valid <= 1'b0;
      end else begin
@@ -66,12 +72,12 @@ diff -ru a/rtl/bge_cpl_fifo.sv b/rtl/bge_cpl_fifo.sv
          read_ptr <= 3'(read_ptr_next);
          read_gray <= to_gray(read_ptr_next);
        end
-@@ -105,7 +117,7 @@
+@@ -105,7 +123,7 @@
      if (!tile_rst_n)
        out_counter <= '0;
      else if (load)
 -      out_counter <= entry[read_ptr];
-+      out_counter <= entry[head_ptr];
++      out_counter <= take ? entry_after : entry_now;
    end
  
    assign tile_cpl_valid = out_valid & tile_rst_n;

@@ -9,5 +9,5 @@ gds = "build/eco/backend/results/10_final.gds"
 [frozen]
 start = "build/backend/results/10_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
+except = []
 reason = "release 1.1 is a functional ECO on the release 1.0 layout; the fillers under the new cells are removed"
