@@ -8,7 +8,8 @@ carries its fix. Rows DR-12 to DR-16 come from the review of the plan with the
 first fixes in place. Row DR-17 was found later by the Murphi message model, and
 its fix changed the stray rule. Rows DR-18 to DR-20 come from closure: a
 timing report, a reading of the register decode against the interface
-specification, and the proof of the netlist against the RTL. Bench runs are named by run name, layout runs by
+specification, and the proof of the netlist against the RTL. Row DR-21 is the
+quiesce case that release 1.1 fixes by an ECO on the layout of release 1.0. Bench runs are named by run name, layout runs by
 the names in the run table, and checks that have not been run yet are marked so.
 
 .. list-table::
@@ -211,6 +212,23 @@ the names in the run table, and checks that have not been run yet are marked so.
      - Each of those registers is held once in the RTL, and arrays are mapped
        to flops before synthesis packs them.
      - sign-off ``rtl`` in ``route_r3`` (final netlist, pass)
+   * - DR-21
+     - high
+     - A driver posts a descriptor and polls ``STATUS.BUSY`` until it reads 0
+       before a core reset or a clock stop. In release 1.0 ``BUSY`` reads 0
+       while the descriptor's event waits in the completion FIFO for a tile
+       that holds ``tile_cpl_ready`` low, or while its zero waits as a
+       pending-event bit behind a full FIFO, and the reset loses the event.
+       The same holds for a descriptor still in the descriptor FIFO.
+     - Release 1.1 sets ``BUSY`` while the descriptor FIFO, the counter loop,
+       the pending map or the completion FIFO holds anything, each as the
+       core side sees it, and the completion FIFO's read pointer passes an
+       event only when the tile takes it. The interface specification bounds
+       the one window left, after a descriptor's acceptance on
+       ``tile_desc_*``, and how long software must wait.
+     - ``test=quiesce`` of the release 1.1 bench (fails on release 1.0 at
+       its first case), sign-off ``bench``, ``equiv`` and ``rtl`` in run
+       ``eco_r1``
 
 The review also worked these cases and found them closing: the rotation, tag
 entries and strobes of a three-line unaligned descriptor, back-to-back

@@ -24,7 +24,7 @@ define eco_stage
 	@tail -n 1 $(ECO_LOGS)/$(1).log
 endef
 
-.PHONY: eco-source eco-synth eco-layout eco-function eco-signoff eco-signoff-run eco-own-checks \
+.PHONY: eco-source eco-synth eco-layout eco-function eco-quiesce-release eco-signoff eco-signoff-run eco-own-checks \
 	eco-own-scan eco-own-xcheck eco-own-clock eco-own-slvt eco-own-power eco-handoff
 
 # PATCHED SOURCES
@@ -77,6 +77,26 @@ $(ECO_RESULTS)/10_final.gds: $(ECO_RESULTS)/10_eco.odb $(ECO_ROOT)/eco/finish.tc
 # The ECO's lock, design and bench checks, as CI runs them.
 eco-function: $(ECO_SRC)/patched
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j 8 --out $(ECO_ROOT)/build/signoff/eco_function
+
+# QUIESCE RUN ON RELEASE 1.0
+# The patched bench's quiesce run must fail on the release's own RTL. The
+# bench is built as sign-off builds it, with the clock gate cell's model from
+# the four-state check.
+ECO_RELEASE_RTL := $(addprefix $(ECO_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_ROOT)/design.json"))["files"]))'))
+ECO_QUIESCE := $(ECO_BUILD)/quiesce_release
+
+eco-quiesce-release: $(ECO_SRC)/patched
+	rm -rf $(ECO_QUIESCE)
+	@mkdir -p $(ECO_QUIESCE)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+		-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -j 4 --Mdir $(ECO_QUIESCE)/obj --top-module huron_bge_tb -o bench \
+		-I$(ECO_SRC)/tb $(ECO_ROOT)/sim/*.sv $(ECO_ROOT)/tests/xcheck/ICGx2_ASAP7_75t_L.sv $(ECO_RELEASE_RTL) \
+		$(ECO_SRC)/tb/huron_bge_tb.sv > $(ECO_QUIESCE)/build.log 2>&1 || { tail -n 20 $(ECO_QUIESCE)/build.log; exit 1; }
+	if $(ECO_QUIESCE)/obj/bench +verilator+seed+1 +test=quiesce +period_ns=0.941176 > $(ECO_QUIESCE)/run.log 2>&1; \
+		then :; fi
+	@if ! grep -q 'BENCH FAIL' $(ECO_QUIESCE)/run.log || grep -q 'BENCH PASS' $(ECO_QUIESCE)/run.log; then \
+		tail -n 5 $(ECO_QUIESCE)/run.log; echo "quiesce run did not fail on release 1.0"; exit 1; fi
+	grep -m 1 'quiesce case' $(ECO_QUIESCE)/run.log
 
 # SIGN-OFF
 eco-signoff: $(ECO_RESULTS)/10_final.gds
