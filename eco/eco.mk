@@ -24,7 +24,7 @@ define eco_stage
 	@tail -n 1 $(ECO_LOGS)/$(1).log
 endef
 
-.PHONY: eco-source eco-synth eco-layout eco-function eco-quiesce-release eco-signoff eco-signoff-run eco-own-checks \
+.PHONY: eco-source eco-synth eco-layout eco-except eco-function eco-quiesce-release eco-signoff eco-signoff-run eco-own-checks \
 	eco-own-scan eco-own-xcheck eco-own-clock eco-own-slvt eco-own-power eco-handoff
 
 # PATCHED SOURCES
@@ -72,6 +72,12 @@ $(ECO_RESULTS)/10_eco.odb: $(ECO_RESULTS)/10_release.odb $(ECO_BUILD)/patch.json
 
 $(ECO_RESULTS)/10_final.gds: $(ECO_RESULTS)/10_eco.odb $(ECO_ROOT)/eco/finish.tcl $(ECO_ROOT)/flow/open.tcl
 	$(call eco_stage,finish,$(STAGE_THREADS),$(STAGE_CPUS))
+
+# FROZEN EXCEPTIONS
+# Writes the cells that the ECO removed from the release's database into the
+# except list of the ECO's sign-off configuration.
+eco-except: $(ECO_RESULTS)/10_eco.odb
+	python3 $(ECO_ROOT)/eco/except.py $(ECO_BACKEND)/reports/eco_removed.txt $(ECO_ROOT)/$(ECO_CONFIG)
 
 # FUNCTION
 # The ECO's lock, design and bench checks, as CI runs them.

@@ -25,6 +25,10 @@ UNITS = [
 ]
 CLOCK = ("clock tree", "#101010")
 OTHER = ("other", "#9a9a9a")
+
+# An ECO's cells can be drawn in a colour of their own (LAYOUT_HIGHLIGHT=eco_*).
+HIGHLIGHT = os.environ.get("LAYOUT_HIGHLIGHT", "")
+ADDED = ("ECO cells", "#ff1493")
 MACRO_COLOUR = "#44546a"
 MACRO_NAMES = {
     "u_landing.u_bank0_lo.u_macro": "bank 0 lo",
@@ -183,12 +187,16 @@ while unlabelled:
     unlabelled.difference_update(found)
 for name in unlabelled:
     label[name] = OTHER[0]
+if HIGHLIGHT:
+    for name in components:
+        if fnmatch.fnmatchcase(name, HIGHLIGHT):
+            label[name] = ADDED[0]
 
 # LAYOUT
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("huron_bge")
-colours = [(name, colour) for name, colour, _ in UNITS] + [CLOCK, OTHER]
+colours = [(name, colour) for name, colour, _ in UNITS] + [CLOCK, OTHER] + ([ADDED] if HIGHLIGHT else [])
 layer_of = {}
 for index, (name, _) in enumerate(colours):
     layer_of[name] = layout.layer(db.LayerInfo(100 + index, 0, name))
