@@ -70,7 +70,12 @@ $(ECO_RESULTS)/10_eco.odb: $(ECO_RESULTS)/10_release.odb $(ECO_BUILD)/patch.json
 		$(ECO_ROOT)/flow/open.tcl $(ECO_ROOT)/constraints/func.sdc
 	$(call eco_stage,functional,$(ROUTE_THREADS),$(ROUTE_CPUS))
 
-$(ECO_RESULTS)/10_final.gds: $(ECO_RESULTS)/10_eco.odb $(ECO_ROOT)/eco/finish.tcl $(ECO_ROOT)/flow/open.tcl
+# Threshold swaps of the copied cells, chosen on the ECO's own extraction.
+$(ECO_RESULTS)/10_eco_swap.odb: $(ECO_RESULTS)/10_eco.odb $(ECO_ROOT)/eco/swap.tcl $(ECO_ROOT)/flow/open.tcl \
+		$(ECO_ROOT)/constraints/func.sdc
+	$(call eco_stage,swap,$(STAGE_THREADS),$(STAGE_CPUS))
+
+$(ECO_RESULTS)/10_final.gds: $(ECO_RESULTS)/10_eco_swap.odb $(ECO_ROOT)/eco/finish.tcl $(ECO_ROOT)/flow/open.tcl
 	$(call eco_stage,finish,$(STAGE_THREADS),$(STAGE_CPUS))
 
 # FROZEN EXCEPTIONS

@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/open.tcl
-open_stage 10_eco
+open_stage 10_eco_swap
 
 set block [ord::get_db_block]
 
