@@ -6,8 +6,8 @@ include tests/xcheck/xcheck.mk
 include flow/scan.mk
 include flow/backend.mk
 include flow/power.mk
-include flow/handoff.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 .PHONY: ci function pytest model early picture picture-final
 

@@ -25,7 +25,7 @@ define eco_stage
 endef
 
 .PHONY: eco-source eco-synth eco-layout eco-except eco-function eco-quiesce-release eco-signoff eco-signoff-run eco-own-checks \
-	eco-own-scan eco-own-xcheck eco-own-clock eco-own-slvt eco-own-power eco-handoff
+	eco-own-scan eco-own-xcheck eco-own-clock eco-own-slvt eco-own-power
 
 # PATCHED SOURCES
 # The release's RTL and bench stay as they are. The ECO's are a copy with
@@ -140,7 +140,3 @@ eco-own-slvt: $(ECO_RESULTS)/10_final.gds
 eco-own-power: $(ECO_RESULTS)/10_final.gds
 	$(MAKE) --no-print-directory POWER_DB=$(ECO_RESULTS)/10_final.odb POWER_SPEF=$(ECO_RESULTS)/10_final.spef \
 		POWER_BUILD=$(ECO_BUILD)/power idle-power idle-power-fails
-
-# HAND-OFF VIEWS OF RELEASE 1.1
-eco-handoff: $(ECO_RESULTS)/10_final.gds
-	$(MAKE) --no-print-directory HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(ECO_BUILD)/handoff handoff handoff-fails

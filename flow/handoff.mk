@@ -2,7 +2,9 @@ HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 HANDOFF_DIR ?= $(HANDOFF_ROOT)/build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
-HANDOFF_RESULTS ?= $(BACKEND_RESULTS)
+# The views of the current release, 1.1, come from the ECO's final database.
+# HANDOFF_RESULTS=build/backend/results gives release 1.0's.
+HANDOFF_RESULTS ?= $(ECO_RESULTS)
 HANDOFF_DB := $(HANDOFF_RESULTS)/10_final.odb
 HANDOFF_CPUS ?= $(STAGE_CPUS)
 HANDOFF_THREADS ?= 1

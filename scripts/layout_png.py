@@ -26,7 +26,7 @@ UNITS = [
 CLOCK = ("clock tree", "#101010")
 OTHER = ("other", "#9a9a9a")
 
-# An ECO's cells can be drawn in a colour of their own (LAYOUT_HIGHLIGHT=eco_*).
+# An ECO's cells can be drawn in a colour of their own (LAYOUT_HIGHLIGHT=eco_cell_*).
 HIGHLIGHT = os.environ.get("LAYOUT_HIGHLIGHT", "")
 ADDED = ("ECO cells", "#ff1493")
 MACRO_COLOUR = "#44546a"
