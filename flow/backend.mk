@@ -141,9 +141,12 @@ FINAL_DB := $(BACKEND_RESULTS)/10_final.odb
 
 .PHONY: signoff signoff-run own-checks own-scan own-xcheck own-clock own-slvt own-power pads
 
+# The ECO's layout is built while release 1.0 is signed off and checked.
 signoff: $(BACKEND_RESULTS)/10_final.gds
+	$(MAKE) --no-print-directory eco-layout > $(BACKEND_LOGS)/eco_layout.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory signoff-run; status=$$?; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	wait $$eco || { tail -n 30 $(BACKEND_LOGS)/eco_layout.log; status=1; }; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
