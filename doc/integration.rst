@@ -10,6 +10,33 @@ receives. The ports and registers are specified in the Huron-BGE interface
 specification, and the design and its budgets in the Huron-BGE specification.
 
 
+Release 1.1
+===========
+
+Release 1.1 is an ECO on the layout of release 1.0 (run ``eco_r1``). For the
+parent it changes the following:
+
+* ``STATUS.BUSY`` reads 1 while anything is held that a core reset would lose,
+  and ``ID`` reads 0x42470002. A driver that polls ``BUSY`` before a core reset
+  or a clock stop must start the read at least 2 ``tile_clk`` periods plus 4
+  ``core_clk`` periods after the last descriptor was accepted.
+* The completion FIFO holds 8 events, the one on ``tile_cpl_*`` included,
+  where release 1.0 held one more in its output register. A tile that holds
+  ``tile_cpl_ready`` low therefore backs events up into the pending map one
+  event sooner.
+* The ports, pins, outline, clock tree, supply grid and timing budgets are
+  those of release 1.0. ``tile_cpl_ready`` now also selects the next
+  completion entry inside the block, and its path to ``tile_cpl_counter``
+  holds +2.8 ps of setup at the slow corner (sign-off of ``eco_r1``).
+* The hand-off views of release 1.1 come from the ECO's final database
+  (``make handoff``). The parent must take all of them again, the Liberty
+  models and the netlist above all, since 393 cells were added and 183
+  removed.
+* Power on the workload is 88.9 mW and the static drop 2.47% on the worst
+  rail, as in release 1.0. The worst hold inside the block is +1.5 ps at the
+  fast corner, against +5.0 ps in release 1.0.
+
+
 Clocks
 ======
 

@@ -471,8 +471,8 @@ One pending bit per cycle moves into the FIFO when it has room, in this order:
 
 Events therefore leave in round-robin order, not in the order in which the
 counters reached zero. Each event is one transfer on ``tile_cpl_*`` carrying the
-counter ID. The FIFO holds 8 events, and one more waits in the register that
-drives ``tile_cpl_*``.
+counter ID. The FIFO holds 8 events, the one presented on ``tile_cpl_*``
+included. An event leaves the FIFO when the tile takes it.
 
 
 Registers
@@ -520,7 +520,7 @@ Register map
      - ``ID``
      - RO
      - cfg
-     - 0x42470001
+     - 0x42470002
      -
    * - 0x004
      - ``CONTROL``
@@ -592,13 +592,56 @@ and its bits are set as follows:
 * ``CORE_READY`` is set when the core side is out of reset, sweep and recovery.
 * ``DRAINING`` is set during the drain time after a core reset.
 * ``RECOVERING`` is set during the recovery after a tile reset.
-* ``BUSY`` is set while any context, tag, slot or write is outstanding. It does
-  not count a descriptor that is still in the descriptor FIFO, nor an update in
-  the counter loop.
+* ``BUSY`` is set while anything is held that a core reset would lose: a
+  descriptor in the descriptor FIFO, a context, tag, slot or write that is
+  outstanding, an update in the counter loop or the sweep after a core reset,
+  a pending-event bit, or an event in the completion FIFO that the tile has
+  not taken.
+
+``BUSY`` sees the two FIFOs from the core side, through their pointer
+synchronizers, so it lags the tile by one window each way:
+
+* A descriptor accepted on ``tile_desc_*`` is counted at the latest from the
+  fourth ``core_clk`` edge after the ``tile_clk`` edge that accepts it.
+* An event taken on ``tile_cpl_*`` stops being counted at the latest at the
+  fourth ``core_clk`` edge after the ``tile_clk`` edge that takes it. Until
+  then ``BUSY`` stays set, which is safe.
+
+Everything else that ``BUSY`` counts is on ``core_clk`` and shows at once.
+Software that posts descriptors and then polls ``BUSY`` before a core reset
+or a clock stop must start the ``STATUS`` read at least 2 ``tile_clk``
+periods plus 4 ``core_clk`` periods after the last descriptor was accepted
+(about 5.4 ns at 1.25 GHz and 1.0625 GHz). A read started earlier can miss
+that descriptor. ``BUSY`` reads 0 only when a core reset would lose nothing.
 
 The cfg-side registers reset with ``cfg_rst_n`` only. The core-side registers
 reset with ``core_rst_n``, and the counters are swept to zero after it. The
 activity counters wrap modulo 2^32.
+
+
+Changes in release 1.1
+======================
+
+Release 1.1 is a functional change to release 1.0, made as an ECO on its
+layout. The ports and their timing are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - ``ID``
+     - 0x42470001
+     - 0x42470002
+   * - ``STATUS.BUSY``
+     - contexts, tags, slots and writes outstanding
+     - also a descriptor in the descriptor FIFO, the counter loop and sweep,
+       pending-event bits and events not taken by the tile
+   * - Completion FIFO
+     - 8 events, and one more in the register that drives ``tile_cpl_*``
+     - 8 events, the one on ``tile_cpl_*`` included
 
 
 Requests that meet

@@ -141,6 +141,29 @@ figure that rests on them is an estimate.
      - 0 router markers, 0 DRC
      - 70,193 placed (61,265 at synthesis)
      - 9,647 placed
+   * - route_r5
+     - 1d1c6c7 (one ``make signoff`` at 5d672bb)
+     - 4
+     - release 1.0 rebuilt from a clean checkout, SIGNOFF PASS, own checks pass
+     - +4.7 sign-off
+     - 0
+     - +9.2 slow, +5.0 fast (sign-off)
+     - 0
+     - 0 router markers, 0 DRC
+     - 70,369 placed (61,265 at synthesis)
+     - 9,660 placed
+   * - eco_r1
+     - 1d1c6c7 with ``eco/rtl.patch`` (ECO at 2d3e29b to edfaa81)
+     - 4
+     - release 1.1 ECO on route_r5's database; every check passes but the
+       ``nets_rerouted`` goal (799 against 400)
+     - +2.8 sign-off
+     - 0
+     - +9.2 slow, +1.5 fast (sign-off)
+     - 0
+     - 0 router markers, 0 DRC
+     - 70,579 placed (61,402 at synthesis)
+     - 9,679 placed
 
 Standard-cell area is the synthesized area less the 7,354 um2 that synthesis
 counts for the nine macros.

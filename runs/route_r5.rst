@@ -1,0 +1,110 @@
+route_r5: release 1.0 rebuilt by one make signoff from a clean checkout
+========================================================================
+
+``make signoff`` ran once in a clean clone of commit 5d672bb, with an empty
+``build/`` and the Makefile's thread settings: four threads for the front end
+and the tree, twelve on cores 3 to 14 for routing and the three ECO rounds.
+Every stage of release 1.0 ran in that one invocation, from synthesis to the
+GDS, then sign-off and the own checks. The commits after 5d672bb change no
+input of those stages (``rtl/``, ``flow/*.tcl``, ``flow/config.mk``,
+``constraints/``), so this database is the one that ``make signoff`` builds
+for release 1.0 at later commits too.
+
+.. list-table:: Stage times
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Peak memory
+   * - synthesis to repair
+     - 10 min
+     - 1.7 GB
+   * - scan stitching, tree, shift-mode stage
+     - 7 min
+     - 1.7 GB
+   * - route
+     - 37 min
+     - 28.6 GB
+   * - ECO rounds 1, 2 and 3
+     - 18, 18 and 16 min
+     - 29.2 GB
+   * - finish
+     - 2 min
+     - 3.0 GB
+
+The GDS was written 1 h 48 min after the start.
+
+Sign-off
+--------
+
+The verdict was SIGNOFF PASS for ``huron_bge``: 28 checks passed, and lock,
+frozen, antenna, rebuilt, levels and faults had nothing to judge. The record
+check passed against route_r4's ``runs/signoff.csv``. A ``--record`` run on
+the same database then based ``runs/signoff.csv`` on this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route_r4 (stage by stage)
+     - route_r5 (one ``make signoff``)
+   * - func setup, slow
+     - +3.1 ps
+     - +4.7 ps
+   * - func hold, fast / slow
+     - +5.0 / +7.7 ps
+     - +5.0 / +9.2 ps
+   * - shift setup / hold
+     - +3,249 / +5.0 ps
+     - +3,249 / +5.0 ps
+   * - placed cells
+     - 70,193
+     - 70,369
+   * - cell area
+     - 9,647 um2
+     - 9,660 um2
+   * - wire length
+     - 599,811 um
+     - 599,240 um
+   * - IR drop, worst rail
+     - 2.47%
+     - 2.47% (17.3 mV)
+   * - clock-pin slew
+     - 36.3 ps
+     - 36.1 ps
+   * - power, typical corner
+     - 88.9 mW
+     - 88.9 mW, 57.5 mW of it the macros
+
+The die is the frozen 219.942 x 138.24 um, with 0 router markers and 0 DRC
+markers beyond the stock classes. Bench 12 of 12 (490.9 Gb/s, 10 cycles),
+coverage 99.0% lines and 98.2% branches, mutants 29 of 30 and 20 of 20
+control (the survivor is the spad gate's test enable, as before), gatesim 24
+of 24.
+
+The ECO rounds did what they did in route_r4. Round 1 made 99 threshold swaps,
+padded 692 clock sinks under 285 ps (16 pads ahead of leaf drivers, 311 at
+single sinks) and routed with 0 markers. Round 2 padded 188 sinks and added 160
+shift-mode hold buffers at 138 pins, and round 3 added 11 cells with no sink
+left under the floor.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift (``make scan-sim``)
+     - pass, 16 chains, 1,300 bits each; the broken chain fails
+   * - four-state check (``make xcheck``)
+     - pass; both planted unknowns are caught
+   * - clock report, slow corner
+     - core_clk 285.6 to 330.7 ps, skew 45.1 ps; cfg_clk 289.5 to 316.3 ps;
+       tile_clk 287.9 to 307.0 ps
+   * - SLVT share
+     - pass, 6.54% against 35%; the same under a 1% limit fails
+   * - idle power
+     - pass, 9.08 mW idle against 92.10 mW, 9.9% against 15%; the copy with
+       every gate held open fails
