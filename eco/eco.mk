@@ -139,4 +139,4 @@ eco-own-slvt: $(ECO_RESULTS)/10_final.gds
 
 eco-own-power: $(ECO_RESULTS)/10_final.gds
 	$(MAKE) --no-print-directory POWER_DB=$(ECO_RESULTS)/10_final.odb POWER_SPEF=$(ECO_RESULTS)/10_final.spef \
-		POWER_BUILD=$(ECO_BUILD)/power idle-power idle-power-fails
+		POWER_BUILD=$(ECO_BUILD)/power POWER_BENCH=$(ECO_SRC)/tb idle-power idle-power-fails

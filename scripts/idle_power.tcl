@@ -119,7 +119,8 @@ step models [list yosys -q -p "[join $liberty {; }]; write_verilog -noattr $work
 # TRACE SCOPE
 # Only the lines of the dut instance are traced, since tracing the bench's own
 # processes stops Verilator with an internal error.
-set bench $project/tb/huron_bge_tb.sv
+set bench_dir [setting POWER_BENCH $project/tb]
+set bench $bench_dir/huron_bge_tb.sv
 set channel [open $bench]
 set lines [split [read $channel] \n]
 close $channel
@@ -130,7 +131,7 @@ if {$first < 1 || $last < 0} {
 }
 set control [open $work/trace.vlt w]
 puts $control "`verilator_config"
-foreach file [glob $project/tb/*.sv] {
+foreach file [glob $bench_dir/*.sv] {
   if {$file ne $bench} {
     puts $control "tracing_off -file \"$file\""
   }
@@ -145,7 +146,7 @@ close $control
 step build [list verilator --binary --timing --trace --trace-underscore --timescale 1ns/1ps -j $threads \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
   --top-module power_window -Mdir $work/obj -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
-  -I$project/tb $work/trace.vlt $bench $project/tests/power/power_window.sv \
+  -I$bench_dir $work/trace.vlt $bench $project/tests/power/power_window.sv \
   $project/tests/scan/sequential_cells.sv {*}[glob $project/sim/*.sv] $work/cells.v $work/huron_bge.v] \
   $work/verilator.log
 
