@@ -108,3 +108,48 @@ Own checks
    * - idle power
      - pass, 9.08 mW idle against 92.10 mW, 9.9% against 15%; the copy with
        every gate held open fails
+
+Second invocation, with the ECO
+-------------------------------
+
+``make signoff`` ran once more in the same clone at commit e64969b, after
+``git pull``. No input of release 1.0's stages had changed, so make rebuilt
+none of them. The invocation signed release 1.0 off again, ran its own checks,
+built the ECO of release 1.1 on its final database (while release 1.0's
+sign-off ran), signed the ECO off and ran the own checks on the ECO's database.
+It began from that clone, not from an empty ``build/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Result
+   * - release 1.0, sign-off
+     - SIGNOFF PASS, 28 checks, the record among them (against this run's
+       ``--record``)
+   * - release 1.0, own checks
+     - scan shift, four-state check, clock report, SLVT and idle power pass,
+       each with its forced failure, the same figures as above
+   * - ECO layout
+     - the same messages and cell lists as eco_r1: 393 gates copied, 183
+       removed, 583 nets routed with 0 markers (19 min on twelve threads,
+       30.0 GB), 12 threshold swaps
+   * - release 1.1, sign-off
+     - SIGNOFF OPEN: 28 checks passed, the record among them; goals open on
+       ``nets_rerouted`` (799 against 400). Figures equal eco_r1's.
+   * - release 1.1, own checks
+     - scan shift pass (16 chains, 1,300 bits each; the broken chain
+       fails), four-state check pass on the patched RTL (both planted
+       unknowns caught), clock report all targets met (core_clk 286.3 to
+       330.7 ps, skew 44.4 ps; cfg_clk 291.9 to 318.8 ps; tile_clk 287.8 to
+       307.5 ps), SLVT 6.64% pass. Idle power failed: its workload ran the
+       release 1.0 bench on the ECO's netlist and stopped at the ``ID``
+       check (FLW-0063).
+
+The invocation therefore ended with exit status 2 after 61 minutes. At
+7acfc26 the idle power check takes its bench from ``POWER_BENCH``, and the
+ECO's check passes the patched one. ``make eco-own-power`` then ran in the
+same clone: 9.08 mW idle against 92.20 mW, 9.8% against 15%, pass, and the
+copy with every gate held open fails (77.0%). No further ``make signoff`` has
+run at 7acfc26 or later.
+

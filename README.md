@@ -10,107 +10,209 @@ reaches zero. The block is one flat level, `huron_bge`, in ASAP7 at a 1.0625 GHz
 core clock, with nine SRAM macros. The specification is in `doc/plan.rst`, the
 ports and registers in `doc/interface.rst`.
 
-![Routed layout of run route_r4: the nine macros in dark blue with their halos, the pin-side channels in beige, and the cells coloured by unit](runs/route_r4.png)
+The current release is 1.1, a functional ECO on the layout of release 1.0:
+`STATUS.BUSY` also counts what a core reset would lose, and `ID` reads
+0x42470002 (section Release 1.1).
+
+![Routed layout of release 1.1 (run eco_r1): the nine macros in dark blue with their halos, the pin-side channels in beige, the cells coloured by unit, and the 393 cells that the ECO copied in pink](runs/eco_r1.png)
 
 ## Targets and results
 
-Figures come from run route_r4 (`make signoff` in a clean clone, RTL at
-commit 1d1c6c7, final stages at cf3261c; record in `runs/route_r4.rst`, sign-off
-figures in `runs/signoff.csv`) unless a row says otherwise. Layout, power and
-timing figures rest on typical-only SRAM views and are estimates.
+The table gives release 1.0. Its figures come from run route_r5, one `make
+signoff` of release 1.0 in a clean clone (record in `runs/route_r5.rst`,
+sign-off figures in `runs/signoff.csv`), unless a row says otherwise. Release
+1.1's figures are in its own section. Layout, power and timing figures rest
+on typical-only SRAM views and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Scratchpad write rate (`bench_write_gbps`) | at least 425 Gb/s | 490.9 | route_r4, sign-off bench, test=workload |
-| Beat trip without contention (`bench_beat_latency_cycles`) | at most 11 cycles | 10 | route_r4, sign-off bench |
-| Bench runs | all pass | 12 of 12 on the RTL, 24 of 24 gate-level | route_r4, sign-off bench and gatesim |
-| Line and branch coverage | 90% | 99.0% lines, 98.2% branches | route_r4 |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | route_r4 |
-| Die area (`die_area_um2`) | at most 30,405 um2 | 30,404.8 (219.942 x 138.24 um) | route_r4 |
-| Cells | about 60,000 | 61,265 synthesized, 70,193 placed | route_r4 |
-| Netlist against RTL | proved | pass | route_r4, sign-off rtl |
-| Setup and hold, func, slow and fast corners | 0 | setup +3.1 ps, hold +5.0 ps (worst of the corners) | route_r4, sign-off slack |
-| Setup and hold, shift | 0 | setup +3,249 ps, hold +5.0 ps (recovery and removal included) | route_r4, sign-off slack |
-| Clock insertion, core_clk and cfg_clk, slow corner | 280 to 350 ps | core_clk 286.4 to 330.2 ps, cfg_clk 289.4 to 316.2 ps (`make clock-report`) | route_r4 |
-| Clock skew | under 80 ps per domain | 43.8 ps core_clk, 26.8 cfg_clk, 19.5 tile_clk (slow corner) | route_r4 |
-| tile_clk insertion | under 350 ps | 307.0 ps | route_r4 |
-| Clock-pin slew, typical corner | at most 60 ps | 36.3 ps | route_r4, sign-off clocks |
-| Signal slew | at most 320 ps | no pin over | route_r4, sign-off electrical |
-| Routing | no marker, no overflow | 0 router markers, no overflow | route_r4 |
-| DRC and LVS | no class beyond a stock block's | pass | route_r4 |
-| Static IR drop at the parent pads | at most 3% a rail | 2.47% (worst rail) | route_r4 |
-| SLVT share | at most 35% of cells | 6.54% (`make slvt`) | route_r4 |
-| Idle cell power with nothing outstanding | under 15% of full load | 9.08 mW against 92.10 mW, 9.9% (`make idle-power`, typical corner, extracted parasitics) | route_r4 |
-| No control output unknown after reset | none | none (`make xcheck`) | route_r4 |
-| Scan shift through every chain | all bits | 16 chains of 650, no mismatch (`make scan-sim`) | route_r4 |
-| Power on the workload | reported | 88.9 mW, typical corner, 57.5 mW of it the macros | route_r4, sign-off power |
+| Scratchpad write rate (`bench_write_gbps`) | at least 425 Gb/s | 490.9 | route_r5, sign-off bench, test=workload |
+| Beat trip without contention (`bench_beat_latency_cycles`) | at most 11 cycles | 10 | route_r5, sign-off bench |
+| Bench runs | all pass | 12 of 12 on the RTL, 24 of 24 gate-level | route_r5, sign-off bench and gatesim |
+| Line and branch coverage | 90% | 99.0% lines, 98.2% branches | route_r5 |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | route_r5 |
+| Die area (`die_area_um2`) | at most 30,405 um2 | 30,404.8 (219.942 x 138.24 um) | route_r5 |
+| Cells | about 60,000 | 61,265 synthesized, 70,369 placed | route_r5 |
+| Netlist against RTL | proved | pass | route_r5, sign-off rtl |
+| Setup and hold, func, slow and fast corners | 0 | setup +4.7 ps, hold +5.0 ps (worst of the corners) | route_r5, sign-off slack |
+| Setup and hold, shift | 0 | setup +3,249 ps, hold +5.0 ps (recovery and removal included) | route_r5, sign-off slack |
+| Clock insertion, core_clk and cfg_clk, slow corner | 280 to 350 ps | core_clk 285.6 to 330.7 ps, cfg_clk 289.5 to 316.3 ps (`make clock-report`) | route_r5 |
+| Clock skew | under 80 ps per domain | 45.1 ps core_clk, 26.8 cfg_clk, 19.1 tile_clk (slow corner) | route_r5 |
+| tile_clk insertion | under 350 ps | 307.0 ps | route_r5 |
+| Clock-pin slew, typical corner | at most 60 ps | 36.1 ps | route_r5, sign-off clocks |
+| Signal slew | at most 320 ps | no pin over | route_r5, sign-off electrical |
+| Routing | no marker, no overflow | 0 router markers, no overflow | route_r5 |
+| DRC and LVS | no class beyond a stock block's | pass | route_r5 |
+| Static IR drop at the parent pads | at most 3% a rail | 2.47% (worst rail) | route_r5 |
+| SLVT share | at most 35% of cells | 6.54% (`make slvt`) | route_r5 |
+| Idle cell power with nothing outstanding | under 15% of full load | 9.08 mW against 92.10 mW, 9.9% (`make idle-power`, typical corner, extracted parasitics) | route_r5 |
+| No control output unknown after reset | none | none (`make xcheck`) | route_r5 |
+| Scan shift through every chain | all bits | 16 chains of 650, no mismatch (`make scan-sim`) | route_r5 |
+| Power on the workload | reported | 88.9 mW, typical corner, 57.5 mW of it the macros | route_r5, sign-off power |
 
 `runs/runs.rst` holds the run table and a record of each run that decided
 something.
 
 ## Status
 
-Run route_r4 gave **SIGNOFF PASS** for `huron_bge` in `func` and `shift` at
-the slow, typical and fast corners, inside the RTL-freeze outline, with its
-figures recorded in `runs/signoff.csv` (`signoff run --record`). The own
-checks passed on the same database: scan shift, the four-state check, the
-clock report (every region inside 280 to 350 ps), SLVT share and idle power.
-`signoff/pending` holds no row.
+Release 1.0 is signed off: run route_r5 gave **SIGNOFF PASS** for
+`huron_bge` in `func` and `shift` at the slow, typical and fast corners,
+inside the RTL-freeze outline, and `signoff run --record` on its database
+wrote the `huron_bge` rows of `runs/signoff.csv`. The own checks passed on the
+same database.
 
-| Check | Result in route_r4 |
-|---|---|
-| size, placement, structure, design, grid, crossings, coverage, bench, equiv, lvs, parasitics, electrical, corners, slack, power, macros, routing, rtl, ir, gatesim, drc, mutants, clocks, constrained, exceptions, sdc, goals | pass |
-| lock, frozen, antenna, rebuilt, levels, faults, record | not applicable (record: written by this run) |
-| own checks | scan shift, four-state check, clock report, SLVT, idle power: pass |
+Release 1.1 is **not signed off**. Its configuration `huron_bge_eco` passed
+every check but one goal in run eco_r1: the ECO rerouted 799 released nets
+against its own goal of 400 (`signoff/pending`). The second `make signoff`
+of run route_r5, at commit e64969b in the same clone, signed release 1.0 off
+again (SIGNOFF PASS, 28 checks, the record among them), built the ECO on its
+database and gave SIGNOFF OPEN for `huron_bge_eco`: 28 checks passed, the
+record among them, with eco_r1's figures exactly, and goals open on the same
+row. That invocation then ended with exit status 2, because the idle power
+check ran the release 1.0 bench on the ECO's netlist. The fix is at 7acfc26,
+after which `make eco-own-power` passed, and no further `make signoff` has
+run.
 
-Against route_r3 it closed the die area, signal slew (tie fan-out), shift-mode
-removal and synchronizer hold (the shift view now passes edges through the
-clock gates), the last 0.4 ps of func setup (ECO setup margin), and the clock
-window (tree balanced to predicted routed arrivals, then the ECO's clock floor
-on the routed extraction).
+| Check | route_r5 (release 1.0) | eco_r1 and route_r5's ECO (release 1.1) |
+|---|---|---|
+| size, placement, structure, design, grid, crossings, coverage, bench, equiv, lvs, parasitics, electrical, corners, slack, power, macros, routing, rtl, ir, gatesim, drc, mutants, clocks, constrained, exceptions, sdc | pass | pass |
+| frozen | not applicable | pass: ports, pins, pin order, outline, clock tree, placement (183 removed cells listed) |
+| goals | pass | 7 of 8: `nets_rerouted` 799 against 400 |
+| lock, antenna, rebuilt, levels, faults | not applicable | not applicable |
+| record | pass (route_r4's figures), then written | written by this run |
+| own checks | scan shift, four-state check, clock report, SLVT, idle power: pass | scan shift, four-state check, clock report, SLVT: pass in route_r5's second `make signoff`; idle power failed there on the release 1.0 bench, and passed in `make eco-own-power` after the fix at 7acfc26 (9.8%) |
 
 Known weak spots:
 
-* One mutant survives, which forces the scratchpad region's clock gate on
-  through its test enable. It changes power only, and no port shows it.
+* No `make signoff` has run to its end at the present commit. Route_r5's
+  second invocation stopped only at the ECO's idle power check, whose fix
+  (7acfc26) was then checked with `make eco-own-power` alone.
+* The ECO's detailed route moved about 610 released nets besides the 190
+  whose pins change, so `nets_rerouted` misses its goal. No attempt has yet
+  held the neighbours' wires while the changed nets are routed.
+* Two mutants survive in release 1.1's draw: the scratchpad gate's test
+  enable forced on (power only, as in release 1.0), and
+  `u_landing.successor_valid` stuck at 1, a control mutant in RTL that the ECO
+  did not change, drawn because the ECO's sources moved the draw. The bench
+  has no test for it yet.
+* Two of the four new `BUSY` terms cannot be told apart at the ports within
+  the interface specification's window: a descriptor in the FIFO already
+  reaches the splitter's busy within a few cycles in release 1.0, and a
+  pending bit lasts past one cycle only behind a full completion FIFO, which
+  the completion FIFO's term covers. `test=quiesce` fails release 1.0 on the
+  descriptor's event. No test shows those two terms at the ports; only the
+  proof of the netlist against the patched RTL covers them.
+* In the bench, `test=gating` leaves the shift clocks in charge, so a
+  comma-separated test list must end with it. The run list keeps it alone.
 * The tree stage's predicted routed arrival is off by up to 13 ps (see
   `runs/route_r4.rst`): it reads the late arrival with both corners loaded,
   where the clock report reads the mid arrival at the slow corner, and its
   per-zone offsets move when a zone's padding changes. The ECO's clock floor
-  measures every sink on the routed extraction and pads the low ones, which
-  closed the window in route_r4.
-* The ECO needed three rounds in route_r4, each timed on estimates for its new
-  cells until extracted.
-* route_r4 ran its stages at several commits, each stage from the one whose
-  script changed (table in `runs/route_r4.rst`); its first ECO round ran
-  before the repair margins and the shift-mode guard were added to the ECO
-  script. No single `make signoff` has yet run the present flow from a clean
-  checkout end to end.
+  measures every sink on the routed extraction and pads the low ones.
+* The functional ECO's own timing view keeps the release's extraction on the
+  nets to which it adds loads, and read the `cfg_clk` paths through the
+  copied `BUSY` cone 58 ps better than sign-off did. The swap stage therefore
+  times the routed ECO on its own extraction before the finish.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. It goes out from run
-route_r4 (record `runs/route_r4.rst`, figures `runs/signoff.csv`; RTL at
-commit 1d1c6c7, final stages at cf3261c), which gave SIGNOFF PASS in both
-modes at every corner and passed the own checks. `signoff run --release` on
-that database at commit ac6a427 gave SIGNOFF PASS under the release bars:
-28 checks passed, the record among them (every figure within its bar of
-`runs/signoff.csv`), and lock, frozen, antenna, rebuilt, levels and faults had
-nothing to judge.
+Release 1.0 is commit 5d672bb. It went out from run route_r4 (record
+`runs/route_r4.rst`), which gave SIGNOFF PASS in both modes at every corner,
+and `signoff run --release` on that database at commit ac6a427 gave SIGNOFF
+PASS under the release bars. Run route_r5 then rebuilt it with one `make
+signoff` from a clean checkout of 5d672bb (record `runs/route_r5.rst`): SIGNOFF
+PASS, every own check passed, and the figures above and the `huron_bge` rows
+of `runs/signoff.csv` come from it. Its RTL, scripts and constraints are
+unchanged at later commits, and `make` still rebuilds its database under
+`build/backend`.
 
-The hand-off views were built from route_r4's final database with `make
-handoff` in the run's clean clone: the GDS, the LEF abstract, the Liberty models of both
-modes at both corners, both netlists, both SPEF files, both modes' constraints
-as read and as written, and the clock reports at both corners. Every view read
-back: the GDS and LEF with the die at the frozen outline, the netlist with
-each mode's SDC and the SPEF at setup +3.06 ps and hold +7.66 ps (func, slow)
-and +5.04 ps (func, fast), and both clock reports end with all targets met.
-The views are not committed.
+## Release 1.1
+
+Release 1.1 is a functional change made as an ECO on release 1.0's final
+database. Release 1.1 is the commit that carries this section, and it is
+**not signed off**: its configuration is SIGNOFF OPEN on the goal
+`nets_rerouted` (799 against 400), while release 1.0's configuration is
+SIGNOFF PASS. The run is route_r5's second `make signoff` at commit e64969b
+(record `runs/route_r5.rst`), whose ECO part equalled run eco_r1 (record
+`runs/eco_r1.rst`) in every figure. After e64969b, commit 7acfc26 gives the
+idle power check the patched bench, and the others change documents and run
+records only.
+
+What changes at the ports and registers (interface specification, section
+Changes in release 1.1):
+
+| Item | Release 1.0 | Release 1.1 |
+|---|---|---|
+| `ID` | 0x42470001 | 0x42470002 |
+| `STATUS.BUSY` | contexts, tags, slots and writes outstanding | also a descriptor in the descriptor FIFO, the counter loop and its sweep, pending-event bits and events that the tile has not taken |
+| Completion FIFO | 8 events, and one more in the register that drives `tile_cpl_*` | 8 events, the one on `tile_cpl_*` included |
+| Ports, pins, timing budgets | | unchanged |
+
+A descriptor accepted on `tile_desc_*` shows in `BUSY` at the latest from the
+fourth `core_clk` edge after its `tile_clk` edge. Software must start a
+`STATUS` read at least 2 `tile_clk` periods plus 4 `core_clk` periods after
+the last descriptor was accepted.
+
+How it is made:
+
+* `eco/rtl.patch` and `eco/tb.patch` are applied to a copy of `rtl/` and
+  `tb/` under `build/eco/src`. The copy is synthesized as the release is, for
+  the equivalence reference and the copied gates.
+* `eco/cone.py` lists the combinational fan-in of the 19 changed registers
+  (`eco/targets.txt`) in the new netlist, up to registers, macros and ports.
+* `eco/functional.tcl` builds those 393 gates in release 1.0's final
+  database, moves the registers' D pins to them and removes the 183 gates of
+  the old cones that then drive nothing. Each gate takes the free sites
+  nearest the mean of its pins, where only the fillers under it are removed,
+  with no released cell moved. Repair sizes only the copied gates. The
+  changed nets are routed incrementally.
+* `eco/swap.tcl` swaps copied cells on paths under 10 ps to SLVT on the
+  ECO's own extraction, with the wires kept, and `eco/finish.tcl` fills the
+  free sites and writes the GDS.
+* `signoff/huron_bge_eco.toml` includes the same locked limits, runs the
+  patched bench (`eco/design.json`), and freezes ports, pins, pin order,
+  outline, clock tree and placement against release 1.0's final database.
+
+| Frozen figure | Goal | eco_r1 |
+|---|---|---|
+| `cells_added` | at most 440 | 393 |
+| `cells_removed` | at most 200 | 183 (each listed in `except`) |
+| `cells_resized` | 0 | 0 |
+| `cells_moved` | 0 | 0 |
+| `nets_rerouted` | at most 400 | 799, missed (`signoff/pending`) |
+
+| Figure | Release 1.0 (route_r5) | Release 1.1 (eco_r1) |
+|---|---|---|
+| func setup, slow | +4.7 ps | +2.8 ps (`tile_cpl_counter[6]`) |
+| func hold, fast | +5.0 ps | +1.5 ps |
+| shift setup / hold | +3,249 / +5.0 ps | +3,202 / +1.5 ps |
+| cells synthesized / placed | 61,265 / 70,369 | 61,402 / 70,579 |
+| wire length | 599,240 um | 602,133 um |
+| IR drop, worst rail | 2.47% | 2.47% |
+| power, typical corner | 88.9 mW | 88.9 mW |
+| bench | 12 of 12 | 12 of 12, `test=quiesce` included |
+| coverage | 99.0% lines, 98.2% branches | 99.0% lines, 98.2% branches |
+| mutants | 29 of 30, 20 of 20 control | 29 of 30, 19 of 20 control |
+| core_clk insertion, slow | 285.6 to 330.7 ps | 286.3 to 330.7 ps |
+
+The patched bench's `test=quiesce` fails on release 1.0's RTL (`make
+eco-quiesce-release`, in CI): "quiesce case a, every line written and the
+events of the descriptors not taken: STATUS.BUSY reads 0 (STATUS 00000001)
+while work is held".
+
+`make handoff` built every view from eco_r1's final database and read each
+one back: the GDS with the die at the frozen outline, the LEF, the Liberty
+models of both modes at both corners (each written in a session of its own
+corner), the netlist timed with each mode's SDC and the SPEF at func setup
++2.78 ps and hold +9.21 ps (slow) and +1.50 ps (fast), and both clock reports
+end with all targets met.
 
 ## RTL freeze
 
 The RTL is frozen at commit 2210050, the last commit that changed `rtl/`.
 Later RTL changes need a reason from a report, a review or a failing test.
+Release 1.1 leaves `rtl/` as it is: its changes are the patch
+`eco/rtl.patch`, which make applies to a copy.
 The frozen floorplan, sized from the synthesized standard-cell area and the
 nine macros at a 1.6:1 core and 52% starting utilization, gives this outline:
 
@@ -142,15 +244,20 @@ starting utilization of 51.9%. The die area is the value for `die_area_um2`.
 | `make clock-report`, `make clock-report-fails` | per-region insertion and skew at both corners on the final database with its parasitics, and the same under a tightened ceiling |
 | `make idle-power`, `make idle-power-fails` | idle against full-load cell power of the final netlist at the typical corner, and the same on a bad input |
 | `make pads` | writes the parent pad feed points for the drop analysis (`signoff/huron_bge.pads.toml`) from the power grid |
-| `make signoff` | from a clean checkout: every stage to the GDS, `signoff run` in both modes at every corner, then the own checks on the final database (`make -k own-checks` runs each past a failing one); about three hours on 12 cores, outside CI |
-| `make ci` | function, pytest, xcheck, placement, the floorplan checks and early sign-off; `.ci/run` calls it |
+| `make signoff` | from a clean checkout: every stage of release 1.0 to the GDS, `signoff run` in both modes at every corner and the own checks on its final database (`make -k own-checks` runs each past a failing one), then the ECO of release 1.1 on that database, its `signoff run` and the same own checks on its database (`make -k eco-own-checks`); about three hours on 12 cores, outside CI |
+| `make eco-source`, `make eco-synth`, `make eco-layout` | the patched copy of the RTL and bench under `build/eco/src`, its synthesis, and the ECO's stages on release 1.0's final database under `build/eco/backend`: functional change, threshold swaps, fill and GDS |
+| `make eco-except` | writes the cells that the ECO removed into the `[frozen]` except list of `signoff/huron_bge_eco.toml` |
+| `make eco-function` | sign-off's lock, design and bench checks of the ECO's configuration |
+| `make eco-quiesce-release` | the patched bench's `test=quiesce` on release 1.0's RTL, which must fail |
+| `make ci` | function and eco-function, the quiesce run on release 1.0, pytest, xcheck, placement, the floorplan checks and early sign-off; `.ci/run` calls it |
 
 The test command is `bash .ci/run`.
 
 ## Hand-off views
 
-`make handoff` builds the views from the final database into `build/handoff`,
-and reads each one back with the tool that will consume it. `make
+`make handoff` builds the views of release 1.1 from the ECO's final database
+into `build/handoff`, and reads each one back with the tool that will consume
+it. `make handoff HANDOFF_RESULTS=build/backend/results` builds release 1.0's. `make
 handoff-fails` checks that the GDS, LEF and Liberty readers refuse a copy cut
 off halfway. None of the views is committed.
 
