@@ -200,12 +200,13 @@ eco-quiesce-release`, in CI): "quiesce case a, every line written and the
 events of the descriptors not taken: STATUS.BUSY reads 0 (STATUS 00000001)
 while work is held".
 
-`make handoff` built every view from eco_r1's final database and read each
-one back: the GDS with the die at the frozen outline, the LEF, the Liberty
-models of both modes at both corners (each written in a session of its own
-corner), the netlist timed with each mode's SDC and the SPEF at func setup
-+2.78 ps and hold +9.21 ps (slow) and +1.50 ps (fast), and both clock reports
-end with all targets met.
+`make handoff handoff-fails`, with `HANDOFF_RESULTS` set to eco_r1's results
+(the default from fb4595b on), built every view from eco_r1's final database
+and read each one back, and each reader refused a truncated copy: the GDS with
+the die at the frozen outline, the LEF, the Liberty models of both modes at
+both corners (each written in a session of its own corner), the netlist timed
+with each mode's SDC and the SPEF at func setup +2.78 ps and hold +9.21 ps
+(slow) and +1.50 ps (fast), and both clock reports end with all targets met.
 
 ## RTL freeze
 
