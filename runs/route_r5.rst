@@ -150,6 +150,26 @@ The invocation therefore ended with exit status 2 after 61 minutes. At
 7acfc26 the idle power check takes its bench from ``POWER_BENCH``, and the
 ECO's check passes the patched one. ``make eco-own-power`` then ran in the
 same clone: 9.08 mW idle against 92.20 mW, 9.8% against 15%, pass, and the
-copy with every gate held open fails (77.0%). No further ``make signoff`` has
-run at 7acfc26 or later.
+copy with every gate held open fails (77.0%).
+
+Third invocation
+----------------
+
+``make signoff`` ran a third time in the same clone at commit 0f12cce. Make
+rebuilt neither release 1.0's stages nor the ECO's layout, whose inputs had not
+changed, and ran every sign-off and own check again. It ended with exit status
+0 after 59 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Result
+   * - release 1.0
+     - SIGNOFF PASS, 28 checks; scan shift, four-state check, clock report,
+       SLVT (6.54%) and idle power (9.9%) pass, each with its forced failure
+   * - release 1.1
+     - SIGNOFF OPEN, 28 checks passed, goals open on ``nets_rerouted``
+       (799 against 400); scan shift, four-state check, clock report, SLVT
+       (6.64%) and idle power (9.8%) pass, each with its forced failure
 

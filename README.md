@@ -69,9 +69,10 @@ again (SIGNOFF PASS, 28 checks, the record among them), built the ECO on its
 database and gave SIGNOFF OPEN for `huron_bge_eco`: 28 checks passed, the
 record among them, with eco_r1's figures exactly, and goals open on the same
 row. That invocation then ended with exit status 2, because the idle power
-check ran the release 1.0 bench on the ECO's netlist. The fix is at 7acfc26,
-after which `make eco-own-power` passed, and no further `make signoff` has
-run.
+check ran the release 1.0 bench on the ECO's netlist. The fix is at 7acfc26.
+A third `make signoff`, at 0f12cce in the same clone, then ran to its end with
+exit status 0: SIGNOFF PASS for `huron_bge`, SIGNOFF OPEN for `huron_bge_eco`
+on the same goal, and every own check passed on both final databases.
 
 | Check | route_r5 (release 1.0) | eco_r1 and route_r5's ECO (release 1.1) |
 |---|---|---|
@@ -80,13 +81,13 @@ run.
 | goals | pass | 7 of 8: `nets_rerouted` 799 against 400 |
 | lock, antenna, rebuilt, levels, faults | not applicable | not applicable |
 | record | pass (route_r4's figures), then written | written by this run |
-| own checks | scan shift, four-state check, clock report, SLVT, idle power: pass | scan shift, four-state check, clock report, SLVT: pass in route_r5's second `make signoff`; idle power failed there on the release 1.0 bench, and passed in `make eco-own-power` after the fix at 7acfc26 (9.8%) |
+| own checks | scan shift, four-state check, clock report, SLVT, idle power: pass | scan shift, four-state check, clock report, SLVT (6.64%), idle power (9.8%): pass in route_r5's third `make signoff`; idle power had failed in the second on the release 1.0 bench |
 
 Known weak spots:
 
-* No `make signoff` has run to its end at the present commit. Route_r5's
-  second invocation stopped only at the ECO's idle power check, whose fix
-  (7acfc26) was then checked with `make eco-own-power` alone.
+* The `make signoff` invocations of route_r5 that built the ECO began from
+  the clone whose release 1.0 stages the first invocation had built from
+  the same inputs, not from an empty `build/`.
 * The ECO's detailed route moved about 610 released nets besides the 190
   whose pins change, so `nets_rerouted` misses its goal. No attempt has yet
   held the neighbours' wires while the changed nets are routed.
@@ -132,11 +133,10 @@ Release 1.1 is a functional change made as an ECO on release 1.0's final
 database. Release 1.1 is the commit that carries this section, and it is
 **not signed off**: its configuration is SIGNOFF OPEN on the goal
 `nets_rerouted` (799 against 400), while release 1.0's configuration is
-SIGNOFF PASS. The run is route_r5's second `make signoff` at commit e64969b
-(record `runs/route_r5.rst`), whose ECO part equalled run eco_r1 (record
-`runs/eco_r1.rst`) in every figure. After e64969b, commit 7acfc26 gives the
-idle power check the patched bench, and the others change documents and run
-records only.
+SIGNOFF PASS. The run is route_r5's third `make signoff`, at commit 0f12cce
+(record `runs/route_r5.rst`), whose ECO equals run eco_r1 (record
+`runs/eco_r1.rst`) in every figure. The commits after 0f12cce change
+documents and run records only.
 
 What changes at the ports and registers (interface specification, section
 Changes in release 1.1):
