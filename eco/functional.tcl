@@ -41,8 +41,20 @@ proc register {name} {
   return [lindex [dict get $::registers $name] 0]
 }
 
+set released_nets {}
+foreach net [$block getNets] {
+  dict set released_nets [string map {\\ {}} [$net getName]] $net
+}
+
 set new_nets {}
 proc patch_net {reference} {
+  if {[dict exists $reference existing]} {
+    set name [dict get $reference existing]
+    if {![dict exists $::released_nets $name]} {
+      utl::error FLW 78 "released net $name is not in the database"
+    }
+    return [dict get $::released_nets $name]
+  }
   if {[dict exists $reference net]} {
     set name [dict get $reference net]
     if {![dict exists $::new_nets $name]} {
@@ -88,74 +100,48 @@ foreach gate [dict get $patch gates] {
 }
 
 # TARGET REGISTERS
-# Each target's D pin leaves its released cone for the copied one. The old
-# cone is then removed from the D net backwards, gate by gate, as long as a
-# gate drives nothing else.
-set dead_nets {}
+# Each target's D pin leaves its released cone for the new logic. The old
+# cones stay placed and wired as they are, so that no net inside them is
+# rerouted; only the old D nets lose their load and their wires.
+set touched {}
 foreach target [dict get $patch targets] {
   set iterm [[register [dict get $target inst]] findITerm [dict get $target pin]]
-  lappend dead_nets [[$iterm getNet] getName]
+  dict set touched [[$iterm getNet] getName] 1
   $iterm disconnect
   $iterm connect [patch_net [dict get $target connect]]
 }
 
-set removed {}
-set touched {}
-while {[llength $dead_nets]} {
-  set net [$block findNet [lindex $dead_nets 0]]
-  set dead_nets [lrange $dead_nets 1 end]
-  if {$net eq "NULL"} {
-    continue
-  }
-  dict set touched [$net getName] 1
+set dead {}
+set queue [dict keys $touched]
+while {[llength $queue]} {
+  set net [$block findNet [lindex $queue 0]]
+  set queue [lrange $queue 1 end]
   if {[llength [$net getBTerms]]} {
     continue
   }
   set driver NULL
-  set loads 0
+  set live 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
-    } else {
-      incr loads
+    } elseif {![dict exists $dead [[$iterm getInst] getName]]} {
+      set live 1
     }
   }
-  if {$loads} {
+  if {$live || $driver eq "NULL" || [[$driver getMaster] isSequential]
+      || [[$driver getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
     continue
   }
-  if {$driver ne "NULL"} {
-    set master [$driver getMaster]
-    if {[$master isSequential] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
-      continue
+  dict set dead [$driver getName] 1
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend queue [[$iterm getNet] getName]
     }
-    set live 0
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
-        set live 1
-      }
-    }
-    if {$live} {
-      continue
-    }
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend dead_nets [[$iterm getNet] getName]
-      }
-    }
-    lappend removed [list [$driver getName] [$master getName]]
-    $driver setDoNotTouch 0
-    odb::dbInst_destroy $driver
   }
-  dict unset touched [$net getName]
-  odb::dbNet_destroy $net
 }
-set removed_file [open $build/reports/eco_removed.txt w]
-foreach cell [lsort -index 0 $removed] {
-  puts $removed_file [join $cell \t]
-}
-close $removed_file
-puts "ECO: [llength $added] gates copied, [llength [dict get $patch targets]] registers moved to them,\
-  [llength $removed] gates of the released cones removed"
+set removed {}
+puts "ECO: [llength $added] gates added, [llength [dict get $patch targets]] registers moved to them,\
+  [dict size $dead] gates of the released cones left without loads"
 
 # PLACEMENT
 # Each copied gate starts at the mean of the pins that it connects, existing

@@ -25,7 +25,17 @@ diff -ru a/tb/bge_tb_pkg.sv b/tb/bge_tb_pkg.sv
      bit posted;
      bit complete;
      int dead;                            // 0 live, 1 lost to a core reset, 2 cut short by a tile reset
-@@ -282,6 +285,7 @@
+@@ -150,6 +153,9 @@
+   int post_queue[$];
+   int tag_of_line[longint unsigned];
+   int live_open = 0;                     // posted live gets with lines still to write
++  longint unsigned landed_lines[$];      // beat 1 sampled and nothing written yet, oldest first
++  bit read_out_known = 1'b0;
++  longint unsigned last_read_out;        // line whose first write came last
+   int flit_pending_lines = 0;
+   int flit_credits = 0;
+ 
+@@ -282,6 +288,7 @@
      bench_get g = gets[id];
      g.posted = 1'b1;
      g.post_cycle = core_cycle;
@@ -33,7 +43,92 @@ diff -ru a/tb/bge_tb_pkg.sv b/tb/bge_tb_pkg.sv
      if (lost) begin
        g.dead = core_reset_low ? CORE_DEAD : TILE_DEAD;
        g.dead_cycle = core_cycle;
-@@ -443,6 +447,7 @@
+@@ -338,6 +345,55 @@
+ 
+   function automatic void note_beat(longint unsigned line, int beat);
+     beat_sampled[2*line + beat] = core_cycle;
++    if (beat == 1 && !core_reset_low)
++      landed_lines.push_back(line);
++  endfunction
++
++  // READ-OUT ORDER
++  // A line's first write marks its read-out. A line may pass older landed lines
++  // only as the successor that the previous line's tag entry names. That tag can
++  // already belong to another descriptor's line when the true successor left
++  // first, so the check compares tags.
++  function automatic void forget_landed_lines();
++    landed_lines.delete();
++    read_out_known = 1'b0;
++  endfunction
++
++  function automatic string line_name(longint unsigned line);
++    return $sformatf("line %0d of get %0d", int'(line - longint'(gets[line_owner[line]].remote >> 7)),
++                     line_owner[line]);
++  endfunction
++
++  function automatic bit successor_of_last(longint unsigned line);
++    bench_get g;
++    longint unsigned next;
++    if (!read_out_known)
++      return 1'b0;
++    g = gets[line_owner[last_read_out]];
++    next = last_read_out + 1;
++    if (next > longint'(g.remote >> 7) + g.lines - 1)
++      return 1'b0;
++    return tag_of_line.exists(next) && tag_of_line.exists(line) && tag_of_line[line] == tag_of_line[next];
++  endfunction
++
++  function automatic void note_read_out(longint unsigned line);
++    int position = -1;
++    if (core_reset_low)
++      return;
++    foreach (landed_lines[i])
++      if (landed_lines[i] == line) begin
++        position = i;
++        break;
++      end
++    if (position > 0 && !successor_of_last(line)) begin
++      string previous = read_out_known ? line_name(last_read_out) : "the core reset";
++      fail($sformatf("%s under tag %0d read out after %s and ahead of %0d older landed lines, the oldest %s",
++                     line_name(line), tag_of_line[line], previous, position, line_name(landed_lines[0])));
++    end
++    if (position >= 0)
++      landed_lines.delete(position);
++    last_read_out = line;
++    read_out_known = 1'b1;
+   endfunction
+ 
+   function automatic void complete_line(bench_get g, ref int touched[$]);
+@@ -368,6 +424,7 @@
+     logic [63:0] mask;
+     int write_gets[$];
+     longint unsigned write_lines[$];
++    longint unsigned first_lines[$];
+ 
+     writes_accepted++;
+     if (strobe == '0)
+@@ -408,6 +465,8 @@
+       if (!(line inside {write_lines})) begin
+         write_lines.push_back(line);
+         line_writes[line] = line_writes.exists(line) ? line_writes[line] + 1 : 1;
++        if (line_writes[line] == 1)
++          first_lines.push_back(line);
+         if (line_writes[line] > ((g.spad[5:0] == g.remote[5:0]) ? 2 : 3))
+           fail($sformatf("line %h of get %0d takes %0d writes", line, g.id, line_writes[line]));
+       end
+@@ -432,6 +491,11 @@
+       fail($sformatf("write to word %h carries bytes of %0d lines that do not follow each other, from line %h",
+                      word, write_lines.size(), write_lines[0]));
+ 
++    // Of two lines in a merged word, the lower one was read out first.
++    first_lines.sort();
++    foreach (first_lines[k])
++      note_read_out(first_lines[k]);
++
+     foreach (completed_by_get[id])
+       if (completed_by_get[id] > 1)
+         double_line_writes++;
+@@ -443,6 +507,7 @@
  
    function automatic void note_event(int counter);
      events_delivered++;
@@ -74,7 +169,15 @@ diff -ru a/tb/huron_bge_tb.sv b/tb/huron_bge_tb.sv
    localparam logic [1:0] OKAY = 2'b00;
    localparam logic [1:0] SLVERR = 2'b10;
    localparam int CORE_READY = 0;
-@@ -557,8 +557,9 @@
+@@ -449,6 +449,7 @@
+     core_reset_low = 1'b1;
+     first_credit_cycle = -1;
+     kill_open_gets(CORE_DEAD);
++    forget_landed_lines();
+     error_must = '0;
+     error_may = '0;
+     reset_activity();
+@@ -557,8 +558,9 @@
      #(core_period * (0.2 + 0.5 * $urandom_range(1000) / 1000.0));
    endtask
  
@@ -86,7 +189,7 @@ diff -ru a/tb/huron_bge_tb.sv b/tb/huron_bge_tb.sv
    task automatic power_up(int drain = 32'h800, bit random_order = 1'b0);
      repeat (24) @(posedge cfg_clk);
      armed = 1'b1;
-@@ -850,8 +851,8 @@
+@@ -850,8 +852,8 @@
      if (events_delivered != 0)
        fail("events delivered while tile_cpl_ready was low");
      csr_read(STATUS, status);
@@ -97,7 +200,64 @@ diff -ru a/tb/huron_bge_tb.sv b/tb/huron_bge_tb.sv
      check_counters(0, 7);
      check_counters(250, 255);
  
-@@ -1882,7 +1883,337 @@
+@@ -1606,6 +1608,8 @@
+     int id;
+     int words = 0;
+     int writes = 0;
++    int singles [$];
++    int tag_zero_get = -1;
+ 
+     power_up(256);
+     default_knobs();
+@@ -1674,8 +1678,46 @@
+       flit_hold[rest] = 1'b0;
+       wait_quiet(3000);
+     end
++
++    // TAG 0 BEHIND LAST LINES
++    // A last line's tag entry holds tag 0 in its successor field. Single-line gets
++    // wait behind a stalled scratchpad and the one under tag 0 lands last, so it
++    // must also leave last.
++    spad_ready_percent = 0;
++    for (int i = 0; i < 8; i++) begin
++      id = get_of_lines(1, 24);
++      flit_hold[id] = 1'b1;
++      singles.push_back(id);
++      post(id);
++    end
++    foreach (singles[i])
++      wait_requested(singles[i], 1);
++    cycles(10);
++
++    foreach (singles[i])
++      if (tag_of_line[longint'(gets[singles[i]].remote >> 7)] == 0)
++        tag_zero_get = singles[i];
++    if (tag_zero_get < 0)
++      fail("bench: no single-line get was requested under tag 0");
++
++    foreach (singles[i])
++      if (singles[i] != tag_zero_get)
++        flit_hold[singles[i]] = 1'b0;
++    while (flit_pending_lines > 1)
++      cycles(1);
++    cycles(20);
++
++    flit_hold[tag_zero_get] = 1'b0;
++    while (flit_pending_lines > 0)
++      cycles(1);
++    cycles(20);
++    if (landed_lines.size() != singles.size())
++      fail($sformatf("bench: %0d lines wait for the scratchpad, %0d expected", landed_lines.size(), singles.size()));
++
++    spad_ready_percent = 100;
++    wait_quiet(3000);
+     check_idle();
+-    check_counters(1, 23);
++    check_counters(1, 24);
+   endtask
+ 
+   // STRAYS
+@@ -1882,7 +1924,337 @@
      check_activity();
    endtask
  
@@ -435,7 +595,7 @@ diff -ru a/tb/huron_bge_tb.sv b/tb/huron_bge_tb.sv
    task automatic finish_run();
      check_complete();
      u_spad.verify_memory();
-@@ -1906,6 +2237,7 @@
+@@ -1906,6 +2278,7 @@
        test_name = "workload";
      void'($value$plusargs("period_ns=%f", core_period));
      void'($value$plusargs("tile_period_ns=%f", tile_period));
@@ -443,7 +603,7 @@ diff -ru a/tb/huron_bge_tb.sv b/tb/huron_bge_tb.sv
      foreach (test_name[i])
        name_hash = name_hash * 31 + int'(test_name[i]);
      build_check_tables();
-@@ -1962,20 +2294,11 @@
+@@ -1962,20 +2335,11 @@
            finish_run();
        end
        begin
