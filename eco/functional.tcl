@@ -320,8 +320,8 @@ proc repair_cells {} {
 
 # REPAIR ON THE CHANGED CONES
 # The copied gates are timed on placement estimates, the rest on the released
-# extraction. Every released cell is kept as it is, so that sizing and
-# buffering act on the copied gates and their nets only.
+# extraction. Every released cell and net is kept as it is, so that sizing
+# and buffering act on the added gates and their nets only.
 estimate_parasitics -placement
 suppress_message STA 1648
 foreach corner {slow fast} {
@@ -335,10 +335,20 @@ foreach inst [$block getInsts] {
     lappend kept $inst
   }
 }
+set kept_nets {}
+foreach net [dict values $released_nets] {
+  if {![$net isSpecial] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend kept_nets $net
+  }
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 3 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 foreach inst $kept {
   $inst setDoNotTouch 0
+}
+foreach net $kept_nets {
+  $net setDoNotTouch 0
 }
 
 # HOLD

@@ -35,7 +35,24 @@ diff -ru a/tb/bge_tb_pkg.sv b/tb/bge_tb_pkg.sv
    int flit_pending_lines = 0;
    int flit_credits = 0;
  
-@@ -282,6 +288,7 @@
+@@ -236,11 +242,15 @@
+           tile_dead_open_lines += g.lines_requested - g.lines_done;
+       end
+     end
++    // Gets cut earlier by a tile reset can still write in the grace edges of
++    // this core reset, which count from its fall.
+     if (kind == CORE_DEAD) begin
+       tile_dead_open_lines = 0;
+       foreach (gets[i])
+-        if (gets[i].dead == TILE_DEAD && !gets[i].complete)
++        if (gets[i].dead == TILE_DEAD && !gets[i].complete) begin
+           gets[i].dead = CORE_DEAD;
++          gets[i].dead_cycle = core_cycle;
++        end
+     end
+   endfunction
+ 
+@@ -282,6 +292,7 @@
      bench_get g = gets[id];
      g.posted = 1'b1;
      g.post_cycle = core_cycle;
@@ -43,7 +60,7 @@ diff -ru a/tb/bge_tb_pkg.sv b/tb/bge_tb_pkg.sv
      if (lost) begin
        g.dead = core_reset_low ? CORE_DEAD : TILE_DEAD;
        g.dead_cycle = core_cycle;
-@@ -338,6 +345,55 @@
+@@ -338,6 +349,55 @@
  
    function automatic void note_beat(longint unsigned line, int beat);
      beat_sampled[2*line + beat] = core_cycle;
@@ -99,7 +116,7 @@ diff -ru a/tb/bge_tb_pkg.sv b/tb/bge_tb_pkg.sv
    endfunction
  
    function automatic void complete_line(bench_get g, ref int touched[$]);
-@@ -368,6 +424,7 @@
+@@ -368,6 +428,7 @@
      logic [63:0] mask;
      int write_gets[$];
      longint unsigned write_lines[$];
@@ -107,7 +124,7 @@ diff -ru a/tb/bge_tb_pkg.sv b/tb/bge_tb_pkg.sv
  
      writes_accepted++;
      if (strobe == '0)
-@@ -408,6 +465,8 @@
+@@ -408,6 +469,8 @@
        if (!(line inside {write_lines})) begin
          write_lines.push_back(line);
          line_writes[line] = line_writes.exists(line) ? line_writes[line] + 1 : 1;
@@ -116,7 +133,7 @@ diff -ru a/tb/bge_tb_pkg.sv b/tb/bge_tb_pkg.sv
          if (line_writes[line] > ((g.spad[5:0] == g.remote[5:0]) ? 2 : 3))
            fail($sformatf("line %h of get %0d takes %0d writes", line, g.id, line_writes[line]));
        end
-@@ -432,6 +491,11 @@
+@@ -432,6 +495,11 @@
        fail($sformatf("write to word %h carries bytes of %0d lines that do not follow each other, from line %h",
                       word, write_lines.size(), write_lines[0]));
  
@@ -128,7 +145,7 @@ diff -ru a/tb/bge_tb_pkg.sv b/tb/bge_tb_pkg.sv
      foreach (completed_by_get[id])
        if (completed_by_get[id] > 1)
          double_line_writes++;
-@@ -443,6 +507,7 @@
+@@ -443,6 +511,7 @@
  
    function automatic void note_event(int counter);
      events_delivered++;
