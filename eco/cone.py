@@ -7,20 +7,21 @@
 # net has the same values over random and biased stimulus of the cut points
 # (registers, macros and ports, which both netlists name alike), or the
 # inverse through one inverter. Nets with few ones or few zeros are never
-# matched, because such stimulus cannot tell them apart. The match is a
-# candidate only: the equivalence check of the final netlist against the new
-# one proves it.
+# matched, because such stimulus cannot tell them apart. Each round's patch
+# is then proved target by target with yosys sat, and a counterexample joins
+# the stimulus for the next round. The sign-off equivalence check proves the
+# final netlist again.
 
 import argparse
 import glob
 import gzip
 import random
-import subprocess
-import tempfile
 import json
 import re
+import subprocess
 import sys
-from collections import defaultdict, deque
+import tempfile
+from collections import defaultdict
 
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC)")
@@ -167,14 +168,15 @@ BLOCK = 512
 
 class Stimulus:
     # Half the vectors are uniform, the rest come in blocks in which each cut
-    # point is mostly 0 or mostly 1. Counterexamples from the proofs are
-    # appended one bit each.
+    # point is mostly 0 or mostly 1. Each counterexample from the proofs adds
+    # a block of its own, itself and copies with an eighth of the bits
+    # flipped, so that a rare difference is seen many times over.
     def __init__(self):
         self.extra = []
         self.cache = {}
 
     def width(self):
-        return WIDTH + len(self.extra)
+        return WIDTH + BLOCK * len(self.extra)
 
     def value(self, key):
         if key not in self.cache:
@@ -191,10 +193,14 @@ class Stimulus:
             self.cache[key] = value
         value = self.cache[key]
         for position, vector in enumerate(self.extra):
+            rng = random.Random(f"{key}/{position}")
             bit = vector.get(key)
             if bit is None:
-                bit = random.Random(f"{key}/{position}").getrandbits(1)
-            value |= bit << (WIDTH + position)
+                word = rng.getrandbits(BLOCK)
+            else:
+                flips = rng.getrandbits(BLOCK) & rng.getrandbits(BLOCK) & rng.getrandbits(BLOCK) & ~1
+                word = (((1 << BLOCK) - 1) if bit else 0) ^ flips
+            value |= word << (WIDTH + position * BLOCK)
         return value
 
 
@@ -295,7 +301,7 @@ def active(value, width):
 
 
 # PATCH
-def build_patch(new, released, targets, by_base, options):
+def build_patch(new, released, targets, by_base, released_registers, options):
     width = new.stimulus.width()
     mask = (1 << width) - 1
     index = {}
@@ -312,8 +318,6 @@ def build_patch(new, released, targets, by_base, options):
 
     net_ids = {}
     gates = []
-    leaves = {}
-    counts = defaultdict(int)
 
     def new_net(net):
         if net not in net_ids:
@@ -330,16 +334,13 @@ def build_patch(new, released, targets, by_base, options):
                 leaf = {"port": key[1]}
             else:
                 leaf = {"inst": key[1], "pin": key[2], "master": new.cells[new.driver[net][0]][0]}
-            leaves[json.dumps(leaf, sort_keys=True)] = leaf
             return leaf
         value = new.evaluate(net)
         if active(value, width) and value in index:
-            counts["matched"] += 1
             return {"existing": index[value]}
         if net in net_ids:
             return {"net": net_ids[net]}
         if active(value, width) and (value ^ mask) in index:
-            counts["inverted"] += 1
             output = new_net(net)
             gates.append({"name": f"eco_cell_{len(gates)}", "master": options.inverter, "source": "inverse",
                           "pins": {"A": {"existing": index[value ^ mask]}, "Y": output}})
@@ -355,15 +356,114 @@ def build_patch(new, released, targets, by_base, options):
         for pin, other in connections.items():
             if not is_output(master, pin, new.macro_outputs):
                 pins[pin] = reference(other)
-        counts["copied"] += 1
         gates.append({"name": f"eco_cell_{len(gates)}", "master": master, "source": instance, "pins": pins})
         return {"net": net_ids[net]}
+
+    # COST
+    # Nets that a reference would copy, and released nets that it would load
+    plans = {}
+
+    def plan(net):
+        net = resolve(net, new.aliases)
+        if net in plans:
+            return plans[net]
+        key = new.cut_key(net)
+        value = new.evaluate(net)
+        if key is not None:
+            result = (frozenset(), frozenset([key]) if key[0] != "const" else frozenset())
+        elif active(value, width) and value in index:
+            result = (frozenset(), frozenset([index[value]]))
+        elif active(value, width) and (value ^ mask) in index:
+            result = (frozenset([net]), frozenset([index[value ^ mask]]))
+        else:
+            master, _, inputs = new.inputs_of(net)
+            if master.startswith("BUF"):
+                result = plan(inputs["A"])
+            else:
+                copies, loads = {net}, set()
+                for other in inputs.values():
+                    other_copies, other_loads = plan(other)
+                    copies |= other_copies
+                    loads |= other_loads
+                result = (frozenset(copies), frozenset(loads))
+        plans[net] = result
+        return result
+
+    def cost(net):
+        copies, loads = plan(net)
+        return len(copies) + len(loads)
+
+    # SELECT FORM
+    # A target whose new next state differs from the released one only where
+    # some net s is 1 takes s ? v : released D, with s and v the cheapest nets
+    # of the two cones that serve.
+    def select_form(new_d, released_d):
+        new_value = new.evaluate(new_d)
+        difference = new_value ^ released.values[released_d]
+        new_cone = [net for net in new.cone([new_d]) if net != resolve(new_d, new.aliases)]
+        released_nets = [(net, released.values[net]) for net in released.cone([released_d])
+                         if net != released_d and released.values[net] not in (0, mask)]
+        selects = [(bin(value).count("1"), 0, net, value) for net, value in released_nets
+                   if not difference & ~value]
+        selects += [(bin(new.values[net]).count("1"), cost(net), net, new.values[net]) for net in new_cone
+                    if not difference & ~new.values[net] and new.values[net] != mask]
+        best = None
+        for ones, select_cost, net, select in sorted(selects)[:40]:
+            wanted = new_value & select
+            values = []
+            if not wanted:
+                values.append((0, {"const": 0}))
+            elif wanted == select:
+                values.append((0, {"const": 1}))
+            else:
+                for other, value in released_nets:
+                    if value & select == wanted:
+                        values.append((released.depths[other] / 1000, {"existing": other}))
+                for other in new_cone:
+                    if new.values[other] & select == wanted:
+                        values.append((cost(other), {"new": other}))
+            if not values:
+                continue
+            value_cost, value = min(values, key=lambda item: (item[0], json.dumps(item[1])))
+            total = select_cost + int(value_cost) + 3
+            if best is None or total < best[0]:
+                best = (total, net, net in released.values and select_cost == 0, value)
+        return best
+
+    def mux(select, value, released_d):
+        output = new_net(f"select_{len(gates)}")
+        if value.get("const") == 1:
+            gates.append({"name": f"eco_cell_{len(gates)}", "master": options.or_gate, "source": "select",
+                          "pins": {"A": select, "B": {"existing": released_d}, "Y": output}})
+            return output
+        inverse = new_net(f"select_inverse_{len(gates)}")
+        gates.append({"name": f"eco_cell_{len(gates)}", "master": options.inverter, "source": "select",
+                      "pins": {"A": select, "Y": inverse}})
+        if value.get("const") == 0:
+            gates.append({"name": f"eco_cell_{len(gates)}", "master": options.and_gate, "source": "select",
+                          "pins": {"A": inverse, "B": {"existing": released_d}, "Y": output}})
+        else:
+            gates.append({"name": f"eco_cell_{len(gates)}", "master": options.mux_gate, "source": "select",
+                          "pins": {"A1": select, "A2": value, "B1": inverse, "B2": {"existing": released_d},
+                                   "Y": output}})
+        return output
 
     changed = []
     for base in targets:
         master, connections = new.cells[by_base[base][0]]
-        changed.append({"inst": base, "pin": "D", "connect": reference(connections["D"])})
-    return {"targets": changed, "gates": gates, "leaves": [leaves[key] for key in sorted(leaves)]}, counts
+        released_master, released_connections = released.cells[released_registers[base][0]]
+        released_d = resolve(released_connections["D"], released.aliases)
+        plain = cost(connections["D"])
+        best = select_form(connections["D"], released_d) if released_d in released.values else None
+        if best is None or best[0] >= plain:
+            changed.append({"inst": base, "pin": "D", "connect": reference(connections["D"])})
+            continue
+        _, select_net, select_released, value = best
+        select = {"existing": select_net} if select_released else reference(select_net)
+        if "new" in value:
+            value = reference(value["new"])
+        changed.append({"inst": base, "pin": "D", "connect": mux(select, value, released_d)})
+    return {"targets": changed, "gates": gates}, index
 
 
 # PROOF
@@ -478,6 +578,151 @@ def prove(new, released, targets, by_base, patch, functions, macro_outputs, dire
     return counterexamples
 
 
+# AREA MAPPING
+# The copied gates come from a netlist mapped for delay. The patch alone is
+# mapped again by ABC over the same cells, each given an area of 1 plus a
+# hundredth of its own, so that the mapping counts cells first, with its
+# released nets as inputs. The smaller of
+# the two is kept, since every added cell is an added net.
+def remap(patch, functions, macro_outputs, options, directory):
+    inputs = {}
+    lines = []
+
+    def external(reference):
+        key = json.dumps(reference, sort_keys=True)
+        if "const" in reference:
+            return f"1'b{reference['const']}"
+        if key not in inputs:
+            inputs[key] = (f"in_{len(inputs)}", reference)
+        return inputs[key][0]
+
+    def signal(reference):
+        return f"n_{reference['net']}" if "net" in reference else external(reference)
+
+    internal = set()
+    for gate in patch["gates"]:
+        for pin, reference in gate["pins"].items():
+            if is_output(gate["master"], pin, macro_outputs):
+                internal.add(reference["net"])
+    for net in sorted(internal):
+        lines.append(f"  wire n_{net};")
+    for gate in patch["gates"]:
+        for pin in gate["pins"]:
+            if not is_output(gate["master"], pin, macro_outputs):
+                continue
+            expression = [signal(gate["pins"][token[0]]) if isinstance(token, tuple) else token
+                          for token in functions[gate["master"]][pin][1]]
+            lines.append(f"  assign n_{gate['pins'][pin]['net']} = {' '.join(expression)};")
+    outputs = []
+    for position, target in enumerate(patch["targets"]):
+        outputs.append(f"out_{position}")
+        lines.append(f"  assign out_{position} = {signal(target['connect'])};")
+    ports = [f"input {name}" for name, _ in inputs.values()] + [f"output {name}" for name in outputs]
+    source = f"{directory}/patch.v"
+    with open(source, "w") as out:
+        out.write("module patch (" + ", ".join(ports) + ");\n" + "\n".join(lines) + "\nendmodule\n")
+
+    libraries = []
+    for kind, version in (("AO", "211120"), ("OA", "211120"), ("INVBUF", "220122"), ("SIMPLE", "211120")):
+        path = f"{options.liberty}/asap7sc7p5t_{kind}_RVT_SS_nldm_{version}.lib.gz"
+        target = f"{directory}/{kind}.lib"
+        with gzip.open(path, "rt") as text, open(target, "w") as out:
+            out.write(re.sub(r"(?m)^(\s*area\s*:\s*)([0-9.eE+-]+)",
+                             lambda match: f"{match.group(1)}{1 + float(match.group(2)) / 100:.6f}", text.read()))
+        libraries.append(target)
+    banned = sorted(cell for cell in functions if cell.endswith("_ASAP7_75t_R")
+                    and re.search(r"x1p|xp|^TIE|^BUF|^HB|^CKINV|^DECAP|^FILL|^TAP|^INVx(?!1_)", cell))
+    mapped = f"{directory}/patch_mapped.v"
+    script = [f"read_verilog {source}", "hierarchy -top patch", "proc", "flatten", "opt", "techmap", "opt",
+              "abc " + " ".join(f"-liberty {path}" for path in libraries) + " "
+              + " ".join(f"-dont_use {cell}" for cell in banned) + " -script +strash;dch,-f;amap;topo",
+              "opt_clean", f"write_verilog -noattr -noexpr {mapped}"]
+    result = subprocess.run(["yosys", "-q", "-p", "; ".join(script)], capture_output=True, text=True)
+    if result.returncode:
+        fail(f"yosys failed on the area mapping:\n{(result.stdout + result.stderr)[-2000:]}")
+
+    # Back to patch form
+    text = open(mapped).read()
+    body = text[text.find("module patch"):text.find("endmodule")]
+    by_name = {name: reference for name, reference in inputs.values()}
+    aliases = {}
+    cells = []
+    for statement in body.split(";")[1:]:
+        statement = statement.strip()
+        if not statement or statement.split()[0] in ("input", "output", "wire"):
+            continue
+        if statement.startswith("assign"):
+            left, right = [part.strip() for part in statement[len("assign"):].split("=")]
+            aliases[left] = right
+            continue
+        match = re.match(r"(\S+)\s+(\S+)\s*\((.*)\)$", statement, re.S)
+        if not match or match.group(1) not in functions:
+            fail(f"unparsed mapped statement: {statement[:120]}")
+        pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)))
+        cells.append((match.group(1), {pin: net.strip() for pin, net in pins.items()}))
+    names = {}
+
+    def reference_of(name):
+        seen = set()
+        while name in aliases and name not in seen:
+            seen.add(name)
+            name = aliases[name]
+        if re.fullmatch(r"1'b[01]|1'h[01]", name):
+            return {"const": int(name[-1])}
+        if name in by_name:
+            return by_name[name]
+        if name not in names:
+            names[name] = {"net": f"eco_net_{len(names)}"}
+        return names[name]
+
+    gates = []
+    for master, pins in cells:
+        gates.append({"name": f"eco_cell_{len(gates)}", "master": master, "source": "area",
+                      "pins": {pin: reference_of(net) for pin, net in pins.items()}})
+    targets = [dict(target, connect=reference_of(f"out_{position}"))
+               for position, target in enumerate(patch["targets"])]
+    return {"targets": targets, "gates": gates}
+
+
+# INVERTERS ON RELEASED NETS
+# An inverter of a released net or register output goes where the released
+# netlist already holds the inverse.
+def absorb(patch, released, index):
+    cut_nets = {}
+    for net in released.driver:
+        key = released.cut_key(net)
+        if key is not None:
+            cut_nets[key] = net
+    width = released.stimulus.width()
+    mask = (1 << width) - 1
+
+    def value(reference):
+        if "existing" in reference:
+            return released.evaluate(reference["existing"])
+        if "inst" in reference:
+            net = cut_nets.get(("cell", reference["inst"], reference["pin"]))
+            return None if net is None else released.evaluate(net)
+        return None
+
+    replaced = {}
+    gates = []
+    for gate in patch["gates"]:
+        if gate["master"].startswith("INV") and "net" not in gate["pins"]["A"]:
+            inverse = value(gate["pins"]["A"])
+            if inverse is not None and active(inverse ^ mask, width) and (inverse ^ mask) in index:
+                replaced[gate["pins"]["Y"]["net"]] = {"existing": index[inverse ^ mask]}
+                continue
+        gates.append(gate)
+
+    def swap(reference):
+        return replaced.get(reference.get("net"), reference)
+
+    for gate in gates:
+        gate["pins"] = {pin: swap(reference) for pin, reference in gate["pins"].items()}
+    targets = [dict(target, connect=swap(target["connect"])) for target in patch["targets"]]
+    return {"targets": targets, "gates": gates}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -486,6 +731,9 @@ def main():
     parser.add_argument("--targets", required=True)
     parser.add_argument("--macro-lef", nargs="*", default=[])
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
+    parser.add_argument("--or-gate", default="OR2x2_ASAP7_75t_R")
+    parser.add_argument("--and-gate", default="AND2x2_ASAP7_75t_R")
+    parser.add_argument("--mux-gate", default="AO22x1_ASAP7_75t_R")
     parser.add_argument("--rounds", type=int, default=40)
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
@@ -532,7 +780,11 @@ def main():
     for round_number in range(1, options.rounds + 1):
         new.reset(stimulus)
         released.reset(stimulus)
-        patch, counts = build_patch(new, released, targets, by_base, options)
+        patch, index = build_patch(new, released, targets, by_base, released_registers, options)
+        mapped = absorb(remap(patch, functions, macro_outputs, options, directory), released, index)
+        print(f"cone: round {round_number}, {len(patch['gates'])} gates copied, {len(mapped['gates'])} after area mapping")
+        if len(mapped["gates"]) < len(patch["gates"]):
+            patch = mapped
         counterexamples = prove(new, released, targets, by_base, patch, functions, macro_outputs, directory)
         print(f"cone: round {round_number}, {len(patch['gates'])} gates, {len(counterexamples)} targets disproved")
         if not counterexamples:
@@ -541,16 +793,23 @@ def main():
     else:
         fail(f"patch not proved after {options.rounds} rounds")
 
+    references = [reference for gate in patch["gates"] for reference in gate["pins"].values()]
+    references += [target["connect"] for target in patch["targets"]]
+    existing = {reference["existing"] for reference in references if "existing" in reference}
+    leaves = {json.dumps(reference, sort_keys=True) for reference in references
+              if "inst" in reference or "port" in reference}
+    patch["leaves"] = [json.loads(leaf) for leaf in sorted(leaves)]
     with open(options.out, "w") as out:
         json.dump(patch, out, indent=1)
     masters = defaultdict(int)
+    sources = defaultdict(int)
     for gate in patch["gates"]:
         masters[gate["master"]] += 1
-    existing = {json.dumps(pin) for gate in patch["gates"] for pin in gate["pins"].values() if "existing" in pin}
-    existing |= {json.dumps(target["connect"]) for target in patch["targets"] if "existing" in target["connect"]}
+        sources[gate["source"] if gate["source"] in ("area", "inverse", "select") else "copied"] += 1
     print(f"cone: {len(patch['targets'])} target registers, {len(patch['gates'])} gates to add"
-          f" ({counts['copied']} copied, {counts['inverted']} inverters), {len(existing)} released nets taken,"
-          f" {len(patch['leaves'])} cut points; every target proved")
+          f" ({', '.join(f'{count} {source}' for source, count in sorted(sources.items()))}),"
+          f" {len(existing)} released nets and {len(leaves)} register, macro and port outputs taken;"
+          f" every target proved")
     for master, count in sorted(masters.items(), key=lambda item: -item[1]):
         print(f"  {count:4d} {master}")
 

@@ -244,30 +244,39 @@ proc free_runs {y} {
   return $runs
 }
 
+# A new cell keeps two free sites from its neighbours where it can, which
+# leaves the router room at their pins, so that it moves fewer released wires.
 proc place_on_fillers {insts} {
   foreach inst $insts {
     lassign [$inst getLocation] target_x target_y
     set width [[$inst getMaster] getWidth]
     set best {}
-    set best_cost 1e18
-    dict for {y row} $::rows {
-      set dy [expr {abs($y - $target_y)}]
-      if {$dy > 30 * $::row_height || $dy >= $best_cost || ![dict exists $::row_fillers $y]} {
-        continue
-      }
-      set site [lindex $row 1]
-      foreach run [free_runs $y] {
-        lassign $run start end
-        if {$end - $start < $width} {
+    foreach gap {2 0} {
+      set best_cost 1e18
+      dict for {y row} $::rows {
+        set dy [expr {abs($y - $target_y)}]
+        if {$dy > 30 * $::row_height || $dy >= $best_cost || ![dict exists $::row_fillers $y]} {
           continue
         }
-        set x [expr {min(max($target_x, $start), $end - $width)}]
-        set x [expr {$start + (($x - $start) / $site) * $site}]
-        set cost [expr {abs($x - $target_x) + $dy}]
-        if {$cost < $best_cost} {
-          set best_cost $cost
-          set best [list $x $y]
+        set site [lindex $row 1]
+        foreach run [free_runs $y] {
+          lassign $run start end
+          set start [expr {$start + $gap * $site}]
+          set end [expr {$end - $gap * $site}]
+          if {$end - $start < $width} {
+            continue
+          }
+          set x [expr {min(max($target_x, $start), $end - $width)}]
+          set x [expr {$start + (($x - $start) / $site) * $site}]
+          set cost [expr {abs($x - $target_x) + $dy}]
+          if {$cost < $best_cost} {
+            set best_cost $cost
+            set best [list $x $y]
+          }
         }
+      }
+      if {$best ne ""} {
+        break
       }
     }
     if {$best eq ""} {
@@ -319,9 +328,10 @@ proc repair_cells {} {
 
 
 # REPAIR ON THE CHANGED CONES
-# The copied gates are timed on placement estimates, the rest on the released
+# The added gates are timed on placement estimates, the rest on the released
 # extraction. Every released cell and net is kept as it is, so that sizing
-# and buffering act on the added gates and their nets only.
+# and buffering act on the added gates and their nets only. The patch is
+# mapped for fewest cells, so its own nets take buffers where it is slow.
 estimate_parasitics -placement
 suppress_message STA 1648
 foreach corner {slow fast} {
@@ -343,7 +353,7 @@ foreach net [dict values $released_nets] {
   }
 }
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 3 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+repair_timing -setup -setup_margin 3 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 foreach inst $kept {
   $inst setDoNotTouch 0
 }
