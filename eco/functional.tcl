@@ -310,6 +310,32 @@ foreach inst $added {
   dict set placed [$inst getName] [[$inst getMaster] getName]
 }
 
+# LOADS ON RELEASED NETS
+# A released net that feeds four or more added gates feeds them through a
+# buffer of its own. Its released driver may not be resized, and would
+# otherwise slow every released path through it (one read pointer decode
+# took 41 loads).
+set patch_loads {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && ![$net isSpecial]
+        && [dict exists $released_nets [string map {\\ {}} [$net getName]]]} {
+      dict lappend patch_loads [$net getName] "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+set isolated 0
+dict for {name pins} $patch_loads {
+  if {[llength $pins] < 4} {
+    continue
+  }
+  insert_buffer -load_pins [lmap pin $pins {sta::find_pin $pin}] -buffer_cell BUFx4_ASAP7_75t_R \
+    -buffer_name eco_isolate -net_name eco_isolate_net
+  incr isolated
+}
+puts "ECO: $isolated released nets feed the added gates through a buffer"
+
 # Cells that the repair added or resized get sites of their own.
 proc repair_cells {} {
   set cells {}
