@@ -1,27 +1,13 @@
 #!/usr/bin/env python3
-# Lists the gates that the target registers' new next-state logic needs
-# beyond what the released netlist already computes. eco/functional.tcl
-# builds the gates that are listed.
-#
-# A net of the new netlist is taken from the released one where a released
-# net has the same values over random and biased stimulus of the cut points
-# (registers, macros and ports, which both netlists name alike), or the
-# inverse through one inverter. Nets with few ones or few zeros are never
-# matched, because such stimulus cannot tell them apart. Each round's patch
-# is then proved target by target with yosys sat, and a counterexample joins
-# the stimulus for the next round. The sign-off equivalence check proves the
-# final netlist again.
+# Copies the fan-in cones of the target registers from the new netlist. The
+# cones end at registers, macros and ports, which the released layout holds
+# under the same names; eco/functional.tcl builds the gates that are listed.
 
 import argparse
-import glob
-import gzip
-import random
 import json
 import re
-import subprocess
 import sys
-import tempfile
-from collections import defaultdict
+from collections import defaultdict, deque
 
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC)")
@@ -87,12 +73,7 @@ def read_netlist(path, macro_outputs):
         master, instance, pins = match.group(1), net_name(match.group(2)), match.group(3)
         connections = {}
         for pin, net in re.findall(r"\.(\w+)\s*\(((?:\\\S+\s)|[^()]*)\)", pins, re.S):
-            net = net.strip()
-            if net.startswith("{"):
-                bits = [item.strip() for item in net.strip("{} \n").split(",")]
-                for position, bit in enumerate(bits):
-                    connections[f"{pin}[{len(bits) - 1 - position}]"] = net_name(bit)
-            elif net:
+            if net.strip():
                 connections[pin] = net_name(net)
         cells[instance] = (master, connections)
     return inputs, cells, aliases
@@ -114,648 +95,34 @@ def is_output(master, pin, macro_outputs):
     return pin in OUTPUT_PINS
 
 
-
-# CELL FUNCTIONS
-def compile_function(text):
-    tokens = re.findall(r"[A-Za-z_]\w*|[!*+()]|[01]|\S", text)
-    python = []
-    verilog = []
-    for token in tokens:
-        if token == "!":
-            python.append("~")
-            verilog.append("~")
-        elif token == "*":
-            python.append("&")
-            verilog.append("&")
-        elif token == "+":
-            python.append("|")
-            verilog.append("|")
-        elif token in "()":
-            python.append(token)
-            verilog.append(token)
-        elif token in "01":
-            python.append("mask" if token == "1" else "0")
-            verilog.append("1'b" + token)
-        elif re.fullmatch(r"[A-Za-z_]\w*", token):
-            python.append(f"v[{token!r}]")
-            verilog.append((token,))
-        else:
-            fail(f"unparsed function {text!r}")
-    return eval("lambda v, mask: (" + " ".join(python) + ") & mask"), verilog
-
-
-def read_functions(directory):
-    functions = {}
-    paths = sorted(glob.glob(f"{directory}/*_SS_*.lib.gz"))
-    if not paths:
-        fail(f"no Liberty files in {directory}")
-    for path in paths:
-        text = gzip.open(path, "rt").read()
-        for cell in re.split(r"\n\s*cell\s*\(", text)[1:]:
-            name = cell.split(")", 1)[0].strip().strip('"')
-            for block in re.split(r"\n\s*pin\s*\(", cell)[1:]:
-                pin = block.split(")", 1)[0].strip().strip('"')
-                function = re.search(r'[\s;{]function\s*:\s*"([^"]*)"', block)
-                if function and re.search(r"direction\s*:\s*output", block):
-                    functions.setdefault(name, {})[pin] = compile_function(function.group(1))
-    return functions
-
-
-# SIMULATION
-WIDTH = 16384
-BLOCK = 512
-
-
-class Stimulus:
-    # Half the vectors are uniform, the rest come in blocks in which each cut
-    # point is mostly 0 or mostly 1. Each counterexample from the proofs adds
-    # a block of its own, itself and copies with an eighth of the bits
-    # flipped, so that a rare difference is seen many times over.
-    def __init__(self):
-        self.extra = []
-        self.cache = {}
-
-    def width(self):
-        return WIDTH + BLOCK * len(self.extra)
-
-    def value(self, key):
-        if key not in self.cache:
-            rng = random.Random(key)
-            value = rng.getrandbits(WIDTH // 2)
-            for block in range(WIDTH // 2 // BLOCK):
-                depth = rng.choice((0, 2, 3, 5))
-                word = rng.getrandbits(BLOCK)
-                for _ in range(depth):
-                    word &= rng.getrandbits(BLOCK)
-                if depth and rng.random() < 0.5:
-                    word ^= (1 << BLOCK) - 1
-                value |= word << (WIDTH // 2 + block * BLOCK)
-            self.cache[key] = value
-        value = self.cache[key]
-        for position, vector in enumerate(self.extra):
-            rng = random.Random(f"{key}/{position}")
-            bit = vector.get(key)
-            if bit is None:
-                word = rng.getrandbits(BLOCK)
-            else:
-                flips = rng.getrandbits(BLOCK) & rng.getrandbits(BLOCK) & rng.getrandbits(BLOCK) & ~1
-                word = (((1 << BLOCK) - 1) if bit else 0) ^ flips
-            value |= word << (WIDTH + position * BLOCK)
-        return value
-
-
-class Netlist:
-    def __init__(self, path, macro_outputs, functions):
-        self.inputs, self.cells, self.aliases = read_netlist(path, macro_outputs)
-        self.macro_outputs = macro_outputs
-        self.functions = functions
-        self.driver = {}
-        for instance, (master, connections) in self.cells.items():
-            for pin, net in connections.items():
-                if is_output(master, pin, macro_outputs):
-                    net = resolve(net, self.aliases)
-                    if net in self.driver:
-                        fail(f"{path}: net {net} has two drivers")
-                    self.driver[net] = (instance, pin)
-
-    def reset(self, stimulus):
-        self.stimulus = stimulus
-        self.values = {}
-        self.depths = {}
-
-    def cut_key(self, net):
-        net = resolve(net, self.aliases)
-        if re.fullmatch(r"\d+'[bh][01]", net):
-            return ("const", int(net[-1]))
-        if net in self.inputs:
-            return ("port", net)
-        if net not in self.driver:
-            fail(f"net {net} has no driver")
-        instance, pin = self.driver[net]
-        master = self.cells[instance][0]
-        if SEQUENTIAL.match(master) or master in self.macro_outputs or master not in self.functions:
-            return ("cell", base_name(instance), pin)
-        return None
-
-    def inputs_of(self, net):
-        instance, pin = self.driver[net]
-        master, connections = self.cells[instance]
-        return master, pin, {name: resolve(other, self.aliases) for name, other in connections.items()
-                             if not is_output(master, name, self.macro_outputs)}
-
-    def evaluate(self, net):
-        mask = (1 << self.stimulus.width()) - 1
-        net = resolve(net, self.aliases)
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in self.values:
-                stack.pop()
-                continue
-            key = self.cut_key(current)
-            if key is not None:
-                if key[0] == "const":
-                    self.values[current] = mask if key[1] else 0
-                else:
-                    self.values[current] = self.stimulus.value(repr(key))
-                self.depths[current] = 0
-                stack.pop()
-                continue
-            master, pin, inputs = self.inputs_of(current)
-            missing = [other for other in inputs.values() if other not in self.values]
-            if missing:
-                if len(stack) > 200000:
-                    fail(f"combinational loop near {current}")
-                stack.extend(missing)
-                continue
-            if pin not in self.functions[master]:
-                fail(f"{master} has no function for {pin}")
-            function = self.functions[master][pin][0]
-            self.values[current] = function({name: self.values[other] for name, other in inputs.items()}, mask)
-            self.depths[current] = 1 + max((self.depths[other] for other in inputs.values()), default=0)
-            stack.pop()
-        return self.values[net]
-
-    def cone(self, nets):
-        # Combinational gates behind the nets, in evaluation order
-        order = []
-        seen = set()
-        stack = [(resolve(net, self.aliases), False) for net in nets]
-        while stack:
-            net, expanded = stack.pop()
-            if expanded:
-                order.append(net)
-                continue
-            if net in seen or self.cut_key(net) is not None:
-                continue
-            seen.add(net)
-            stack.append((net, True))
-            for other in self.inputs_of(net)[2].values():
-                stack.append((other, False))
-        return order
-
-
-def active(value, width):
-    ones = bin(value).count("1")
-    return min(ones, width - ones) >= 64
-
-
-# PATCH
-def build_patch(new, released, targets, by_base, released_registers, options):
-    width = new.stimulus.width()
-    mask = (1 << width) - 1
-    index = {}
-    for net in list(released.driver):
-        released.evaluate(net)
-    for net, value in released.values.items():
-        if not active(value, width) or net in released.inputs:
-            continue
-        if net in released.driver and released.cells[released.driver[net][0]][0].startswith("TIE"):
-            continue
-        best = index.get(value)
-        if best is None or (released.depths[net], net) < (released.depths[best], best):
-            index[value] = net
-
-    net_ids = {}
-    gates = []
-
-    def new_net(net):
-        if net not in net_ids:
-            net_ids[net] = f"eco_net_{len(net_ids)}"
-        return {"net": net_ids[net]}
-
-    def reference(net):
-        net = resolve(net, new.aliases)
-        key = new.cut_key(net)
-        if key is not None:
-            if key[0] == "const":
-                leaf = {"const": key[1]}
-            elif key[0] == "port":
-                leaf = {"port": key[1]}
-            else:
-                leaf = {"inst": key[1], "pin": key[2], "master": new.cells[new.driver[net][0]][0]}
-            return leaf
-        value = new.evaluate(net)
-        if active(value, width) and value in index:
-            return {"existing": index[value]}
-        if net in net_ids:
-            return {"net": net_ids[net]}
-        if active(value, width) and (value ^ mask) in index:
-            output = new_net(net)
-            gates.append({"name": f"eco_cell_{len(gates)}", "master": options.inverter, "source": "inverse",
-                          "pins": {"A": {"existing": index[value ^ mask]}, "Y": output}})
-            return output
-        instance, _ = new.driver[net]
-        master, connections = new.cells[instance]
-        if master.startswith("BUF"):
-            return reference(connections["A"])
-        pins = {}
-        for pin, other in connections.items():
-            if is_output(new.cells[instance][0], pin, new.macro_outputs):
-                pins[pin] = new_net(resolve(other, new.aliases))
-        for pin, other in connections.items():
-            if not is_output(master, pin, new.macro_outputs):
-                pins[pin] = reference(other)
-        gates.append({"name": f"eco_cell_{len(gates)}", "master": master, "source": instance, "pins": pins})
-        return {"net": net_ids[net]}
-
-    # COST
-    # Nets that a reference would copy, and released nets that it would load
-    plans = {}
-
-    def plan(net):
-        net = resolve(net, new.aliases)
-        if net in plans:
-            return plans[net]
-        key = new.cut_key(net)
-        value = new.evaluate(net)
-        if key is not None:
-            result = (frozenset(), frozenset([key]) if key[0] != "const" else frozenset())
-        elif active(value, width) and value in index:
-            result = (frozenset(), frozenset([index[value]]))
-        elif active(value, width) and (value ^ mask) in index:
-            result = (frozenset([net]), frozenset([index[value ^ mask]]))
-        else:
-            master, _, inputs = new.inputs_of(net)
-            if master.startswith("BUF"):
-                result = plan(inputs["A"])
-            else:
-                copies, loads = {net}, set()
-                for other in inputs.values():
-                    other_copies, other_loads = plan(other)
-                    copies |= other_copies
-                    loads |= other_loads
-                result = (frozenset(copies), frozenset(loads))
-        plans[net] = result
-        return result
-
-    def cost(net):
-        copies, loads = plan(net)
-        return len(copies) + len(loads)
-
-    # SELECT FORM
-    # A target whose new next state differs from the released one only where
-    # some net s is 1 takes s ? v : released D, with s and v the cheapest nets
-    # of the two cones that serve.
-    def select_form(new_d, released_d):
-        new_value = new.evaluate(new_d)
-        difference = new_value ^ released.values[released_d]
-        new_cone = [net for net in new.cone([new_d]) if net != resolve(new_d, new.aliases)]
-        released_nets = [(net, released.values[net]) for net in released.cone([released_d])
-                         if net != released_d and released.values[net] not in (0, mask)]
-        selects = [(bin(value).count("1"), 0, net, value) for net, value in released_nets
-                   if not difference & ~value]
-        selects += [(bin(new.values[net]).count("1"), cost(net), net, new.values[net]) for net in new_cone
-                    if not difference & ~new.values[net] and new.values[net] != mask]
-        best = None
-        for ones, select_cost, net, select in sorted(selects)[:40]:
-            wanted = new_value & select
-            values = []
-            if not wanted:
-                values.append((0, {"const": 0}))
-            elif wanted == select:
-                values.append((0, {"const": 1}))
-            else:
-                for other, value in released_nets:
-                    if value & select == wanted:
-                        values.append((released.depths[other] / 1000, {"existing": other}))
-                for other in new_cone:
-                    if new.values[other] & select == wanted:
-                        values.append((cost(other), {"new": other}))
-            if not values:
-                continue
-            value_cost, value = min(values, key=lambda item: (item[0], json.dumps(item[1])))
-            total = select_cost + int(value_cost) + 3
-            if best is None or total < best[0]:
-                best = (total, net, net in released.values and select_cost == 0, value)
-        return best
-
-    def mux(select, value, released_d):
-        output = new_net(f"select_{len(gates)}")
-        if value.get("const") == 1:
-            gates.append({"name": f"eco_cell_{len(gates)}", "master": options.or_gate, "source": "select",
-                          "pins": {"A": select, "B": {"existing": released_d}, "Y": output}})
-            return output
-        inverse = new_net(f"select_inverse_{len(gates)}")
-        gates.append({"name": f"eco_cell_{len(gates)}", "master": options.inverter, "source": "select",
-                      "pins": {"A": select, "Y": inverse}})
-        if value.get("const") == 0:
-            gates.append({"name": f"eco_cell_{len(gates)}", "master": options.and_gate, "source": "select",
-                          "pins": {"A": inverse, "B": {"existing": released_d}, "Y": output}})
-        else:
-            gates.append({"name": f"eco_cell_{len(gates)}", "master": options.mux_gate, "source": "select",
-                          "pins": {"A1": select, "A2": value, "B1": inverse, "B2": {"existing": released_d},
-                                   "Y": output}})
-        return output
-
-    changed = []
-    for base in targets:
-        master, connections = new.cells[by_base[base][0]]
-        released_master, released_connections = released.cells[released_registers[base][0]]
-        released_d = resolve(released_connections["D"], released.aliases)
-        plain = cost(connections["D"])
-        best = select_form(connections["D"], released_d) if released_d in released.values else None
-        if best is None or best[0] >= plain:
-            changed.append({"inst": base, "pin": "D", "connect": reference(connections["D"])})
-            continue
-        _, select_net, select_released, value = best
-        select = {"existing": select_net} if select_released else reference(select_net)
-        if "new" in value:
-            value = reference(value["new"])
-        changed.append({"inst": base, "pin": "D", "connect": mux(select, value, released_d)})
-    return {"targets": changed, "gates": gates}, index
-
-
-# PROOF
-# Each target's new next state is compared with what the patched released
-# netlist computes, over free cut points. A counterexample joins the
-# stimulus and the patch is built again.
-def verilog_name(net):
-    return "\\" + net + " "
-
-
-def prove(new, released, targets, by_base, patch, functions, macro_outputs, directory):
-    cut_names = {}
-    lines = []
-
-    def cut(key):
-        if key[0] == "const":
-            return f"1'b{key[1]}"
-        if key not in cut_names:
-            cut_names[key] = f"cut_{len(cut_names)}"
-        return cut_names[key]
-
-    def gate(prefix, netlist, net):
-        master, pin, inputs = netlist.inputs_of(net)
-        expression = []
-        for token in functions[master][pin][1]:
-            if isinstance(token, tuple):
-                other = inputs[token[0]]
-                key = netlist.cut_key(other)
-                expression.append(cut(key) if key else verilog_name(prefix + other))
-            else:
-                expression.append(token)
-        lines.append(f"  wire {verilog_name(prefix + net)};")
-        lines.append(f"  assign {verilog_name(prefix + net)} = {' '.join(expression)};")
-
-    def side(prefix, netlist, net):
-        key = netlist.cut_key(net)
-        return cut(key) if key else verilog_name(prefix + resolve(net, netlist.aliases))
-
-    new_nets = [new.cells[by_base[target["inst"]][0]][1]["D"] for target in patch["targets"]]
-    for net in new.cone(new_nets):
-        gate("n.", new, net)
-    existing = set()
-    for gate_entry in patch["gates"]:
-        for reference in gate_entry["pins"].values():
-            if "existing" in reference:
-                existing.add(reference["existing"])
-    for target in patch["targets"]:
-        if "existing" in target["connect"]:
-            existing.add(target["connect"]["existing"])
-    for net in released.cone(sorted(existing)):
-        gate("r.", released, net)
-
-    def patch_side(reference):
-        if "existing" in reference:
-            return side("r.", released, reference["existing"])
-        if "net" in reference:
-            return verilog_name("p." + reference["net"])
-        if "const" in reference:
-            return f"1'b{reference['const']}"
-        if "port" in reference:
-            return cut(("port", reference["port"]))
-        return cut(("cell", reference["inst"], reference["pin"]))
-
-    for gate_entry in patch["gates"]:
-        outputs = [pin for pin in gate_entry["pins"] if is_output(gate_entry["master"], pin, macro_outputs)]
-        for pin in outputs:
-            expression = []
-            for token in functions[gate_entry["master"]][pin][1]:
-                expression.append(patch_side(gate_entry["pins"][token[0]]) if isinstance(token, tuple) else token)
-            name = patch_side(gate_entry["pins"][pin])
-            lines.append(f"  wire {name};")
-            lines.append(f"  assign {name} = {' '.join(expression)};")
-
-    outputs = []
-    for position, (target, net) in enumerate(zip(patch["targets"], new_nets)):
-        outputs.append(f"difference_{position}")
-        lines.append(f"  assign difference_{position} = {side('n.', new, net)} ^ {patch_side(target['connect'])};")
-
-    ports = [f"input {name}" for name in cut_names.values()] + [f"output {name}" for name in outputs]
-    path = f"{directory}/check.v"
-    with open(path, "w") as out:
-        out.write("module eco_check (" + ", ".join(ports) + ");\n" + "\n".join(lines) + "\nendmodule\n")
-    script = [f"read_verilog {path}", "hierarchy -top eco_check", "proc", "opt_clean"]
-    for name in outputs:
-        script.append(f"sat -prove {name} 0 -show-inputs")
-    result = subprocess.run(["yosys", "-q", "-p", "; ".join(script)], capture_output=True, text=True)
-    log = result.stdout + result.stderr
-    if result.returncode:
-        fail(f"yosys failed on the proof:\n{log[-2000:]}")
-    sections = log.split("Setting up SAT problem")[1:] if "Setting up SAT problem" in log else None
-    if sections is None:
-        result = subprocess.run(["yosys", "-p", "; ".join(script)], capture_output=True, text=True)
-        log = result.stdout
-        sections = log.split("Setting up SAT problem")[1:]
-    if len(sections) != len(outputs):
-        fail(f"proof log has {len(sections)} results for {len(outputs)} targets")
-    names = {value: key for key, value in cut_names.items()}
-    counterexamples = []
-    for name, section in zip(outputs, sections):
-        if "SUCCESS!" in section:
-            continue
-        if "FAIL!" not in section:
-            fail(f"no verdict for {name}")
-        vector = {}
-        for line in section.splitlines():
-            match = re.match(r"\s+\\?(cut_\d+)\s+(\d+)\s+\S+\s+([01])$", line)
-            if match:
-                vector[repr(names[match.group(1)])] = int(match.group(3))
-        if not vector:
-            fail(f"no counterexample read for {name}")
-        counterexamples.append(vector)
-    return counterexamples
-
-
-# AREA MAPPING
-# The copied gates come from a netlist mapped for delay. The patch alone is
-# mapped again by ABC over the same cells, each given an area of 1 plus a
-# hundredth of its own, so that the mapping counts cells first, with its
-# released nets as inputs. The smaller of
-# the two is kept, since every added cell is an added net.
-def remap(patch, functions, macro_outputs, options, directory):
-    inputs = {}
-    lines = []
-
-    def external(reference):
-        key = json.dumps(reference, sort_keys=True)
-        if "const" in reference:
-            return f"1'b{reference['const']}"
-        if key not in inputs:
-            inputs[key] = (f"in_{len(inputs)}", reference)
-        return inputs[key][0]
-
-    def signal(reference):
-        return f"n_{reference['net']}" if "net" in reference else external(reference)
-
-    internal = set()
-    for gate in patch["gates"]:
-        for pin, reference in gate["pins"].items():
-            if is_output(gate["master"], pin, macro_outputs):
-                internal.add(reference["net"])
-    for net in sorted(internal):
-        lines.append(f"  wire n_{net};")
-    for gate in patch["gates"]:
-        for pin in gate["pins"]:
-            if not is_output(gate["master"], pin, macro_outputs):
-                continue
-            expression = [signal(gate["pins"][token[0]]) if isinstance(token, tuple) else token
-                          for token in functions[gate["master"]][pin][1]]
-            lines.append(f"  assign n_{gate['pins'][pin]['net']} = {' '.join(expression)};")
-    outputs = []
-    for position, target in enumerate(patch["targets"]):
-        outputs.append(f"out_{position}")
-        lines.append(f"  assign out_{position} = {signal(target['connect'])};")
-    ports = [f"input {name}" for name, _ in inputs.values()] + [f"output {name}" for name in outputs]
-    source = f"{directory}/patch.v"
-    with open(source, "w") as out:
-        out.write("module patch (" + ", ".join(ports) + ");\n" + "\n".join(lines) + "\nendmodule\n")
-
-    libraries = []
-    for kind, version in (("AO", "211120"), ("OA", "211120"), ("INVBUF", "220122"), ("SIMPLE", "211120")):
-        path = f"{options.liberty}/asap7sc7p5t_{kind}_RVT_SS_nldm_{version}.lib.gz"
-        target = f"{directory}/{kind}.lib"
-        with gzip.open(path, "rt") as text, open(target, "w") as out:
-            out.write(re.sub(r"(?m)^(\s*area\s*:\s*)([0-9.eE+-]+)",
-                             lambda match: f"{match.group(1)}{1 + float(match.group(2)) / 100:.6f}", text.read()))
-        libraries.append(target)
-    banned = sorted(cell for cell in functions if cell.endswith("_ASAP7_75t_R")
-                    and re.search(r"x1p|xp|^TIE|^BUF|^HB|^CKINV|^DECAP|^FILL|^TAP|^INVx(?!1_)", cell))
-    mapped = f"{directory}/patch_mapped.v"
-    script = [f"read_verilog {source}", "hierarchy -top patch", "proc", "flatten", "opt", "techmap", "opt",
-              "abc " + " ".join(f"-liberty {path}" for path in libraries) + " "
-              + " ".join(f"-dont_use {cell}" for cell in banned) + " -script +strash;dch,-f;amap;topo",
-              "opt_clean", f"write_verilog -noattr -noexpr {mapped}"]
-    result = subprocess.run(["yosys", "-q", "-p", "; ".join(script)], capture_output=True, text=True)
-    if result.returncode:
-        fail(f"yosys failed on the area mapping:\n{(result.stdout + result.stderr)[-2000:]}")
-
-    # Back to patch form
-    text = open(mapped).read()
-    body = text[text.find("module patch"):text.find("endmodule")]
-    by_name = {name: reference for name, reference in inputs.values()}
-    aliases = {}
-    cells = []
-    for statement in body.split(";")[1:]:
-        statement = statement.strip()
-        if not statement or statement.split()[0] in ("input", "output", "wire"):
-            continue
-        if statement.startswith("assign"):
-            left, right = [part.strip() for part in statement[len("assign"):].split("=")]
-            aliases[left] = right
-            continue
-        match = re.match(r"(\S+)\s+(\S+)\s*\((.*)\)$", statement, re.S)
-        if not match or match.group(1) not in functions:
-            fail(f"unparsed mapped statement: {statement[:120]}")
-        pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)))
-        cells.append((match.group(1), {pin: net.strip() for pin, net in pins.items()}))
-    names = {}
-
-    def reference_of(name):
-        seen = set()
-        while name in aliases and name not in seen:
-            seen.add(name)
-            name = aliases[name]
-        if re.fullmatch(r"1'b[01]|1'h[01]", name):
-            return {"const": int(name[-1])}
-        if name in by_name:
-            return by_name[name]
-        if name not in names:
-            names[name] = {"net": f"eco_net_{len(names)}"}
-        return names[name]
-
-    gates = []
-    for master, pins in cells:
-        gates.append({"name": f"eco_cell_{len(gates)}", "master": master, "source": "area",
-                      "pins": {pin: reference_of(net) for pin, net in pins.items()}})
-    targets = [dict(target, connect=reference_of(f"out_{position}"))
-               for position, target in enumerate(patch["targets"])]
-    return {"targets": targets, "gates": gates}
-
-
-# INVERTERS ON RELEASED NETS
-# An inverter of a released net or register output goes where the released
-# netlist already holds the inverse.
-def absorb(patch, released, index):
-    cut_nets = {}
-    for net in released.driver:
-        key = released.cut_key(net)
-        if key is not None:
-            cut_nets[key] = net
-    width = released.stimulus.width()
-    mask = (1 << width) - 1
-
-    def value(reference):
-        if "existing" in reference:
-            return released.evaluate(reference["existing"])
-        if "inst" in reference:
-            net = cut_nets.get(("cell", reference["inst"], reference["pin"]))
-            return None if net is None else released.evaluate(net)
-        return None
-
-    replaced = {}
-    gates = []
-    for gate in patch["gates"]:
-        if gate["master"].startswith("INV") and "net" not in gate["pins"]["A"]:
-            inverse = value(gate["pins"]["A"])
-            if inverse is not None and active(inverse ^ mask, width) and (inverse ^ mask) in index:
-                replaced[gate["pins"]["Y"]["net"]] = {"existing": index[inverse ^ mask]}
-                continue
-        gates.append(gate)
-
-    def swap(reference):
-        return replaced.get(reference.get("net"), reference)
-
-    for gate in gates:
-        gate["pins"] = {pin: swap(reference) for pin, reference in gate["pins"].items()}
-    targets = [dict(target, connect=swap(target["connect"])) for target in patch["targets"]]
-    return {"targets": targets, "gates": gates}
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--released", required=True)
-    parser.add_argument("--liberty", required=True)
     parser.add_argument("--targets", required=True)
     parser.add_argument("--macro-lef", nargs="*", default=[])
-    parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
-    parser.add_argument("--or-gate", default="OR2x2_ASAP7_75t_R")
-    parser.add_argument("--and-gate", default="AND2x2_ASAP7_75t_R")
-    parser.add_argument("--mux-gate", default="AO22x1_ASAP7_75t_R")
-    parser.add_argument("--rounds", type=int, default=40)
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
     macro_outputs = {}
     for lef in options.macro_lef:
         text = open(lef).read()
-        macro = re.search(r"^MACRO\s+(\S+)", text, re.M).group(1)
+        macro = re.search(r"MACRO\s+(\S+)", text).group(1)
         macro_outputs[macro] = set(re.findall(r"PIN\s+(\S+)\s+DIRECTION\s+OUTPUT", text))
 
-    functions = read_functions(options.liberty)
-    new = Netlist(options.netlist, macro_outputs, functions)
-    released = Netlist(options.released, macro_outputs, functions)
+    inputs, cells, aliases = read_netlist(options.netlist, macro_outputs)
+    driver = {}
+    for instance, (master, connections) in cells.items():
+        for pin, net in connections.items():
+            if is_output(master, pin, macro_outputs):
+                net = resolve(net, aliases)
+                if net in driver:
+                    fail(f"net {net} has two drivers")
+                driver[net] = (instance, pin)
 
     by_base = defaultdict(list)
-    for instance, (master, _) in new.cells.items():
+    for instance, (master, _) in cells.items():
         if SEQUENTIAL.match(master) or master in macro_outputs:
             by_base[base_name(instance)].append(instance)
-    released_registers = defaultdict(list)
-    for instance, (master, _) in released.cells.items():
-        if SEQUENTIAL.match(master) or master in macro_outputs:
-            released_registers[base_name(instance)].append(instance)
 
     patterns = []
     for line in open(options.targets):
@@ -769,47 +136,92 @@ def main():
         if not found:
             fail(f"target {pattern} matches no register of the new netlist")
         targets.extend(found)
+
+    # CONES
+    copied = {}
+    leaves = {}
+    order = []
+    queue = deque()
+    target_nets = []
     for base in targets:
-        if len(by_base[base]) != 1 or len(released_registers[base]) != 1:
-            fail(f"target {base} is not one register in both netlists")
-        if "D" not in new.cells[by_base[base][0]][1]:
-            fail(f"target {base} has no D pin")
+        if len(by_base[base]) != 1:
+            fail(f"target {base} is {len(by_base[base])} cells")
+        instance = by_base[base][0]
+        master, connections = cells[instance]
+        if "D" not in connections:
+            fail(f"target {instance} ({master}) has no D pin")
+        net = resolve(connections["D"], aliases)
+        target_nets.append((base, net))
+        queue.append(net)
 
-    stimulus = Stimulus()
-    directory = tempfile.mkdtemp(prefix="cone_")
-    for round_number in range(1, options.rounds + 1):
-        new.reset(stimulus)
-        released.reset(stimulus)
-        patch, index = build_patch(new, released, targets, by_base, released_registers, options)
-        mapped = absorb(remap(patch, functions, macro_outputs, options, directory), released, index)
-        print(f"cone: round {round_number}, {len(patch['gates'])} gates copied, {len(mapped['gates'])} after area mapping")
-        if len(mapped["gates"]) < len(patch["gates"]):
-            patch = mapped
-        counterexamples = prove(new, released, targets, by_base, patch, functions, macro_outputs, directory)
-        print(f"cone: round {round_number}, {len(patch['gates'])} gates, {len(counterexamples)} targets disproved")
-        if not counterexamples:
-            break
-        stimulus.extra.extend(counterexamples)
-    else:
-        fail(f"patch not proved after {options.rounds} rounds")
+    def leaf_of(net):
+        if re.fullmatch(r"\d+'[bh][01]", net):
+            return {"const": int(net[-1])}
+        if net in inputs:
+            return {"port": net}
+        if net not in driver:
+            fail(f"net {net} has no driver")
+        instance, pin = driver[net]
+        master = cells[instance][0]
+        if SEQUENTIAL.match(master) or master in macro_outputs:
+            return {"inst": base_name(instance), "pin": pin, "master": master}
+        return None
 
-    references = [reference for gate in patch["gates"] for reference in gate["pins"].values()]
-    references += [target["connect"] for target in patch["targets"]]
-    existing = {reference["existing"] for reference in references if "existing" in reference}
-    leaves = {json.dumps(reference, sort_keys=True) for reference in references
-              if "inst" in reference or "port" in reference}
-    patch["leaves"] = [json.loads(leaf) for leaf in sorted(leaves)]
+    while queue:
+        net = queue.popleft()
+        if net in leaves or net in copied:
+            continue
+        leaf = leaf_of(net)
+        if leaf is not None:
+            leaves[net] = leaf
+            continue
+        instance, _ = driver[net]
+        copied[net] = instance
+        if instance in order:
+            continue
+        order.append(instance)
+        master, connections = cells[instance]
+        for pin, input_net in connections.items():
+            if not is_output(master, pin, macro_outputs):
+                queue.append(resolve(input_net, aliases))
+
+    # NAMES
+    net_ids = {}
+
+    def reference(net):
+        net = resolve(net, aliases)
+        if net in leaves:
+            return leaves[net]
+        if net not in net_ids:
+            net_ids[net] = f"eco_net_{len(net_ids)}"
+        return {"net": net_ids[net]}
+
+    gates = []
+    for index, instance in enumerate(order):
+        master, connections = cells[instance]
+        pins = {}
+        for pin, net in connections.items():
+            net = resolve(net, aliases)
+            if is_output(master, pin, macro_outputs):
+                if net not in net_ids:
+                    net_ids[net] = f"eco_net_{len(net_ids)}"
+                pins[pin] = {"net": net_ids[net]}
+            else:
+                pins[pin] = reference(net)
+        gates.append({"name": f"eco_cell_{index}", "master": master, "source": instance, "pins": pins})
+
+    result = {
+        "targets": [{"inst": base, "pin": "D", "connect": reference(net)} for base, net in target_nets],
+        "gates": gates,
+        "leaves": sorted({json.dumps(leaf, sort_keys=True) for leaf in leaves.values()}),
+    }
+    result["leaves"] = [json.loads(leaf) for leaf in result["leaves"]]
     with open(options.out, "w") as out:
-        json.dump(patch, out, indent=1)
+        json.dump(result, out, indent=1)
     masters = defaultdict(int)
-    sources = defaultdict(int)
-    for gate in patch["gates"]:
+    for gate in gates:
         masters[gate["master"]] += 1
-        sources[gate["source"] if gate["source"] in ("area", "inverse", "select") else "copied"] += 1
-    print(f"cone: {len(patch['targets'])} target registers, {len(patch['gates'])} gates to add"
-          f" ({', '.join(f'{count} {source}' for source, count in sorted(sources.items()))}),"
-          f" {len(existing)} released nets and {len(leaves)} register, macro and port outputs taken;"
-          f" every target proved")
+    print(f"cone: {len(targets)} target registers, {len(gates)} gates to copy, {len(leaves)} boundary nets")
     for master, count in sorted(masters.items(), key=lambda item: -item[1]):
         print(f"  {count:4d} {master}")
 
