@@ -79,10 +79,11 @@ Sign-off
        removed cells as listed in ``except``. cells_added 393,
        cells_removed 183, cells_resized 0, cells_moved 0, nets_rerouted 799
    * - goals
-     - ``nets_rerouted`` 799 against 400, missed. Besides the 190 released
-       nets whose pins change, the detailed router moved about 610
-       neighbours while it cleared its first pass's markers. The row stands
-       in ``signoff/pending``.
+     - ``nets_rerouted`` 799 against 400, missed. The row stands in
+       ``signoff/pending``. This record first read the figure as 190 released
+       nets with changed pins and about 610 neighbours moved by the router;
+       eco_r2 found that it counts the 393 added and 183 removed nets too, and
+       that 223 released nets changed, 33 of them moved by the router.
    * - slack
      - func setup +2.8 ps (``tile_cpl_counter[6]``, slow), hold +1.5 ps
        (fast); shift setup +3,202 ps, hold +1.5 ps
@@ -118,5 +119,5 @@ core_clk 286.3 to 330.7 ps (skew 44.4 ps), cfg_clk 291.9 to 318.8 ps,
 tile_clk 287.8 to 307.5 ps, all targets met.
 
 Not done in this run: the own checks, which ``make signoff`` runs on the ECO's
-database (route_r5), and any attempt to hold the neighbours' wires in the
-ECO route.
+database (route_r5), and any attempt to reduce the nets that the ECO adds,
+removes or reroutes (eco_r2).
