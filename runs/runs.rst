@@ -164,6 +164,30 @@ figure that rests on them is an estimate.
      - 0 router markers, 0 DRC
      - 70,579 placed (61,402 at synthesis)
      - 9,679 placed
+   * - eco_r2
+     - 1d1c6c7 with ``eco/rtl.patch`` (ECO at 3774ae9 to ecb324b)
+     - 4
+     - trials of smaller patches on route_r5's database: nets_rerouted 505
+       and 429 routed; the area-mapped patch left 140 router markers
+     - -12.9 sign-off (trial 2)
+     -
+     - +4.9 worst corner (trial 2, sign-off)
+     - 0
+     - 0 router markers (trials 1, 2); 140 (trial 5)
+     - 70,571 placed (trial 2)
+     -
+   * - route_r6
+     - 1d1c6c7 (one ``make signoff`` from 3774ae9, ECO at ecb324b)
+     - 4
+     - release 1.0 rebuilt from a clean checkout, SIGNOFF PASS, own checks
+       pass; the ECO's route left 155 markers
+     - +4.7 sign-off
+     - 0
+     - +5.0 worst corner (sign-off)
+     - 0
+     - 0 router markers, 0 DRC (release 1.0)
+     - 70,369 placed (61,265 at synthesis)
+     - 9,660 placed
 
 Standard-cell area is the synthesized area less the 7,354 um2 that synthesis
 counts for the nine macros.
