@@ -121,6 +121,27 @@ route to 0 markers in two attempts. The ECO scripts went back to eco_r1's
 form at 968ab16, and release 1.1 stays on eco_r1's database, with the goal
 missed and listed in ``signoff/pending``.
 
+Sign-off of eco_r1's database at 968ab16
+----------------------------------------
+
+With the ECO scripts back in eco_r1's form, eco_r1's clone was moved to
+968ab16, whose patched bench checks the order in which landed lines leave
+and restarts the reset grace period of tile-cut gets at a later core reset.
+``signoff run signoff/huron_bge_eco.toml`` on eco_r1's database::
+
+  OPEN  goals        7 of 8 items passed, 0 s
+          fail nets_rerouted: 799 (at most 400)
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF OPEN huron_bge_eco (not signed off): 28 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults
+
+Mutants 29 of 30 and 20 of 20 control: ``u_landing.successor_valid`` stuck at
+1 is now caught, and the scratchpad gate's test enable survives as before.
+Coverage 99.0% of lines and 98.2% of branches, gatesim 24 of 24, and every
+timing, layout and power figure as in eco_r1. The own checks passed on the
+same database: 16 scan chains, the four-state check, the clock report with
+all targets met, SLVT 6.64%, and idle power 9.08 against 92.20 mW (9.8%),
+each also failing on its bad input.
+
 Not done: a hold on the neighbours' wires during the ECO route (the closing
 notes' special-net route in a scratch session), and a search for the cell
 that takes the pin's access.

@@ -59,43 +59,62 @@ Release 1.0 is signed off: run route_r5 gave **SIGNOFF PASS** for
 `huron_bge` in `func` and `shift` at the slow, typical and fast corners,
 inside the RTL-freeze outline, and `signoff run --record` on its database
 wrote the `huron_bge` rows of `runs/signoff.csv`. The own checks passed on the
-same database.
+same database. Run route_r6, one `make signoff` from a clean checkout of
+3774ae9 with an empty `build/`, rebuilt release 1.0 with the same netlist and
+figures and SIGNOFF PASS, and the own checks passed again.
 
-Release 1.1 is **not signed off**. Its configuration `huron_bge_eco` passed
-every check but one goal in run eco_r1: the ECO rerouted 799 released nets
-against its own goal of 400 (`signoff/pending`). The second `make signoff`
-of run route_r5, at commit e64969b in the same clone, signed release 1.0 off
-again (SIGNOFF PASS, 28 checks, the record among them), built the ECO on its
-database and gave SIGNOFF OPEN for `huron_bge_eco`: 28 checks passed, the
-record among them, with eco_r1's figures exactly, and goals open on the same
-row. That invocation then ended with exit status 2, because the idle power
-check ran the release 1.0 bench on the ECO's netlist. The fix is at 7acfc26.
-A third `make signoff`, at 0f12cce in the same clone, then ran to its end with
-exit status 0: SIGNOFF PASS for `huron_bge`, SIGNOFF OPEN for `huron_bge_eco`
-on the same goal, and every own check passed on both final databases.
+Release 1.1 is **not signed off**. Its configuration `huron_bge_eco` passes
+every check but one goal: `nets_rerouted` is 799 against 400 on eco_r1's
+database, which is release 1.1's (`signoff/pending`). The figure counts the
+ECO's 393 added and 183 removed nets as well as the 223 released nets that it
+routes again, while the goal was sized on released nets alone. Three routed
+patches missed it (eco_r1 799, eco_r2 505 and 429), and a fourth, mapped for
+fewest cells, did not route to 0 markers in route_r6 and eco_r2. With the
+bench of commit 968ab16, `signoff run` on eco_r1's database gave SIGNOFF OPEN
+(28 checks passed, the record among them, goals open) and the own checks
+passed on it. route_r6's own ECO stages ran the fewest-cell patch and stopped
+at the router markers, so no single `make signoff` has yet built release 1.1
+from a clean checkout.
 
-| Check | route_r5 (release 1.0) | eco_r1 and route_r5's ECO (release 1.1) |
+| Check | route_r5 and route_r6 (release 1.0) | eco_r1's database at 968ab16 (release 1.1) |
 |---|---|---|
 | size, placement, structure, design, grid, crossings, coverage, bench, equiv, lvs, parasitics, electrical, corners, slack, power, macros, routing, rtl, ir, gatesim, drc, mutants, clocks, constrained, exceptions, sdc | pass | pass |
 | frozen | not applicable | pass: ports, pins, pin order, outline, clock tree, placement (183 removed cells listed) |
 | goals | pass | 7 of 8: `nets_rerouted` 799 against 400 |
 | lock, antenna, rebuilt, levels, faults | not applicable | not applicable |
-| record | pass (route_r4's figures), then written | written by this run |
-| own checks | scan shift, four-state check, clock report, SLVT, idle power: pass | scan shift, four-state check, clock report, SLVT (6.64%), idle power (9.8%): pass in route_r5's third `make signoff`; idle power had failed in the second on the release 1.0 bench |
+| record | pass (route_r4's figures), then written | pass (eco_r1's figures) |
+| own checks | scan shift, four-state check, clock report, SLVT, idle power: pass | scan shift, four-state check, clock report, SLVT (6.64%), idle power (9.8%): pass |
 
 Known weak spots:
 
-* The `make signoff` invocations of route_r5 that built the ECO began from
-  the clone whose release 1.0 stages the first invocation had built from
-  the same inputs, not from an empty `build/`.
-* The ECO's detailed route moved about 610 released nets besides the 190
-  whose pins change, so `nets_rerouted` misses its goal. No attempt has yet
-  held the neighbours' wires while the changed nets are routed.
-* Two mutants survive in release 1.1's draw: the scratchpad gate's test
-  enable forced on (power only, as in release 1.0), and
-  `u_landing.successor_valid` stuck at 1, a control mutant in RTL that the ECO
-  did not change, drawn because the ECO's sources moved the draw. The bench
-  has no test for it yet.
+* No single `make signoff` from a clean checkout has built release 1.1's
+  ECO. Its database was built in eco_r1's clone on route_r5's release 1.0
+  database, and route_r5's later `make signoff` invocations rebuilt it in a
+  clone whose release 1.0 stages were already built. route_r6 started from an
+  empty `build/`, but its ECO stages ran the fewest-cell patch, which left
+  155 router markers.
+* `nets_rerouted` misses its goal, as above. Most of every patch is the
+  completion FIFO's next-entry lookahead (157 of 202 gates in eco_r2's
+  trial 1). The fewest-cell patch costs a pin its access
+  (`u_counters.base_groups_below[1]/SE`, DRT-1231), and the cell that takes
+  it was not found. No attempt has held the released wires during the ECO
+  route.
+* One mutant survives in release 1.1's draw, the scratchpad gate's test
+  enable forced on (power only, as in release 1.0). The patched bench now
+  checks the order in which landed lines leave, which catches
+  `u_landing.successor_valid` stuck at 1. The interface specification does
+  not say that a line's successor is found by the tag its entry names even
+  after that tag was reused, and the check allows for it.
+* Release 1.0's bench flags the up to three scratchpad writes that the
+  interface specification (Resets at the ports) allows after a core reset
+  that follows a tile reset: `test=resets_random` fails at seeds 25, 78 and
+  192 with `tile_period_ns=2.5` and at 314 and 325 without it, on either
+  release's RTL. The patched bench restarts the grace period at the core
+  reset. Sign-off runs seed 1, which passes.
+* Both benches compare `EVENT_COUNT` with the events that reached the tile,
+  so an event written into the completion FIFO just before a tile reset,
+  and lost with it as the specification says, reads one over: seeds 84
+  (`tile_period_ns=2.5`) and 138 of `test=resets_random` fail. Not fixed.
 * Two of the four new `BUSY` terms cannot be told apart at the ports within
   the interface specification's window: a descriptor in the FIFO already
   reaches the splitter's busy within a few cycles in release 1.0, and a
@@ -133,9 +152,12 @@ Release 1.1 is a functional change made as an ECO on release 1.0's final
 database. Release 1.1 is the commit that carries this section, and it is
 **not signed off**: its configuration is SIGNOFF OPEN on the goal
 `nets_rerouted` (799 against 400), while release 1.0's configuration is
-SIGNOFF PASS. The run is route_r5's third `make signoff`, at commit 0f12cce
-(record `runs/route_r5.rst`), whose ECO equals run eco_r1 (record
-`runs/eco_r1.rst`) in every figure. The commits after 0f12cce change
+SIGNOFF PASS. The database is run eco_r1's (record `runs/eco_r1.rst`), which
+route_r5's third `make signoff`, at commit 0f12cce, rebuilt with every figure
+equal. Its ECO scripts are unchanged at 968ab16, where the patched bench
+gained the landed-line order check and the reset grace fix, and `signoff
+run` on eco_r1's database with that bench gave SIGNOFF OPEN on the same goal
+(record `runs/eco_r2.rst`), with the own checks passing. Later commits change
 documents and run records only.
 
 What changes at the ports and registers (interface specification, section
@@ -192,7 +214,7 @@ How it is made:
 | power, typical corner | 88.9 mW | 88.9 mW |
 | bench | 12 of 12 | 12 of 12, `test=quiesce` included |
 | coverage | 99.0% lines, 98.2% branches | 99.0% lines, 98.2% branches |
-| mutants | 29 of 30, 20 of 20 control | 29 of 30, 19 of 20 control |
+| mutants | 29 of 30, 20 of 20 control | 29 of 30, 20 of 20 control (bench of 968ab16) |
 | core_clk insertion, slow | 285.6 to 330.7 ps | 286.3 to 330.7 ps |
 
 The patched bench's `test=quiesce` fails on release 1.0's RTL (`make
