@@ -1211,6 +1211,17 @@ In the bench a port is quiet from the 4th edge of its own clock after its reset
 falls, and each response leaves the flit model when its own random delay of 10
 to 80 cycles runs out.
 
+Release 1.1's bench is the patch ``eco/tb.patch`` on this one. It adds
+``test=quiesce`` (``STATUS.BUSY`` with descriptors queued, zeros held as
+pending bits and events not yet taken), runs ``test=merge_two`` and
+``test=strays`` together so that it keeps 12 runs, and expects ``BUSY`` set
+in ``test=events_blocked`` while events wait. Every run also checks that a
+landed line leaves ahead of older ones only as the successor that the
+previous line's entry names, and ``test=merge_two`` ends with eight
+single-line gets whose tag 0 line lands last behind a stalled scratchpad. A
+get cut by a tile reset may write in the grace edges of a later core reset,
+counted from that reset's fall.
+
 Our scripts cover the scan shift simulation through all chains, a
 four-state simulation in which no control output is unknown after reset, the
 per-region clock report, idle power against the workload, the SLVT share, and
