@@ -9,6 +9,12 @@ stage by hand with ``ECO_STOP`` set, which ends it after placement and repair.
 No trial here was signed off in full: ``signoff run --only frozen`` counted
 the frozen figures and ``--only parasitics,slack`` timed trial 2.
 
+.. image:: eco_r2.png
+
+Trial 2's layout, with its 202 added cells in pink. They sit beside the CSR
+and the completion FIFO at the north edge, as eco_r1's did, in half the
+number.
+
 What the figure counts
 ----------------------
 
