@@ -23,64 +23,58 @@ diff -ru a/rtl/bge_cpl_fifo.sv b/rtl/bge_cpl_fifo.sv
  
    assign wr_ready = core_rst_n & ({write_ptr[3], write_gray} != (read_gray_core ^ 4'b1100));
 +
-+  // The read pointer moves when the tile takes an event, so an event stays counted here
++  // read_gray moves on only when the tile takes an event, so an event stays counted here
 +  // until then, the one in the output register included.
 +  assign not_empty = {write_ptr[3], write_gray} != read_gray_core;
    assign write_fire = wr_valid & wr_ready;
    assign write_ptr_next = write_ptr + 4'd1;
  
-@@ -66,6 +71,11 @@
-   logic [2:0] read_ptr;             // below read_gray[3]
+@@ -63,9 +68,11 @@
+ 
+   // TILE SIDE
+ 
+-  logic [2:0] read_ptr;             // below read_gray[3]
++  logic [2:0] read_ptr;             // entry that the output register loads next
    logic [3:0] read_ptr_next;
    logic [3:0] write_gray_tile;
 +  logic       take;
-+  logic       stored_now;
-+  logic       stored_after;         // after the event on tile_cpl_* is taken
-+  logic [7:0] entry_now;
-+  logic [7:0] entry_after;
++  logic [3:0] load_ptr;             // events taken, plus the one in the output register
    logic       stored;
    logic       load;
    logic       out_valid;
-@@ -78,10 +88,18 @@
-   );
+@@ -79,9 +86,15 @@
  
    // Output register
--  // The head entry moves into flops so that the tile ports are driven from tile_clk flops.
+   // The head entry moves into flops so that the tile ports are driven from tile_clk flops.
 -  assign stored = read_gray != write_gray_tile;
--  assign load = stored & (~out_valid | tile_cpl_ready);
-+  // The oldest entry is copied into flops so that the tile ports are driven from tile_clk
-+  // flops. It stays in the FIFO, and the read pointer passes it, when the tile takes it.
-+  // The next entry is looked up both ways ahead of tile_cpl_ready, which arrives late
-+  // from the port and only selects.
++  // read_ptr moves on as the entry is loaded, as before. read_gray, which crosses to the
++  // core side, counts events taken: it passes the entry only when the tile takes it. The
++  // load pointer is read_gray's count plus out_valid; its low bits are read_ptr, and its
++  // top bit is read_gray[3], carried when read_ptr has wrapped past the held event.
 +  assign take = out_valid & tile_cpl_ready;
-   assign read_ptr_next = {read_gray[3], read_ptr} + 4'd1;
-+  assign stored_now = read_gray != write_gray_tile;
-+  assign stored_after = to_gray(read_ptr_next) != write_gray_tile;
-+  assign entry_now = entry[read_ptr];
-+  assign entry_after = entry[read_ptr_next[2:0]];
-+  assign stored = take ? stored_after : stored_now;
-+  assign load = stored & (~out_valid | tile_cpl_ready);
++  assign load_ptr = {read_gray[3] ^ (out_valid & (read_ptr == 3'd0)), read_ptr};
++  assign stored = to_gray(load_ptr) != write_gray_tile;
+   assign load = stored & (~out_valid | tile_cpl_ready);
+-  assign read_ptr_next = {read_gray[3], read_ptr} + 4'd1;
++  assign read_ptr_next = load_ptr + 4'd1;
  
    always_ff @(posedge tile_clk) begin
      if (!tile_rst_n) begin
-@@ -89,7 +107,7 @@
+@@ -89,10 +102,11 @@
        read_gray <= '0;
        out_valid <= 1'b0;
      end else begin
 -      if (load) begin
-+      if (take) begin
++      if (load)
          read_ptr <= 3'(read_ptr_next);
-         read_gray <= to_gray(read_ptr_next);
-       end
-@@ -105,7 +123,7 @@
-     if (!tile_rst_n)
-       out_counter <= '0;
-     else if (load)
--      out_counter <= entry[read_ptr];
-+      out_counter <= take ? entry_after : entry_now;
-   end
+-        read_gray <= to_gray(read_ptr_next);
+-      end
++
++      if (take)
++        read_gray <= to_gray(load_ptr);
  
-   assign tile_cpl_valid = out_valid & tile_rst_n;
+       if (load)
+         out_valid <= 1'b1;
 diff -ru a/rtl/bge_csr.sv b/rtl/bge_csr.sv
 --- a/rtl/bge_csr.sv
 +++ b/rtl/bge_csr.sv
