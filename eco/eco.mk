@@ -53,9 +53,13 @@ $(ECO_BUILD)/synth.done: $(ECO_SRC)/patched $(ECO_ROOT)/flow/config.mk $(ECO_ROO
 	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_FLOW) VERILOG_FILES="$(ECO_RTL)"
 	touch $@
 
-$(ECO_BUILD)/patch.json: $(ECO_BUILD)/synth.done $(ECO_ROOT)/eco/cone.py $(ECO_ROOT)/eco/targets.txt
-	python3 $(ECO_ROOT)/eco/cone.py --netlist $(ECO_FLOW)/results/1_synth.v --targets $(ECO_ROOT)/eco/targets.txt \
-		--macro-lef $(ECO_MACRO_LEFS) --out $@
+# Gates that the released netlist lacks, each target proved by SAT
+$(ECO_BUILD)/patch.json: $(ECO_BUILD)/synth.done $(ECO_RESULTS)/10_release.odb $(ECO_ROOT)/eco/cone.py \
+		$(ECO_ROOT)/eco/targets.txt
+	python3 $(ECO_ROOT)/eco/cone.py --netlist $(ECO_FLOW)/results/1_synth.v --released $(ECO_RESULTS)/10_release.v \
+		--liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --targets $(ECO_ROOT)/eco/targets.txt \
+		--macro-lef $(ECO_MACRO_LEFS) --out $@ > $(ECO_BUILD)/cone.log 2>&1 || { cat $(ECO_BUILD)/cone.log; exit 1; }
+	cat $(ECO_BUILD)/cone.log
 
 # LAYOUT
 # The start is release 1.0's final database and its extraction.
@@ -64,6 +68,7 @@ eco-layout: $(ECO_RESULTS)/10_final.gds
 $(ECO_RESULTS)/10_release.odb: $(BACKEND_RESULTS)/10_final.gds
 	@mkdir -p $(ECO_RESULTS)
 	cp $(BACKEND_RESULTS)/10_final.spef $(ECO_RESULTS)/10_release.spef
+	cp $(BACKEND_RESULTS)/10_final.v $(ECO_RESULTS)/10_release.v
 	cp $(BACKEND_RESULTS)/10_final.odb $@
 
 $(ECO_RESULTS)/10_eco.odb: $(ECO_RESULTS)/10_release.odb $(ECO_BUILD)/patch.json $(ECO_ROOT)/eco/functional.tcl \

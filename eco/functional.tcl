@@ -41,8 +41,20 @@ proc register {name} {
   return [lindex [dict get $::registers $name] 0]
 }
 
+set released_nets {}
+foreach net [$block getNets] {
+  dict set released_nets [string map {\\ {}} [$net getName]] $net
+}
+
 set new_nets {}
 proc patch_net {reference} {
+  if {[dict exists $reference existing]} {
+    set name [dict get $reference existing]
+    if {![dict exists $::released_nets $name]} {
+      utl::error FLW 78 "released net $name is not in the database"
+    }
+    return [dict get $::released_nets $name]
+  }
   if {[dict exists $reference net]} {
     set name [dict get $reference net]
     if {![dict exists $::new_nets $name]} {
@@ -88,73 +100,69 @@ foreach gate [dict get $patch gates] {
 }
 
 # TARGET REGISTERS
-# Each target's D pin leaves its released cone for the copied one. The old
-# cone is then removed from the D net backwards, gate by gate, as long as a
-# gate drives nothing else.
-set dead_nets {}
+# Each target's D pin leaves its released cone for the new logic. The gates
+# of the old cones that are left without loads are removed, with the nets that
+# only they drove; the nets that lose a load to them are routed again.
+set touched {}
 foreach target [dict get $patch targets] {
   set iterm [[register [dict get $target inst]] findITerm [dict get $target pin]]
-  lappend dead_nets [[$iterm getNet] getName]
+  dict set touched [[$iterm getNet] getName] 1
   $iterm disconnect
   $iterm connect [patch_net [dict get $target connect]]
 }
 
-set removed {}
-set touched {}
-while {[llength $dead_nets]} {
-  set net [$block findNet [lindex $dead_nets 0]]
-  set dead_nets [lrange $dead_nets 1 end]
-  if {$net eq "NULL"} {
-    continue
-  }
-  dict set touched [$net getName] 1
+set dead {}
+set queue [dict keys $touched]
+while {[llength $queue]} {
+  set net [$block findNet [lindex $queue 0]]
+  set queue [lrange $queue 1 end]
   if {[llength [$net getBTerms]]} {
     continue
   }
   set driver NULL
-  set loads 0
+  set live 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
-    } else {
-      incr loads
+    } elseif {![dict exists $dead [[$iterm getInst] getName]]} {
+      set live 1
     }
   }
-  if {$loads} {
+  if {$live || $driver eq "NULL" || [[$driver getMaster] isSequential]
+      || [[$driver getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
     continue
   }
-  if {$driver ne "NULL"} {
-    set master [$driver getMaster]
-    if {[$master isSequential] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
-      continue
+  dict set dead [$driver getName] 1
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend queue [[$iterm getNet] getName]
     }
-    set live 0
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
-        set live 1
-      }
-    }
-    if {$live} {
-      continue
-    }
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend dead_nets [[$iterm getNet] getName]
-      }
-    }
-    lappend removed [list [$driver getName] [$master getName]]
-    $driver setDoNotTouch 0
-    odb::dbInst_destroy $driver
   }
-  dict unset touched [$net getName]
-  odb::dbNet_destroy $net
 }
-set removed_file [open $build/reports/eco_removed.txt w]
-foreach cell [lsort -index 0 $removed] {
-  puts $removed_file [join $cell \t]
+set removed {}
+foreach name [dict keys $dead] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
 }
-close $removed_file
-puts "ECO: [llength $added] gates copied, [llength [dict get $patch targets]] registers moved to them,\
+foreach name [dict keys $dead] {
+  set inst [$block findInst $name]
+  lappend removed [list $name [[$inst getMaster] getName]]
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    dict unset released_nets [string map {\\ {}} $name]
+    odb::dbNet_destroy $net
+    dict unset touched $name
+  }
+}
+puts "ECO: [llength $added] gates added, [llength [dict get $patch targets]] registers moved to them,\
   [llength $removed] gates of the released cones removed"
 
 # PLACEMENT
@@ -315,6 +323,32 @@ foreach inst $added {
   dict set placed [$inst getName] [[$inst getMaster] getName]
 }
 
+# LOADS ON RELEASED NETS
+# A released net that feeds four or more added gates feeds them through a
+# buffer of its own. Its released driver may not be resized, and would
+# otherwise slow every released path through it (one read pointer decode
+# took 41 loads).
+set patch_loads {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && ![$net isSpecial]
+        && [dict exists $released_nets [string map {\\ {}} [$net getName]]]} {
+      dict lappend patch_loads [$net getName] "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+set isolated 0
+dict for {name pins} $patch_loads {
+  if {[llength $pins] < 4} {
+    continue
+  }
+  insert_buffer -load_pins [lmap pin $pins {sta::find_pin $pin}] -buffer_cell BUFx4_ASAP7_75t_R \
+    -buffer_name eco_isolate -net_name eco_isolate_net
+  incr isolated
+}
+puts "ECO: $isolated released nets feed the added gates through a buffer"
+
 # Cells that the repair added or resized get sites of their own.
 proc repair_cells {} {
   set cells {}
@@ -334,8 +368,8 @@ proc repair_cells {} {
 
 # REPAIR ON THE CHANGED CONES
 # The copied gates are timed on placement estimates, the rest on the released
-# extraction. Every released cell is kept as it is, so that sizing and
-# buffering act on the copied gates and their nets only.
+# extraction. Every released cell and net is kept as it is, so that sizing
+# and buffering act on the added gates and their nets only.
 estimate_parasitics -placement
 suppress_message STA 1648
 foreach corner {slow fast} {
@@ -349,10 +383,20 @@ foreach inst [$block getInsts] {
     lappend kept $inst
   }
 }
+set kept_nets {}
+foreach net [dict values $released_nets] {
+  if {![$net isSpecial] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend kept_nets $net
+  }
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 3 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 foreach inst $kept {
   $inst setDoNotTouch 0
+}
+foreach net $kept_nets {
+  $net setDoNotTouch 0
 }
 
 # HOLD
