@@ -222,13 +222,14 @@ the names in the run table, and checks that have not been run yet are marked so.
        The same holds for a descriptor still in the descriptor FIFO.
      - Release 1.1 sets ``BUSY`` while the descriptor FIFO, the counter loop,
        the pending map or the completion FIFO holds anything, each as the
-       core side sees it, and the completion FIFO's read pointer passes an
-       event only when the tile takes it. The interface specification bounds
-       the one window left, after a descriptor's acceptance on
-       ``tile_desc_*``, and how long software must wait.
+       core side sees it, and the completion FIFO's pointer that crosses to
+       the core side passes an event only when the tile takes it. The
+       interface specification bounds the one window left, after a
+       descriptor's acceptance on ``tile_desc_*``, and how long software
+       must wait.
      - ``test=quiesce`` of the release 1.1 bench (fails on release 1.0 at
        its first case), sign-off ``bench``, ``equiv`` and ``rtl`` in run
-       ``eco_r1``
+       ``route_r7``
 
 The review also worked these cases and found them closing: the rotation, tag
 entries and strobes of a three-line unaligned descriptor, back-to-back

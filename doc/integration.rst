@@ -13,8 +13,8 @@ specification, and the design and its budgets in the Huron-BGE specification.
 Release 1.1
 ===========
 
-Release 1.1 is an ECO on the layout of release 1.0 (run ``eco_r1``). For the
-parent it changes the following:
+Release 1.1 is an ECO on the layout of release 1.0 (run ``route_r7``). For
+the parent it changes the following:
 
 * ``STATUS.BUSY`` reads 1 while anything is held that a core reset would lose,
   and ``ID`` reads 0x42470002. A driver that polls ``BUSY`` before a core reset
@@ -25,15 +25,15 @@ parent it changes the following:
   ``tile_cpl_ready`` low therefore backs events up into the pending map one
   event sooner.
 * The ports, pins, outline, clock tree, supply grid and timing budgets are
-  those of release 1.0. ``tile_cpl_ready`` now also selects the next
-  completion entry inside the block, and its path to ``tile_cpl_counter``
-  holds +2.8 ps of setup at the slow corner (sign-off of ``eco_r1``).
+  those of release 1.0. ``tile_cpl_ready`` drives the same load enables as
+  in release 1.0, and now also the enable of the pointer that crosses to the
+  core side.
 * The hand-off views of release 1.1 come from the ECO's final database
   (``make handoff``). The parent must take all of them again, the Liberty
-  models and the netlist above all, since 393 cells were added and 183
+  models and the netlist above all, since 109 cells were added and 72
   removed.
 * Power on the workload is 88.9 mW and the static drop 2.47% on the worst
-  rail, as in release 1.0. The worst hold inside the block is +1.5 ps at the
+  rail, as in release 1.0. The worst hold inside the block is +1.4 ps at the
   fast corner, against +5.0 ps in release 1.0.
 
 

@@ -188,6 +188,31 @@ figure that rests on them is an estimate.
      - 0 router markers, 0 DRC (release 1.0)
      - 70,369 placed (61,265 at synthesis)
      - 9,660 placed
+   * - eco_r3
+     - 1d1c6c7 with ``eco/rtl.patch`` of 96064de (ECO at 42e3460)
+     - 4
+     - release 1.1 ECO with the load pointer kept, on route_r5's database:
+       SIGNOFF PASS, nets_rerouted 330 against 400; ``--record`` written
+     - +4.7 sign-off
+     - 0
+     - +9.2 slow, +1.4 fast (sign-off)
+     - 0
+     - 0 router markers, 0 DRC
+     - 70,406 placed (60,918 at synthesis)
+     - 9,664 placed
+   * - route_r7
+     - 1d1c6c7 (one ``make signoff`` at 8361d03)
+     - 4
+     - both releases rebuilt from a clean checkout: release 1.0 SIGNOFF
+       PASS, release 1.1's ECO SIGNOFF PASS (nets_rerouted 330), own checks
+       pass on both
+     - +4.7 sign-off (both)
+     - 0
+     - +5.0 (1.0), +1.4 (1.1) worst corner (sign-off)
+     - 0
+     - 0 router markers, 0 DRC
+     - 70,369 (1.0), 70,406 (1.1) placed
+     - 9,660 (1.0), 9,664 (1.1) placed
 
 Standard-cell area is the synthesized area less the 7,354 um2 that synthesis
 counts for the nine macros.

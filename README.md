@@ -14,7 +14,7 @@ The current release is 1.1, a functional ECO on the layout of release 1.0:
 `STATUS.BUSY` also counts what a core reset would lose, and `ID` reads
 0x42470002 (section Release 1.1).
 
-![Routed layout of release 1.1 (run eco_r1): the nine macros in dark blue with their halos, the pin-side channels in beige, the cells coloured by unit, and the 393 cells that the ECO copied in pink](runs/eco_r1.png)
+![Routed layout of release 1.1 (run eco_r3, rebuilt by route_r7): the nine macros in dark blue with their halos, the pin-side channels in beige, the cells coloured by unit, and the 109 cells that the ECO added in pink](runs/eco_r3.png)
 
 ## Targets and results
 
@@ -59,46 +59,28 @@ Release 1.0 is signed off: run route_r5 gave **SIGNOFF PASS** for
 `huron_bge` in `func` and `shift` at the slow, typical and fast corners,
 inside the RTL-freeze outline, and `signoff run --record` on its database
 wrote the `huron_bge` rows of `runs/signoff.csv`. The own checks passed on the
-same database. Run route_r6, one `make signoff` from a clean checkout of
-3774ae9 with an empty `build/`, rebuilt release 1.0 with the same netlist and
-figures and SIGNOFF PASS, and the own checks passed again.
+same database.
 
-Release 1.1 is **not signed off**. Its configuration `huron_bge_eco` passes
-every check but one goal: `nets_rerouted` is 799 against 400 on eco_r1's
-database, which is release 1.1's (`signoff/pending`). The figure counts the
-ECO's 393 added and 183 removed nets as well as the 223 released nets that it
-routes again, while the goal was sized on released nets alone. Three routed
-patches missed it (eco_r1 799, eco_r2 505 and 429), and a fourth, mapped for
-fewest cells, did not route to 0 markers in route_r6 and eco_r2. With the
-bench of commit 968ab16, `signoff run` on eco_r1's database gave SIGNOFF OPEN
-(28 checks passed, the record among them, goals open) and the own checks
-passed on it. route_r6's own ECO stages ran the fewest-cell patch and stopped
-at the router markers, so no single `make signoff` has yet built release 1.1
-from a clean checkout.
+Release 1.1 is signed off: run route_r7, one `make signoff` from a clean
+checkout of 8361d03 with an empty `build/`, rebuilt release 1.0 with the same
+netlist and figures as route_r5 and **SIGNOFF PASS**, built release 1.1's ECO
+on that database and gave **SIGNOFF PASS** for `huron_bge_eco`, and the own
+checks passed on both final databases (record `runs/route_r7.rst`). The ECO's
+frozen figures meet every goal, `nets_rerouted` 330 against 400. The
+`huron_bge_eco` rows of `runs/signoff.csv` come from `signoff run --record`
+on run eco_r3's database, which route_r7 rebuilt.
 
-| Check | route_r5 and route_r6 (release 1.0) | eco_r1's database at 968ab16 (release 1.1) |
+| Check | route_r7, release 1.0 | route_r7, release 1.1 |
 |---|---|---|
-| size, placement, structure, design, grid, crossings, coverage, bench, equiv, lvs, parasitics, electrical, corners, slack, power, macros, routing, rtl, ir, gatesim, drc, mutants, clocks, constrained, exceptions, sdc | pass | pass |
-| frozen | not applicable | pass: ports, pins, pin order, outline, clock tree, placement (183 removed cells listed) |
-| goals | pass | 7 of 8: `nets_rerouted` 799 against 400 |
-| lock, antenna, rebuilt, levels, faults | not applicable | not applicable |
-| record | pass (route_r4's figures), then written | pass (eco_r1's figures) |
-| own checks | scan shift, four-state check, clock report, SLVT, idle power: pass | scan shift, four-state check, clock report, SLVT (6.64%), idle power (9.8%): pass |
+| size, placement, structure, design, grid, crossings, coverage, bench, equiv, lvs, parasitics, electrical, corners, slack, power, macros, routing, rtl, ir, gatesim, drc, mutants, clocks, constrained, exceptions, sdc, record | pass | pass |
+| frozen | not applicable | pass: ports, pins, pin order, outline, clock tree, placement (72 removed cells listed) |
+| goals | pass | pass, 8 of 8 |
+| lock | not applicable in the clone, which has no locked limits beside it; `signoff run --only lock` passes in the project's checkout | as release 1.0 |
+| antenna, rebuilt, levels, faults | not applicable | not applicable |
+| own checks | scan shift, four-state check, clock report, SLVT, idle power: pass | scan shift, four-state check, clock report, SLVT, idle power: pass |
 
 Known weak spots:
 
-* No single `make signoff` from a clean checkout has built release 1.1's
-  ECO. Its database was built in eco_r1's clone on route_r5's release 1.0
-  database, and route_r5's later `make signoff` invocations rebuilt it in a
-  clone whose release 1.0 stages were already built. route_r6 started from an
-  empty `build/`, but its ECO stages ran the fewest-cell patch, which left
-  155 router markers.
-* `nets_rerouted` misses its goal, as above. Most of every patch is the
-  completion FIFO's next-entry lookahead (157 of 202 gates in eco_r2's
-  trial 1). The fewest-cell patch costs a pin its access
-  (`u_counters.base_groups_below[1]/SE`, DRT-1231), and the cell that takes
-  it was not found. No attempt has held the released wires during the ECO
-  route.
 * One mutant survives in release 1.1's draw, the scratchpad gate's test
   enable forced on (power only, as in release 1.0). The patched bench now
   checks the order in which landed lines leave, which catches
@@ -149,15 +131,10 @@ unchanged at later commits, and `make` still rebuilds its database under
 ## Release 1.1
 
 Release 1.1 is a functional change made as an ECO on release 1.0's final
-database. Release 1.1 is the commit that carries this section, and it is
-**not signed off**: its configuration is SIGNOFF OPEN on the goal
-`nets_rerouted` (799 against 400), while release 1.0's configuration is
-SIGNOFF PASS. The database is run eco_r1's (record `runs/eco_r1.rst`), which
-route_r5's third `make signoff`, at commit 0f12cce, rebuilt with every figure
-equal. Its ECO scripts are unchanged at 968ab16, where the patched bench
-gained the landed-line order check and the reset grace fix, and `signoff
-run` on eco_r1's database with that bench gave SIGNOFF OPEN on the same goal
-(record `runs/eco_r2.rst`), with the own checks passing. Later commits change
+database. Release 1.1 is commit 8361d03, from which run route_r7's `make
+signoff` rebuilt both releases in a clean clone with an empty `build/` (record
+`runs/route_r7.rst`): SIGNOFF PASS for release 1.0 and for release 1.1, and
+every own check passed on both final databases. Later commits change
 documents and run records only.
 
 What changes at the ports and registers (interface specification, section
@@ -179,56 +156,72 @@ How it is made:
 
 * `eco/rtl.patch` and `eco/tb.patch` are applied to a copy of `rtl/` and
   `tb/` under `build/eco/src`. The copy is synthesized as the release is, for
-  the equivalence reference and the copied gates.
-* `eco/cone.py` lists the combinational fan-in of the 19 changed registers
-  (`eco/targets.txt`) in the new netlist, up to registers, macros and ports.
-* `eco/functional.tcl` builds those 393 gates in release 1.0's final
-  database, moves the registers' D pins to them and removes the 183 gates of
-  the old cones that then drive nothing. Each gate takes the free sites
-  nearest the mean of its pins, where only the fillers under it are removed,
-  with no released cell moved. Repair sizes only the copied gates. The
-  changed nets are routed incrementally.
-* `eco/swap.tcl` swaps copied cells on paths under 10 ps to SLVT on the
-  ECO's own extraction, with the wires kept, and `eco/finish.tcl` fills the
-  free sites and writes the GDS.
+  the equivalence reference and the source of the added gates. The
+  completion FIFO keeps release 1.0's load pointer; only the pointer that
+  crosses to the core side waits for the tile's take.
+* `eco/cone.py` simulates the patched and the released netlist over the same
+  stimulus of registers, macros and ports, takes each net of the patched
+  netlist that a released net already computes (or its inverse), and lists
+  the gates behind the rest for the 19 changed registers
+  (`eco/targets.txt`). Each target is then proved with yosys `sat` against
+  the released netlist with the patch applied, and a counterexample joins the
+  stimulus: 101 gates, 52 released nets taken, every target proved.
+* `eco/functional.tcl` builds those gates in release 1.0's final database,
+  moves the registers' D pins to them and removes the 72 released gates that
+  then drive nothing, with the nets that only they drove. Each gate takes the
+  free sites nearest the mean of its pins, where only the fillers under it
+  are removed, with no released cell moved. A released net that gains four
+  or more loads feeds them through a buffer of its own (8 nets). Repair
+  acts only on the added gates and their nets. The changed nets are routed
+  incrementally (240 nets, 0 router markers).
+* `eco/swap.tcl` swaps added cells on paths under 10 ps to SLVT on the
+  ECO's own extraction, with the wires kept (4 cells), and `eco/finish.tcl`
+  fills the free sites and writes the GDS.
 * `signoff/huron_bge_eco.toml` includes the same locked limits, runs the
   patched bench (`eco/design.json`), and freezes ports, pins, pin order,
   outline, clock tree and placement against release 1.0's final database.
 
-| Frozen figure | Goal | eco_r1 |
+| Frozen figure | Goal | route_r7 |
 |---|---|---|
-| `cells_added` | at most 440 | 393 |
-| `cells_removed` | at most 200 | 183 (each listed in `except`) |
+| `cells_added` | at most 440 | 109 |
+| `cells_removed` | at most 200 | 72 (each listed in `except`) |
 | `cells_resized` | 0 | 0 |
 | `cells_moved` | 0 | 0 |
-| `nets_rerouted` | at most 400 | 799, missed (`signoff/pending`) |
+| `nets_rerouted` | at most 400 | 330 |
 
-| Figure | Release 1.0 (route_r5) | Release 1.1 (eco_r1) |
+`nets_rerouted` counts every added and removed net as well as each released
+net that is routed again. The first patch (run eco_r1) copied the changed
+registers' whole cones and read 799; smaller patches on the earlier
+completion FIFO read side read 505 and 429 (run eco_r2), and most of each was
+that read side's next-entry lookahead, which the present read side does not
+need.
+
+| Figure | Release 1.0 (route_r5, route_r7) | Release 1.1 (route_r7) |
 |---|---|---|
-| func setup, slow | +4.7 ps | +2.8 ps (`tile_cpl_counter[6]`) |
-| func hold, fast | +5.0 ps | +1.5 ps |
-| shift setup / hold | +3,249 / +5.0 ps | +3,202 / +1.5 ps |
-| cells synthesized / placed | 61,265 / 70,369 | 61,402 / 70,579 |
-| wire length | 599,240 um | 602,133 um |
+| func setup, slow | +4.7 ps | +4.7 ps (`u_aligner.out_data[413]`, as in release 1.0) |
+| func hold, fast | +5.0 ps | +1.4 ps (`u_csr.axil_rdata[1]` to a scan input) |
+| shift setup / hold | +3,249 / +5.0 ps | +3,242 / +1.4 ps |
+| cells synthesized / placed | 61,265 / 70,369 | 60,918 / 70,406 |
+| wire length | 599,240 um | 600,759 um |
 | IR drop, worst rail | 2.47% | 2.47% |
 | power, typical corner | 88.9 mW | 88.9 mW |
 | bench | 12 of 12 | 12 of 12, `test=quiesce` included |
 | coverage | 99.0% lines, 98.2% branches | 99.0% lines, 98.2% branches |
-| mutants | 29 of 30, 20 of 20 control | 29 of 30, 20 of 20 control (bench of 968ab16) |
-| core_clk insertion, slow | 285.6 to 330.7 ps | 286.3 to 330.7 ps |
+| mutants | 29 of 30, 20 of 20 control | 29 of 30, 20 of 20 control |
+| core_clk insertion, slow | 285.6 to 330.7 ps | 285.7 to 330.7 ps (skew 45.0) |
 
 The patched bench's `test=quiesce` fails on release 1.0's RTL (`make
 eco-quiesce-release`, in CI): "quiesce case a, every line written and the
 events of the descriptors not taken: STATUS.BUSY reads 0 (STATUS 00000001)
 while work is held".
 
-`make handoff handoff-fails`, with `HANDOFF_RESULTS` set to eco_r1's results
-(the default from fb4595b on), built every view from eco_r1's final database
-and read each one back, and each reader refused a truncated copy: the GDS with
-the die at the frozen outline, the LEF, the Liberty models of both modes at
-both corners (each written in a session of its own corner), the netlist timed
-with each mode's SDC and the SPEF at func setup +2.78 ps and hold +9.21 ps
-(slow) and +1.50 ps (fast), and both clock reports end with all targets met.
+`make handoff handoff-fails` in route_r7's clone built every view of release
+1.1 from the ECO's final database and read each one back, and each reader
+refused a truncated copy: the GDS with the die at the frozen outline, the
+LEF, the Liberty models of both modes at both corners (each written in a
+session of its own corner), the netlist timed with each mode's SDC and the
+SPEF at func setup +4.72 ps and hold +9.20 ps (slow) and +1.41 ps (fast), and
+both clock reports end with all targets met (`runs/route_r7.rst`).
 
 ## RTL freeze
 
