@@ -49,6 +49,11 @@ of ``runs/signoff.csv`` included::
 ``lock`` was not applicable in either configuration because the clone had
 no locked limits beside it; ``signoff run --only lock`` of both
 configurations passed in the project's own checkout at the same commit.
+After the run, ``signoff run signoff/huron_bge_eco.toml --release`` on the
+same ECO database, from a clone of c91b6d3 that has the locked limits
+beside it, gave::
+
+  SIGNOFF PASS huron_bge_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1

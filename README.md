@@ -68,7 +68,10 @@ on that database and gave **SIGNOFF PASS** for `huron_bge_eco`, and the own
 checks passed on both final databases (record `runs/route_r7.rst`). The ECO's
 frozen figures meet every goal, `nets_rerouted` 330 against 400. The
 `huron_bge_eco` rows of `runs/signoff.csv` come from `signoff run --record`
-on run eco_r3's database, which route_r7 rebuilt.
+on run eco_r3's database, which route_r7 rebuilt. `signoff run --release` of
+`huron_bge_eco` on route_r7's ECO database, with the locked limits beside the
+checkout, gave SIGNOFF PASS under the release bars (30 checks passed, lock
+and record among them).
 
 | Check | route_r7, release 1.0 | route_r7, release 1.1 |
 |---|---|---|
