@@ -6,7 +6,10 @@ extraction, netlist and GDS as release 1.0's. Its ECO scripts, RTL patch and
 sign-off configuration were those of commits 96064de and 42e3460: ``make
 eco-layout`` ran with release 1.0's GDS marked up to date, then ``make
 eco-except``, ``signoff run --only frozen,goals``, a full ``signoff run`` of
-``signoff/huron_bge_eco.toml`` and ``signoff run --record``.
+``signoff/huron_bge_eco.toml`` and ``signoff run --record``. The first full run
+read a copy of the configuration whose except list and goals were those of
+42e3460 and whose comments and except reason were worded before that
+commit.
 
 .. image:: eco_r3.png
 
