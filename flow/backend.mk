@@ -31,6 +31,7 @@ define backend_stage
 endef
 
 OPEN_TCL := $(BACKEND_ROOT)/flow/open.tcl
+ECO_TCL := $(addprefix $(BACKEND_ROOT)/flow/,eco_shift.tcl eco_common.tcl eco_route.tcl)
 FUNC_SDC := $(BACKEND_ROOT)/constraints/func.sdc
 
 .PHONY: backend-input scan cts shift-repair route eco gds clock-report clock-report-fails
@@ -76,15 +77,15 @@ $(BACKEND_RESULTS)/9_route.odb: $(BACKEND_RESULTS)/8_shift.odb $(BACKEND_ROOT)/f
 # database goes on. Its detailed route needs the route stage's memory.
 eco: $(BACKEND_RESULTS)/9_eco3.odb
 
-$(BACKEND_RESULTS)/9_eco.odb: $(BACKEND_RESULTS)/9_route.odb $(BACKEND_ROOT)/flow/eco.tcl $(BACKEND_ROOT)/flow/eco_shift.tcl $(OPEN_TCL) $(FUNC_SDC)
+$(BACKEND_RESULTS)/9_eco.odb: $(BACKEND_RESULTS)/9_route.odb $(BACKEND_ROOT)/flow/eco.tcl $(ECO_TCL) $(OPEN_TCL) $(FUNC_SDC)
 	$(call backend_stage,eco,$(ROUTE_THREADS),$(ROUTE_CPUS))
 
 # The second and third rounds repeat the repair on the previous round's
 # extraction.
-$(BACKEND_RESULTS)/9_eco2.odb: $(BACKEND_RESULTS)/9_eco.odb $(BACKEND_ROOT)/flow/eco.tcl $(BACKEND_ROOT)/flow/eco2.tcl $(BACKEND_ROOT)/flow/eco_shift.tcl $(OPEN_TCL) $(FUNC_SDC)
+$(BACKEND_RESULTS)/9_eco2.odb: $(BACKEND_RESULTS)/9_eco.odb $(BACKEND_ROOT)/flow/eco.tcl $(BACKEND_ROOT)/flow/eco2.tcl $(ECO_TCL) $(OPEN_TCL) $(FUNC_SDC)
 	$(call backend_stage,eco2,$(ROUTE_THREADS),$(ROUTE_CPUS))
 
-$(BACKEND_RESULTS)/9_eco3.odb: $(BACKEND_RESULTS)/9_eco2.odb $(BACKEND_ROOT)/flow/eco.tcl $(BACKEND_ROOT)/flow/eco3.tcl $(BACKEND_ROOT)/flow/eco_shift.tcl $(OPEN_TCL) $(FUNC_SDC)
+$(BACKEND_RESULTS)/9_eco3.odb: $(BACKEND_RESULTS)/9_eco2.odb $(BACKEND_ROOT)/flow/eco.tcl $(BACKEND_ROOT)/flow/eco3.tcl $(ECO_TCL) $(OPEN_TCL) $(FUNC_SDC)
 	$(call backend_stage,eco3,$(ROUTE_THREADS),$(ROUTE_CPUS))
 
 # FINISHING

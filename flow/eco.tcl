@@ -17,29 +17,7 @@ set block [ord::get_db_block]
 file mkdir $build/reports
 set_propagated_clock [all_clocks]
 
-proc slack_summary {label} {
-  set lines {}
-  foreach corner {slow fast} {
-    foreach {check side} {setup max hold min} {
-      set worst [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay $side -corner $corner] {
-        get_property $path slack
-      }]]
-      set total 0.0
-      set failing 0
-      foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 100000 \
-          -endpoint_path_count 1 -slack_max 0] {
-        set total [expr {$total + [get_property $path slack]}]
-        incr failing
-      }
-      lappend lines [format "%-18s %-5s %-5s WNS %7.1f ps  TNS %9.1f ps  failing endpoints %d" \
-        $label $corner $check $worst $total $failing]
-    }
-  }
-  lappend lines [format "%-18s both  max slew violations %d  max capacitance violations %d" \
-    $label [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-  puts [join $lines \n]
-  return [join $lines \n]
-}
+source $::env(PROJECT_DIR)/flow/eco_common.tcl
 
 # TIMING ON EXTRACTED PARASITICS
 # The route stage's extraction is read back for each corner. Extracting here
@@ -356,91 +334,53 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 
 # DETAILED ROUTE
 # A pin beside a resized or new cell can lose its access point, on a net that
-# the repair did not touch (DRT-1231). The router then stops. That net's wires
-# are removed as well and the route starts again, up to five times.
-proc count_markers {report} {
-  set markers 0
-  set drc [open $report]
-  foreach line [split [read $drc] \n] {
-    if {[string match "violation type*" $line]} {
-      incr markers
+# the repair did not touch (DRT-1231), and the router then stops. In route_r9
+# the route was started again in the same session after each such stop. The
+# router kept its markers and shapes from the stopped attempt: the second
+# attempt began with the 885 markers of the first, the third with the 1,150
+# of the second, and the third ended at 1,151 markers after 20 passes, where
+# route_r7's round (no stop) had ended at 0. Each attempt therefore runs in a
+# session of its own (flow/eco_route.tcl) on the database written here; the
+# nets of every pin that stopped an earlier attempt lose their wires there
+# before it routes. The session after a route that ends judges, writes and
+# times the result, and leaves its report lines in a file.
+write_db $results/${eco_out}_unrouted.odb
+set pin_access_list $build/reports/${tag}_pin_access.txt
+set route_result $build/reports/${tag}_route_result.txt
+file delete -force $pin_access_list $route_result
+set route_log $build/logs/${tag}_route.log
+file delete -force $route_log
+for {set attempt 1} {1} {incr attempt} {
+  set status 0
+  if {[catch {exec env ECO_TAG=$tag ECO_IN=$eco_in ECO_OUT=$eco_out ECO_BASE_DRC=$base_drc \
+      ECO_PIN_ACCESS=$pin_access_list ECO_ROUTE_RESULT=$route_result \
+      openroad -exit -no_init -threads [thread_count] $project/flow/eco_route.tcl >>& $route_log} message options]} {
+    set code [dict get $options -errorcode]
+    if {[lindex $code 0] eq "CHILDSTATUS"} {
+      set status [lindex $code 2]
+    } else {
+      utl::error FLW 6 "ECO route session: $message"
     }
   }
-  close $drc
-  return $markers
+  if {$status == 0} {
+    break
+  }
+  if {$status != 3 || $attempt >= 5} {
+    utl::error FLW 7 "ECO route session $attempt ended with status $status; see $route_log"
+  }
+  puts "ECO: route session $attempt stopped on a pin without access; see $pin_access_list"
 }
-set route_markers [count_markers $build/reports/$base_drc.rpt]
-
-proc eco_route {} {
-  set cleared {}
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::build/reports/${::tag}_drc.rpt -droute_end_iter 20 -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $log]
-    if {$attempt >= 5 || $pins eq ""} {
-      error "ECO route failed: $message"
-    }
-    foreach {match inst_name pin_name} $pins {
-      set net [[[$::block findInst $inst_name] findITerm $pin_name] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      lappend cleared [$net getName]
-      puts "ECO: route attempt $attempt stopped at $inst_name/$pin_name, wires of [$net getName] removed"
-    }
-  }
-  if {![design_is_routed]} {
-    error "unrouted nets remain after the ECO route"
-  }
-  return [list [expr {$attempt - 1}] $cleared]
+if {![file exists $route_result]} {
+  utl::error FLW 8 "ECO route wrote no result; see $route_log"
 }
-
-# An ECO route that fails, or leaves more markers than the routed database
-# had, is worse than none. The routed database then goes on unrepaired, and
-# the report says so.
-set accepted 0
-if {[catch {eco_route} outcome]} {
-  set marker_line "ECO: rejected, $outcome; the routed database goes on unrepaired"
-} else {
-  lassign $outcome restarts cleared
-  set markers [count_markers $build/reports/${tag}_drc.rpt]
-  set marker_line "ECO: route ended with $markers markers (routed database: $route_markers) after $restarts\
-    restarts ([llength $cleared] untouched nets cleared for pin access)"
-  if {$markers > $route_markers} {
-    append marker_line "; rejected, the routed database goes on unrepaired"
-  } else {
-    set accepted 1
-  }
+set in [open $route_result]
+set result [string trimright [read $in] \n]
+close $in
+set marker_line [lindex [split $result \n] 0]
+foreach line [lrange [split $result \n] 1 end] {
+  append summary \n $line
 }
-puts $marker_line
-
-if {$accepted} {
-  check_placement -verbose
-
-  # The router's patches are dropped by extraction, so the database is
-  # written first.
-  write_db $results/$eco_out.odb
-
-  # TIMING AFTER THE ECO
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $results/$eco_out.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $results/$eco_out.spef
-  }
-  append summary \n [slack_summary "after ECO"]
-} else {
-  write_db $results/${eco_out}_rejected.odb
-  if {[file exists $build/reports/${tag}_drc.rpt]} {
-    file copy -force $build/reports/${tag}_drc.rpt $build/reports/${tag}_drc_rejected.rpt
-  }
-  file copy -force $build/reports/$base_drc.rpt $build/reports/${tag}_drc.rpt
-  file copy -force $results/$eco_in.odb $results/$eco_out.odb
-  file copy -force $results/$eco_in.spef $results/$eco_out.spef
-}
+puts $result
 
 set report [open $build/reports/${tag}_timing.rpt w]
 puts $report $summary
