@@ -181,7 +181,7 @@ tapcell -distance 25 \
   -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
 
-# PINS
+# Signal ports by pattern, in dictionary order.
 proc ports {pattern} {
   set names {}
   foreach bterm [$::block getBTerms] {
@@ -192,33 +192,45 @@ proc ports {pattern} {
   return [lsort -dictionary $names]
 }
 
-proc span {side from to} {
-  return "$side:[format %.2f $from]-[format %.2f $to]"
+# PINS
+# Release 2.0 keeps release 1.0's pins, which release 1.1 kept, so that the
+# parent takes 2.0 without a change. Release 1.0 placed them with place_pins
+# inside per-interface regions of the edges, and place_pins orders the pins
+# by the netlist that it sees: run route_r10, the first to build 2.0's
+# abstract, had 1,368 of its 1,544 signal pins in other places than release
+# 1.1's. Each pin is now placed from flow/pins.csv, the layer and shape of
+# release 1.1's abstract (scripts/pin_table.py), and a port that the table
+# lacks, or a table row without its port, stops the stage.
+set pin_table [open $project/flow/pins.csv]
+set placed {}
+foreach line [split [read $pin_table] \n] {
+  if {$line eq "" || [string index $line 0] eq "#" || [string match pin,* $line]} {
+    continue
+  }
+  lassign [split $line ,] name direction layer px0 py0 px1 py1
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 20 "flow/pins.csv: no port $name"
+  }
+  # The shape is made by odb, not place_pin, which places a pin by its
+  # centre: an odd height in nm (0.069 um on M7) then came out 1 nm short of
+  # the table.
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+    {*}[lmap value [list $px0 $py0 $px1 $py1] {expr {round($value * $dbu)}}]
+  $bpin setPlacementStatus PLACED
+  dict set placed $name 1
 }
-
-set flit_split [expr {$y0 + 2 * $core_height / 3}]
-set_io_pin_constraint -region [span left [expr {$flit_split + 1}] [expr {$y1 - 1}]] \
-  -pin_names [ports flit_req_*]
-set_io_pin_constraint -region [span left [expr {$y0 + 1}] [expr {$flit_split - 1}]] \
-  -pin_names [ports flit_rsp_*]
-set_io_pin_constraint -region [span right [expr {$y0 + 1}] [expr {$counter_y - $halo}]] \
-  -pin_names [ports spad_wr_*]
-
-set_io_pin_constraint -region [span top [expr {$desc_centre - 16}] [expr {$desc_centre + 16}]] \
-  -pin_names [ports tile_desc_*]
-set_io_pin_constraint -region [span top [expr {$counter_x - 62}] [expr {$counter_x - 50}]] \
-  -pin_names [ports tile_cpl_*]
-set_io_pin_constraint -region [span top [expr {$counter_x - 46}] [expr {$counter_x - 2}]] \
-  -pin_names [ports axil_*]
-
-set clocks {core_clk cfg_clk tile_clk scan_clk}
-set_io_pin_constraint -region [span bottom [expr {$x_mid - 3}] [expr {$x_mid + 3}]] -pin_names $clocks
-set_io_pin_constraint -region [span bottom [expr {$x_mid - 20}] [expr {$x_mid - 5}]] \
-  -pin_names {core_rst_n cfg_rst_n tile_rst_n test_mode}
-set_io_pin_constraint -region [span bottom [expr {$x_mid + 5}] [expr {$x_mid + 30}]] \
-  -pin_names [concat scan_en [ports scan_in*] [ports scan_out*]]
-
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+close $pin_table
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && ![dict exists $placed [$bterm getName]]} {
+    utl::error FLW 21 "flow/pins.csv has no row for port [$bterm getName]"
+  }
+}
+puts "pins: [dict size $placed] placed from flow/pins.csv"
 
 # CLOCK GATES AND ROOT MUXES
 # Fixed before placement so that each region's branch starts where the plan

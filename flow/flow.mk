@@ -70,7 +70,7 @@ check-select-copies-fails: $(RESULTS)/1_synth.odb
 # FLOORPLAN
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOW_ROOT)/flow/floorplan.tcl $(OPEN_TCL)
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOW_ROOT)/flow/floorplan.tcl $(FLOW_ROOT)/flow/pins.csv $(OPEN_TCL)
 	$(call run_stage,floorplan)
 
 $(RESULTS)/3_pdn.odb: $(RESULTS)/2_floorplan.odb $(FLOW_ROOT)/flow/pdn.tcl $(OPEN_TCL)
@@ -96,10 +96,11 @@ $(RESULTS)/7_repair.odb: $(RESULTS)/6_detail_place.odb $(FLOW_ROOT)/flow/repair.
 # FLOORPLAN CHECK
 CHECK_DB ?= $(RESULTS)/6_detail_place.odb
 
-check-floorplan: $(RESULTS)/6_detail_place.odb
+check-floorplan: $(RESULTS)/6_detail_place.odb $(FLOW_ROOT)/flow/pins.csv
 	CHECK_DB=$(CHECK_DB) openroad -exit -no_init -threads 1 $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
-# The check must fail on a copy with flit_rsp_valid moved to the east edge.
+# The check must fail on a copy with flit_rsp_valid moved to the east edge,
+# and name flit_rsp_data[0], moved one track along its own edge.
 check-floorplan-fails: $(RESULTS)/6_detail_place.odb
 	CHECK_DB=$< BROKEN_DB=$(RESULTS)/broken_pin.odb \
 		openroad -exit -no_init -threads 1 $(FLOW_ROOT)/scripts/misplace_pin.tcl > $(FLOW_BUILD)/logs/broken_pin.log 2>&1
@@ -107,6 +108,8 @@ check-floorplan-fails: $(RESULTS)/6_detail_place.odb
 		$(FLOW_ROOT)/scripts/check_floorplan.tcl >> $(FLOW_BUILD)/logs/broken_pin.log 2>&1; then \
 		echo "floorplan check passed a pin on the wrong edge"; exit 1; fi
 	grep FAIL $(FLOW_BUILD)/logs/broken_pin.log
+	grep -q 'flit_rsp_data\[0\] differs from the pin table' $(FLOW_BUILD)/logs/broken_pin.log || \
+		{ echo "floorplan check passed a pin off its place in the pin table"; exit 1; }
 
 # SPARE CELLS
 # SPARE_USED names the spares that a metal ECO has taken.

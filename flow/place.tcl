@@ -4,10 +4,10 @@ open_stage 4_scan
 set block [ord::get_db_block]
 
 # GLOBAL PLACEMENT
-# A first pass without the pins gives the pin placer real cell positions to
-# order each port group against. The edge regions set at floorplan still hold.
-global_placement -skip_io -density 0.6
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+# The pins stand where the floorplan put them, from release 1.1's pin table
+# (flow/floorplan.tcl, PINS). Release 1.0 placed them again here after a
+# first pass without them, ordered against the cells' places, and that
+# reordering is what moved 2.0's pins off 1.1's in run route_r10.
 global_placement -timing_driven -routability_driven -density 0.6
 
 # Timing-driven placement adds buffers, which need their supplies.

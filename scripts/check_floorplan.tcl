@@ -254,6 +254,45 @@ if {[catch {
     }
   }
 
+  # PIN TABLE
+  # Every signal pin keeps release 1.1's layer and shape (flow/pins.csv).
+  set table_file [file join [file dirname [file normalize [info script]]] .. flow pins.csv]
+  set table [open $table_file]
+  set rows 0
+  set listed {}
+  foreach line [split [read $table] \n] {
+    if {$line eq "" || [string index $line 0] eq "#" || [string match pin,* $line]} {
+      continue
+    }
+    lassign [split $line ,] name direction layer px0 py0 px1 py1
+    incr rows
+    dict set listed $name 1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      fail "pin table: no port $name"
+      continue
+    }
+    set want [list $layer {*}[lmap value [list $px0 $py0 $px1 $py1] {expr {round($value * $dbu)}}]]
+    set have {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend have [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {$have ne [list $want]} {
+      fail "$name differs from the pin table: $have, wanted $want"
+    }
+  }
+  close $table
+  if {$rows < 1000} {
+    fail "pin table $table_file: $rows rows read"
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && ![dict exists $listed [$bterm getName]]} {
+      fail "[$bterm getName] is not in the pin table"
+    }
+  }
+
   # SCAN
   # Only the asynchronous first stages of the reset synchronizers and the
   # spare flops stay plain.
