@@ -41,14 +41,17 @@ Release 2.0
 ===========
 
 Release 2.0 is a new implementation of the block, not yet signed off (run
-``route_r9`` had not finished). For the parent it changes the following:
+``route_r10``'s pins were not release 1.1's; see the README). For the parent
+it changes the following:
 
 * At the ports and registers it behaves as release 1.1, and ``ID`` reads
   0x42470003.
-* The outline, the pin script, the supply grid, the clocks, modes and timing
-  budgets are release 1.1's. ``make lef-compare`` compares the hand-off
-  abstract's outline and every pin's direction, layers and shapes with
-  release 1.1's abstract, and 2.0's hand-off must pass it before release.
+* The outline, the supply grid, the clocks, modes and timing budgets are
+  release 1.1's. Every signal pin is made from ``flow/pins.csv``, the layer
+  and shape of each pin in release 1.1's abstract. ``make lef-compare``
+  compares the hand-off abstract's outline and every pin's direction,
+  layers and shapes with release 1.1's abstract, and 2.0's hand-off must
+  pass it before release.
 * Every cell of the layout is new, so the parent must take all the views
   again once 2.0 is released.
 * The block carries 867 spare cells for metal-only ECOs (section Spare cells

@@ -1260,8 +1260,12 @@ Release 2.0 is a new implementation of ``huron_bge`` from the RTL up, on a
 full-layer spin. The level name, the locked limits, the clocks, the modes,
 the port names, the outline, the pin positions and pin order stay as in
 release 1.1, so that the chip takes 2.0 with no change at its top. The
-floorplan, the pin script and the power grid stay as release 1.0 built them
-unless a run gives a reason to change them. This section gives the changes.
+floorplan and the power grid stay as release 1.0 built them unless a run
+gives a reason to change them. The pin script does not: release 1.0's
+``place_pins`` orders each interface's pins by the netlist, and run
+route_r10 came out with 1,368 of 1,544 signal pins moved. Every signal pin
+is made from release 1.1's abstract instead (``flow/pins.csv``, written by
+``scripts/pin_table.py``). This section gives the changes.
 Once they are built, the sections above are brought in line and this section
 keeps only what is new in 2.0.
 

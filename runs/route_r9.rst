@@ -76,8 +76,9 @@ at the west edge, where the flit response pins enter, in 20 um squares that
 hold the spare clusters 14 and 23 (151 and 144 markers), and along the
 landing channel between the bank rows at y = 66 um, where clusters 24, 26,
 28, 29 and 30 stand (50 to 76 markers a square). The main route's 5
-remaining markers also lie at the west edge. The cause is not settled
-(below).
+remaining markers also lie at the west edge. The cause was not settled in
+this run (below); route_r10's record gives it: the route's restarts in the
+same session kept the stopped attempt's markers.
 
 The ECO's own round was therefore rejected, and the database went on
 unrepaired, with the setup and hold misses above. Sign-off, the own checks

@@ -249,6 +249,31 @@ figure that rests on them is an estimate.
      - 5 router markers after detailed routing
      - 61,956 at synthesis, 867 spares
      -
+   * - t1 (ECO trial)
+     - 55e2176, first ECO round on a copy of route_r9's 9_route.odb
+     - 4
+     - each ECO route attempt in a session of its own: 3 sessions (2 pins
+       without access), 0 markers; database equal to route_r10's first round
+     - +10.9 after the round
+     - 0
+     - -3.6 fast after the round
+     - 0
+     - 0 router markers
+     - 446 cells added
+     -
+   * - route_r10
+     - 55e2176 (one ``make signoff``)
+     - 4
+     - release 2.0's changes to the GDS: 27 sign-off checks passed, record
+       failed on release 1.0's rows; own checks passed; pins not release
+       1.1's (1,368 of 1,544 differ), fixed at c5321b8
+     - +7.0 signed off
+     - 0
+     - +1.7 (shift, slow)
+     - 0
+     - 0
+     - 61,947 at synthesis, 69,680 placed
+     -
 
 Standard-cell area is the synthesized area less the 7,354 um2 that synthesis
 counts for the nine macros.

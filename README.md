@@ -17,7 +17,7 @@ RTL up with release 1.1's behaviour, select copies on the two widest selects,
 spare cells and a tree stage that predicts its routed insertion, is built
 from this checkout and is not yet signed off (section Release 2.0).
 
-![Routed layout of release 2.0 before its ECO rounds (run route_r9): the nine macros in dark blue with their halos, the pin-side channels in beige, the cells coloured by unit, and the 867 spare cells in pink](runs/route_r9.png)
+![Final layout of run route_r10, release 2.0's changes with pins that are not yet release 1.1's: the nine macros in dark blue with their halos, the pin-side channels in beige, the cells coloured by unit, and the 867 spare cells in pink](runs/route_r10.png)
 
 ## Releases
 
@@ -25,7 +25,7 @@ from this checkout and is not yet signed off (section Release 2.0).
 |---|---|---|---|
 | 1.0 | 5d672bb | the first implementation | `make signoff` at 5d672bb (run route_r5) |
 | 1.1 | 8361d03 | a functional ECO on 1.0's layout: `STATUS.BUSY` counts what a core reset would lose, `ID` 0x42470002 | `make signoff` at 8361d03 builds 1.0 and then the ECO on its database (run route_r7) |
-| 2.0 | not yet released | a new implementation with 1.1's behaviour, `ID` 0x42470003 | `make signoff` at HEAD (run route_r9 stopped in its first ECO round) |
+| 2.0 | not yet released | a new implementation with 1.1's behaviour, `ID` 0x42470003 | `make signoff` at HEAD; run route_r10 (55e2176) closed timing and routing, but its pins were not release 1.1's, fixed at c5321b8 and not yet rebuilt |
 
 ## Targets and results
 
@@ -94,11 +94,17 @@ and record among them).
 | antenna, rebuilt, levels, faults | not applicable | not applicable |
 | own checks | scan shift, four-state check, clock report, SLVT, idle power: pass | scan shift, four-state check, clock report, SLVT, idle power: pass |
 
-Release 2.0 is not signed off. Run route_r9, one `make signoff` from a
-clean checkout of 073af7d, placed, built the tree, routed, and met the clock
-window before its ECO rounds. Its first ECO round's incremental route did
-not converge (1,151 markers), the round was rejected, and the run was
-stopped there (record `runs/route_r9.rst`).
+Release 2.0 is not signed off. Run route_r10, one `make signoff` from a
+clean checkout of 55e2176 (record `runs/route_r10.rst`), built the design to
+its GDS with every ECO round routed to 0 markers. Its `signoff run` passed
+27 checks and failed only `record`, whose rows are still release 1.0's;
+`signoff run --record` on the same database gave SIGNOFF PASS (27 passed,
+record not applicable while it is written), and every own check passed.
+Its hand-off abstract, however, had 1,368 of 1,544 signal pins in other
+places than release 1.1's (`make lef-compare`), so the parent could not
+take it unchanged. The pins now come from release 1.1's abstract
+(`flow/pins.csv`, c5321b8), and `make signoff` has to run again from that
+commit. route_r10's rows are not in `runs/signoff.csv`.
 
 ## Known weak spots
 
@@ -124,21 +130,20 @@ stopped there (record `runs/route_r9.rst`).
   51 clusters sit in pin channels, three of them in one channel.
 * The spare flops are on no scan chain, so logic that a metal-only ECO
   builds from them is not tested by scan.
-* Release 2.0 is not signed off. In run route_r9 the first ECO round's
-  incremental detailed route stayed at 1,151 markers from its tenth to its
-  twentieth pass (route_r7's converged to 0 in five), so the round was
-  rejected and the run stopped. The markers gather at the west edge beside
-  the flit response pins and along the landing channel. The same round on a
-  copy without the spare clusters there went the same way (1,162 after its
-  second pass), so they are not the cause; the 77 nets whose tree spacing
-  the ECO clears (29 in route_r7) and the restarts on pins without access
-  are still to try. The main route had also left 5 markers at the west
-  edge. Before the ECO, setup was -13.2 ps on one endpoint (+8.9 ps after
-  the round's threshold swaps) and hold -10.4 ps on 19 endpoints, both for
-  the ECO to repair. The round's clock floor padded 30 sinks, inside the 50
-  allowed, and no later round was reached. `make signoff` has to run again
-  once the cause is fixed, and the record rows of `runs/signoff.csv` are
-  still release 1.0's.
+* Release 2.0 is not signed off. Run route_r10 closed timing, routing and
+  every own check (setup +7.0 ps, hold +1.7 ps, 0 markers), but its pins
+  were placed by `place_pins` against 2.0's netlist and 1,368 of the 1,544
+  signal pins differ from release 1.1's. The floorplan now makes every pin
+  from `flow/pins.csv` (release 1.1's abstract), and no `make signoff` has
+  run with it yet: its placed and routed timing with release 1.0's pin
+  order is not known. The `huron_bge` rows of `runs/signoff.csv` are still
+  release 1.0's, so the first `make signoff` of 2.0 fails `record` until
+  `signoff run --record` has written 2.0's rows.
+* The ECO rounds' detailed route stops on pins without access point
+  (DRT-1231) on two scan-enable pins, `u_spad_port.entry_data[1][350]/SE`
+  and `u_aligner.beat0_data[0][503]/SE`, in route_r9 and route_r10. Each stop
+  costs a route session of about 6 to 12 minutes; the cause, a cell beside
+  them, has not been found.
 
 Closed from the 1.x list: release 1.0's bench reset grace-period fault and
 the `EVENT_COUNT` fault (`test=resets_random` passes at seeds 25, 78, 84,
@@ -149,8 +154,10 @@ section Successor after tag reuse, and checked in every run), the pending
 bit's `BUSY` term (`test=quiesce` sees it alone during a long tile reset),
 and the tree stage's table of per-zone offsets (2.0's tree stage predicts
 from its own global route, and route_r9's routed tree met the window before
-any ECO round). The functional ECO's own timing view was release 1.1's and
-does not apply to 2.0.
+any ECO round), and route_r9's ECO round that did not converge (each route
+attempt now runs in a session of its own, and route_r10's three rounds
+routed to 0 markers, padding 30 clock sinks in all). The functional ECO's
+own timing view was release 1.1's and does not apply to 2.0.
 
 ## Release 2.0
 
@@ -171,26 +178,32 @@ The worst setup path of release 1.x was the rotate select's buffer tree
 these RTL changes after release 1.0's freeze. The placed run place_r3 found
 the scratchpad port's read pointer to have the same structure.
 
-| Figure | route_r7, release 1.1 | route_r9, release 2.0 (so far) |
+| Figure | route_r7, release 1.1 | route_r10, 2.0's changes with pins not yet 1.1's |
 |---|---|---|
-| cells at synthesis | 60,918 | 61,956, and 867 spares added at placement |
+| cells at synthesis / placed | 60,918 / 70,406 | 61,947 / 69,680, 867 spares among them |
 | worst setup, placed (7_repair, slow) | +36.3 ps (`spad_wr_data[17]`, from `read_ptr`) | +50.6 ps |
-| worst setup / hold after detailed routing, before the ECO rounds | -26.3 ps on 77 endpoints / -16.6 ps | -13.2 ps on 1 endpoint / -10.9 ps |
-| wire length after detailed routing | 596,923 um | 570,545 um |
-| router markers after detailed routing | 0 | 5 |
+| worst setup / hold after detailed routing, before the ECO rounds | -26.3 ps on 77 endpoints / -16.6 ps | -13.2 ps on 1 endpoint / -10.4 ps |
+| router markers after detailed routing | 0 | 5, cleared by the first ECO round |
 | core_clk insertion, routed, before the ECO | 276.7 to 329.2 ps | 284.8 to 338.6 ps (skew 53.8) |
 | cfg_clk insertion, routed, before the ECO | 280.9 to 311.7 ps | 300.6 to 320.1 ps |
 | tile_clk insertion, routed, before the ECO | | 279.9 to 303.1 ps, the FIFO macros' write clocks included |
-| sinks under 280 ps before the ECO | 692 under 285 ps, padded by the ECO's clock floor (880 over two rounds) | none; 30 padded by the first ECO round |
-| first ECO round | clock floor 692 sinks, route converged to 0 markers | clock floor 30 sinks, route left 1,151 markers, round rejected |
-| worst setup / hold, signed off | +4.7 ps / +1.4 ps | not reached |
-| power, idle power | 88.9 mW, 9.08 mW | not reached |
+| clock sinks padded by the ECO rounds | 692 in the first round (880 over two) | 30 in the first round, 0 in the second and third |
+| worst func setup, sign-off (slow) | +4.7 ps, `u_aligner.out_data[413]` | +7.0 ps, `read_ptr_copy[2]` to `spad_wr_data[147]` |
+| worst hold, sign-off | +1.4 ps (func, fast) | +5.0 ps func (fast), +1.7 ps shift (slow) |
+| wire length, final | 600,759 um | 571,616 um |
+| power, typical corner / IR drop | 88.9 mW / 2.47% | 86.6 mW / 2.44% |
+| idle power | 9.08 against 92.20 mW (9.8%) | 9.12 against 88.50 mW (10.3%) |
+| core_clk / cfg_clk / tile_clk insertion, final, slow | 285.7-330.7 / 290.7-317.6 / 287.8-307.5 ps | 289.3-342.2 / 300.8-320.4 / 280.2-303.5 ps |
+| SLVT share | 6.55% | 6.15% |
+| pins against release 1.1's abstract | | 1,368 of 1,544 differ (`make lef-compare`); fixed at c5321b8, not yet rebuilt |
 
 `make lef-compare REFERENCE_LEF=...` compares the hand-off abstract's
 outline and every pin's direction, layers and shapes with release 1.1's
-abstract, built at 8361d03 by run route_r7's `make handoff`. Route_r9 did
-not reach its hand-off, so 2.0's abstract has not been compared yet. The
-floorplan, pin script and power grid are unchanged from release 1.1.
+abstract, built at 8361d03 by run route_r7's `make handoff`. On route_r10's
+abstract it failed on 1,368 pins. Since c5321b8 the floorplan makes every
+signal pin from `flow/pins.csv`, which `scripts/pin_table.py` wrote from
+that abstract, and `make check-floorplan` compares each pin with it. The
+outline and the power grid are unchanged from release 1.1.
 
 ## Release 1.0
 
@@ -313,7 +326,8 @@ core gives a starting utilization of 51.9%. The die area is the value for
 | `make busy-proof`, `make busy-proof-fails` | yosys proof on the RTL that a descriptor in the descriptor FIFO and a pending-event bit each set `STATUS.BUSY`, and the same proof failing with each term dropped |
 | `make spare-check`, `make spare-check-fails` | spare cells of a database (`SPARE_DB`, default the detailed placement): count per cluster and kind, every row position within 20 um of each kind, inputs tied, outputs open, dont_touch, flop clocks; and the same check on a copy with a cluster removed, an input open and two flop clocks broken |
 | `make spares-table` | writes `doc/spares.csv` from the final database |
-| `make check-floorplan`, `make check-floorplan-fails` | floorplan and scan targets on the placed design, and the same check on a broken copy |
+| `make check-floorplan`, `make check-floorplan-fails` | floorplan and scan targets on the placed design, every signal pin against `flow/pins.csv`, and the same check on a copy with one pin on the wrong edge and one a track off its place |
+| `python3 scripts/pin_table.py RELEASE.lef flow/pins.csv` | writes the pin table from a released abstract (the committed table is from release 1.1's, built by `make handoff` at 8361d03) |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make picture` | the placed layout picture |
 | `make picture-final FINAL_DEF=...` | the layout picture of a routed DEF, cells coloured by unit, into `build/layout.png` |
@@ -324,7 +338,7 @@ core gives a starting utilization of 51.9%. The die area is the value for
 | `make clock-report`, `make clock-report-fails` | per-region insertion and skew at both corners on the final database with its parasitics, and the same under a tightened ceiling |
 | `make idle-power`, `make idle-power-fails` | idle against full-load cell power of the final netlist at the typical corner, and the same on a bad input |
 | `make pads` | writes the parent pad feed points for the drop analysis (`signoff/huron_bge.pads.toml`) from the power grid |
-| `make signoff` | from a clean checkout: every stage to the GDS, `signoff run` in both modes at every corner and the own checks on its final database (`make -k own-checks` runs each past a failing one); about three hours on 12 cores, outside CI |
+| `make signoff` | from a clean checkout: every stage to the GDS, `signoff run` in both modes at every corner and the own checks on its final database (`make -k own-checks` runs each past a failing one); in route_r10 3 h 41 min to the GDS and about 4 h 30 min in all on 12 cores, outside CI |
 | `make lef-compare REFERENCE_LEF=...`, `make lef-compare-fails` | the hand-off abstract's outline and pins against a released abstract, and the same against a copy with one pin moved |
 | `make ci` | function, pytest, xcheck, the `BUSY` proof, placement, the select copy count, the spare check, the floorplan checks and early sign-off, each with its failing case; `.ci/run` calls it |
 
