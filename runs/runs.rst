@@ -274,6 +274,18 @@ figure that rests on them is an estimate.
      - 0
      - 61,947 at synthesis, 69,680 placed
      -
+   * - route_r11
+     - c5321b8 (one ``make signoff``)
+     - 4
+     - release 2.0 with every signal pin from release 1.1's abstract;
+       placed, still running when this row was written
+     - +56.1 placed (core_clk +66.7, tile_clk +56.1)
+     - 0
+     -
+     -
+     -
+     -
+     -
 
 Standard-cell area is the synthesized area less the 7,354 um2 that synthesis
 counts for the nine macros.

@@ -135,8 +135,10 @@ commit. route_r10's rows are not in `runs/signoff.csv`.
   were placed by `place_pins` against 2.0's netlist and 1,368 of the 1,544
   signal pins differ from release 1.1's. The floorplan now makes every pin
   from `flow/pins.csv` (release 1.1's abstract), and no `make signoff` has
-  run with it yet: its placed and routed timing with release 1.0's pin
-  order is not known. The `huron_bge` rows of `runs/signoff.csv` are still
+  ended with it yet. Run route_r11 (`make signoff` at c5321b8) placed it at
+  +56.1 ps worst slack at the slow corner (core_clk +66.7 ps, tile_clk
+  +56.1 ps, 0 failing endpoints; route_r10 +50.6 ps); its routed timing is
+  not known. The `huron_bge` rows of `runs/signoff.csv` are still
   release 1.0's, so the first `make signoff` of 2.0 fails `record` until
   `signoff run --record` has written 2.0's rows.
 * The ECO rounds' detailed route stops on pins without access point
