@@ -144,8 +144,8 @@ commit. route_r10's rows are not in `runs/signoff.csv`.
 * The ECO rounds' detailed route stops on pins without access point
   (DRT-1231) on two scan-enable pins, `u_spad_port.entry_data[1][350]/SE`
   and `u_aligner.beat0_data[0][503]/SE`, in route_r9 and route_r10. Each stop
-  costs a route session of about 6 to 12 minutes; the cause, a cell beside
-  them, has not been found.
+  costs a route session of about 6 to 12 minutes. Why these two pins lose
+  their access point has not been found.
 
 Closed from the 1.x list: release 1.0's bench reset grace-period fault and
 the `EVENT_COUNT` fault (`test=resets_random` passes at seeds 25, 78, 84,
