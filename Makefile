@@ -41,4 +41,20 @@ picture-final:
 		$(PYTHON_EXE) scripts/layout_png.py $(FINAL_DEF) $(FINAL_PNG)
 
 # CI
-ci: function pytest xcheck xcheck-fails busy-proof busy-proof-fails place check-select-copies-fails spare-check spare-check-fails check-floorplan check-floorplan-fails early
+# Two groups run side by side, each in its own order: the function checks
+# (signoff on 8 jobs, then the project's own tests and proofs) and the flow
+# through global placement (4 threads) with its checks. Neither group reads
+# what the other writes. Each group's output is printed when it ends.
+CI_FUNCTION := function pytest xcheck xcheck-fails busy-proof busy-proof-fails
+CI_FLOW := place check-select-copies-fails spare-check spare-check-fails check-floorplan check-floorplan-fails early
+
+.PHONY: ci-function ci-flow
+
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-function ci-flow
+
+ci-function:
+	$(MAKE) --no-print-directory -j1 $(CI_FUNCTION)
+
+ci-flow:
+	$(MAKE) --no-print-directory -j1 $(CI_FLOW)

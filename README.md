@@ -342,7 +342,7 @@ core gives a starting utilization of 51.9%. The die area is the value for
 | `make pads` | writes the parent pad feed points for the drop analysis (`signoff/huron_bge.pads.toml`) from the power grid |
 | `make signoff` | from a clean checkout: every stage to the GDS, `signoff run` in both modes at every corner and the own checks on its final database (`make -k own-checks` runs each past a failing one); in route_r10 3 h 41 min to the GDS and about 4 h 30 min in all on 12 cores, outside CI |
 | `make lef-compare REFERENCE_LEF=...`, `make lef-compare-fails` | the hand-off abstract's outline and pins against a released abstract, and the same against a copy with one pin moved |
-| `make ci` | function, pytest, xcheck, the `BUSY` proof, placement, the select copy count, the spare check, the floorplan checks and early sign-off, each with its failing case; `.ci/run` calls it |
+| `make ci` | function, pytest, xcheck, the `BUSY` proof, placement, the select copy count, the spare check, the floorplan checks and early sign-off, each with its failing case; the function checks and the flow run side by side (12 threads); `.ci/run` calls it |
 
 The test command is `bash .ci/run`.
 
