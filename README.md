@@ -144,8 +144,19 @@ commit. route_r10's rows are not in `runs/signoff.csv`.
 * The ECO rounds' detailed route stops on pins without access point
   (DRT-1231) on two scan-enable pins, `u_spad_port.entry_data[1][350]/SE`
   and `u_aligner.beat0_data[0][503]/SE`, in route_r9 and route_r10. Each stop
-  costs a route session of about 6 to 12 minutes. Why these two pins lose
-  their access point has not been found.
+  costs a route session of about 6 to 12 minutes. The main route leaves
+  each of the two nets' wires cut, with no extension, exactly on a detailed
+  route worker's edge that crosses the pin's 1.02 um M2 shape (x = 215.460
+  and 124.830 um). The incremental route finds an already routed net's pins
+  from its wire ends, so the worker on the other side of the cut takes the
+  pin, yet none of the pin's access points lie in that worker, and the
+  router stops. The rule was read in the router's public source, not in the
+  installed build. A script that replays it on route_r10's databases finds
+  the first net as the only one in the first pass, where every worker
+  opens, and the second among six latent nets in the third pass, where only
+  workers with markers open. Neither the ECO's cells nor the spares nor the
+  grid take the access. Clearing such nets' wires before the first session
+  would avoid the stops, and has not been tried.
 
 Closed from the 1.x list: release 1.0's bench reset grace-period fault and
 the `EVENT_COUNT` fault (`test=resets_random` passes at seeds 25, 78, 84,
