@@ -78,8 +78,8 @@ checkout of 8361d03 with an empty `build/`, rebuilt release 1.0 with the same
 netlist and figures as route_r5 and **SIGNOFF PASS**, built release 1.1's ECO
 on that database and gave **SIGNOFF PASS** for `huron_bge_eco`, and the own
 checks passed on both final databases (record `runs/route_r7.rst`). The ECO's
-frozen figures meet every goal, `nets_rerouted` 330 against 400. The
-`huron_bge_eco` rows of `runs/signoff.csv` come from `signoff run --record`
+frozen figures meet every goal, `nets_rerouted` 330 against 400. At 8361d03
+the `huron_bge_eco` rows of `runs/signoff.csv` come from `signoff run --record`
 on run eco_r3's database, which route_r7 rebuilt. `signoff run --release` of
 `huron_bge_eco` on route_r7's ECO database, with the locked limits beside the
 checkout, gave SIGNOFF PASS under the release bars (30 checks passed, lock
