@@ -40,9 +40,9 @@ the parent it changes the following:
 Release 2.0
 ===========
 
-Release 2.0 is a new implementation of the block, not yet signed off (run
-``route_r10``'s pins were not release 1.1's; see the README). For the parent
-it changes the following:
+Release 2.0 is a new implementation of the block, signed off in run
+``route_r12`` (SIGNOFF PASS in both modes at all three corners). For the
+parent it changes the following:
 
 * At the ports and registers it behaves as release 1.1, and ``ID`` reads
   0x42470003.
@@ -50,10 +50,10 @@ it changes the following:
   release 1.1's. Every signal pin is made from ``flow/pins.csv``, the layer
   and shape of each pin in release 1.1's abstract. ``make lef-compare``
   compares the hand-off abstract's outline and every pin's direction,
-  layers and shapes with release 1.1's abstract, and 2.0's hand-off must
-  pass it before release.
+  layers and shapes with release 1.1's abstract, and ``route_r12``'s
+  hand-off passed it.
 * Every cell of the layout is new, so the parent must take all the views
-  again once 2.0 is released.
+  of 2.0 again.
 * The block carries 867 spare cells for metal-only ECOs (section Spare cells
   below). They draw leakage only, and their flops are gated with their
   region.

@@ -1427,7 +1427,9 @@ pin channels. Their flops take ``req`` in 9 clusters, ``tag`` 9, ``land``
 7, ``spad`` 24, ungated ``core_clk`` 1 and ``tile_clk`` 1. No cluster wins
 on ``cfg_clk``, whose 110 flops lie among ``core_clk`` flops. On route_r9's
 routed database the spare check passed, with the worst row position 19.1
-um from the nearest spare of a kind.
+um from the nearest spare of a kind. In route_r12, with release 1.1's pins,
+the flops took ``req`` in 10 clusters, ``tag`` 7, ``land`` 8, ``spad`` 24
+and ``tile_clk`` 2, and again none took ``cfg_clk``.
 
 Clock tree targets from the same run
 ------------------------------------

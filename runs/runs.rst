@@ -278,13 +278,27 @@ figure that rests on them is an estimate.
      - c5321b8 (one ``make signoff``)
      - 4
      - release 2.0 with every signal pin from release 1.1's abstract;
-       placed, still running when this row was written
+       stopped during detailed routing; its databases up to global route
+       are byte for byte route_r12's
      - +56.1 placed (core_clk +66.7, tile_clk +56.1)
      - 0
      -
      -
      -
      -
+     -
+   * - route_r12
+     - 853d9d1 (one ``make signoff``), rows at 7b6cdc9
+     - 4
+     - release 2.0 signed off: SIGNOFF PASS at 7b6cdc9 on this run's
+       database, own checks passed, 0 clock sinks padded, abstract equal to
+       release 1.1's
+     - +3.5 signed off
+     - 0
+     - +0.1 (shift, fast)
+     - 0
+     - 0
+     - 61,947 at synthesis, 70,189 placed
      -
 
 Standard-cell area is the synthesized area less the 7,354 um2 that synthesis

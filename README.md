@@ -10,14 +10,14 @@ reaches zero. The block is one flat level, `huron_bge`, in ASAP7 at a 1.0625 GHz
 core clock, with nine SRAM macros. The specification is in `doc/plan.rst`, the
 ports and registers in `doc/interface.rst`.
 
-The current release is 1.1, a functional ECO on the layout of release 1.0:
-`STATUS.BUSY` also counts what a core reset would lose, and `ID` reads
-0x42470002 (section Release 1.1). Release 2.0, a new implementation from the
-RTL up with release 1.1's behaviour, select copies on the two widest selects,
-spare cells and a tree stage that predicts its routed insertion, is built
-from this checkout and is not yet signed off (section Release 2.0).
+The current release is 2.0, a new implementation from the RTL up with
+release 1.1's behaviour (`STATUS.BUSY` also counts what a core reset would
+lose, `ID` reads 0x42470003), select copies on the two widest selects,
+spare cells for metal-only ECOs and a tree stage that predicts its routed
+insertion (section Release 2.0). It keeps release 1.1's outline, pins and
+power grid, so the parent takes it without a change.
 
-![Final layout of run route_r10, release 2.0's changes with pins that are not yet release 1.1's: the nine macros in dark blue with their halos, the pin-side channels in beige, the cells coloured by unit, and the 867 spare cells in pink](runs/route_r10.png)
+![Final layout of run route_r12, release 2.0: the nine macros in dark blue with their halos, the pin-side channels in beige, the cells coloured by unit, and the 867 spare cells in pink](runs/route_r12.png)
 
 ## Releases
 
@@ -25,42 +25,46 @@ from this checkout and is not yet signed off (section Release 2.0).
 |---|---|---|---|
 | 1.0 | 5d672bb | the first implementation | `make signoff` at 5d672bb (run route_r5) |
 | 1.1 | 8361d03 | a functional ECO on 1.0's layout: `STATUS.BUSY` counts what a core reset would lose, `ID` 0x42470002 | `make signoff` at 8361d03 builds 1.0 and then the ECO on its database (run route_r7) |
-| 2.0 | not yet released | a new implementation with 1.1's behaviour, `ID` 0x42470003 | `make signoff` at HEAD; run route_r10 (55e2176) closed timing and routing, but its pins were not release 1.1's, fixed at c5321b8 and not yet rebuilt |
+| 2.0 | 7b6cdc9 | a new implementation with 1.1's behaviour, `ID` 0x42470003, spare cells | `make signoff` at 7b6cdc9 (run route_r12: the layout by `make signoff` at 853d9d1, whose flow files are 7b6cdc9's, and `signoff run` at 7b6cdc9 with 2.0's rows) |
 
 ## Targets and results
 
-The table gives release 1.0, whose layout release 1.1 keeps. Its figures
-come from run route_r5, one `make signoff` of release 1.0 in a clean clone
-(record in `runs/route_r5.rst`, sign-off figures in `runs/signoff.csv`),
-unless a row says otherwise. Release 1.1's figures are in its own section,
-and release 2.0's figures so far in its own. Layout, power and timing figures rest
-on typical-only SRAM views and are estimates.
+The table gives release 2.0. Its figures come from run route_r12, one
+`make signoff` of release 2.0 in a clean clone (record in
+`runs/route_r12.rst`, sign-off figures in `runs/signoff.csv`). Release 1.0's
+figures are in run route_r5's record and release 1.1's in route_r7's.
+Layout, power and timing figures rest on typical-only SRAM views and are
+estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Scratchpad write rate (`bench_write_gbps`) | at least 425 Gb/s | 490.9 | route_r5, sign-off bench, test=workload |
-| Beat trip without contention (`bench_beat_latency_cycles`) | at most 11 cycles | 10 | route_r5, sign-off bench |
-| Bench runs | all pass | 12 of 12 on the RTL, 24 of 24 gate-level | route_r5, sign-off bench and gatesim |
-| Line and branch coverage | 90% | 99.0% lines, 98.2% branches | route_r5 |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | route_r5 |
-| Die area (`die_area_um2`) | at most 30,405 um2 | 30,404.8 (219.942 x 138.24 um) | route_r5 |
-| Cells | about 60,000 | 61,265 synthesized, 70,369 placed | route_r5 |
-| Netlist against RTL | proved | pass | route_r5, sign-off rtl |
-| Setup and hold, func, slow and fast corners | 0 | setup +4.7 ps, hold +5.0 ps (worst of the corners) | route_r5, sign-off slack |
-| Setup and hold, shift | 0 | setup +3,249 ps, hold +5.0 ps (recovery and removal included) | route_r5, sign-off slack |
-| Clock insertion, core_clk and cfg_clk, slow corner | 280 to 350 ps | core_clk 285.6 to 330.7 ps, cfg_clk 289.5 to 316.3 ps (`make clock-report`) | route_r5 |
-| Clock skew | under 80 ps per domain | 45.1 ps core_clk, 26.8 cfg_clk, 19.1 tile_clk (slow corner) | route_r5 |
-| tile_clk insertion | under 350 ps | 307.0 ps | route_r5 |
-| Clock-pin slew, typical corner | at most 60 ps | 36.1 ps | route_r5, sign-off clocks |
-| Signal slew | at most 320 ps | no pin over | route_r5, sign-off electrical |
-| Routing | no marker, no overflow | 0 router markers, no overflow | route_r5 |
-| DRC and LVS | no class beyond a stock block's | pass | route_r5 |
-| Static IR drop at the parent pads | at most 3% a rail | 2.47% (worst rail) | route_r5 |
-| SLVT share | at most 35% of cells | 6.54% (`make slvt`) | route_r5 |
-| Idle cell power with nothing outstanding | under 15% of full load | 9.08 mW against 92.10 mW, 9.9% (`make idle-power`, typical corner, extracted parasitics) | route_r5 |
-| No control output unknown after reset | none | none (`make xcheck`) | route_r5 |
-| Scan shift through every chain | all bits | 16 chains of 650, no mismatch (`make scan-sim`) | route_r5 |
-| Power on the workload | reported | 88.9 mW, typical corner, 57.5 mW of it the macros | route_r5, sign-off power |
+| Scratchpad write rate (`bench_write_gbps`) | at least 425 Gb/s | 490.9 | route_r12, sign-off bench, test=workload |
+| Beat trip without contention (`bench_beat_latency_cycles`) | at most 11 cycles | 10 | route_r12, sign-off bench |
+| Bench runs | all pass | 18 of 18 on the RTL, 24 of 24 gate-level | route_r12, sign-off bench and gatesim |
+| Line and branch coverage | 90% | 99.0% lines, 98.2% branches | route_r12 |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | route_r12 |
+| Die area (`die_area_um2`) | at most 30,405 um2 | 30,404.8 (219.942 x 138.24 um) | route_r12 |
+| Cells | about 60,000 | 61,947 synthesized, 70,189 placed | route_r12 |
+| Netlist against RTL | proved | pass | route_r12, sign-off rtl |
+| Setup and hold, func, slow and fast corners | 0 | setup +3.5 ps, hold +5.0 ps (worst of the corners) | route_r12, sign-off slack |
+| Setup and hold, shift | 0 | setup +3,281 ps, hold +0.1 ps (recovery and removal included) | route_r12, sign-off slack |
+| Clock insertion, core_clk and cfg_clk, slow corner | 280 to 350 ps | core_clk 292.4 to 341.6 ps, cfg_clk 306.8 to 319.4 ps (`make clock-report`) | route_r12 |
+| The same on the routed database before any ECO round | 280 to 350 ps | core_clk 289.1 to 340.7 ps, cfg_clk 306.9 to 319.5 ps | route_r12, first ECO round |
+| Clock sinks padded by the ECO rounds | at most 50 | 0 (0, 0 and 0 in the three rounds) | route_r12 |
+| Clock skew | under 80 ps per domain | 49.3 ps core_clk, 12.6 cfg_clk, 25.6 tile_clk (slow corner) | route_r12 |
+| tile_clk insertion | under 350 ps | 318.1 ps | route_r12 |
+| Clock-pin slew, typical corner | at most 60 ps | 46.5 ps | route_r12, sign-off clocks |
+| Signal slew | at most 320 ps | no pin over | route_r12, sign-off electrical |
+| Routing | no marker, no overflow | 0 router markers, no overflow | route_r12 |
+| DRC and LVS | no class beyond a stock block's | pass | route_r12 |
+| Static IR drop at the parent pads | at most 3% a rail | 2.48% (worst rail) | route_r12 |
+| SLVT share | at most 35% of cells | 6.28% (`make slvt`) | route_r12 |
+| Idle cell power with nothing outstanding | under 15% of full load | 9.13 mW against 89.50 mW, 10.2% (`make idle-power`, typical corner, extracted parasitics) | route_r12 |
+| No control output unknown after reset | none | none (`make xcheck`) | route_r12 |
+| Scan shift through every chain | all bits | 16 chains of 1,308, no mismatch (`make scan-sim`) | route_r12 |
+| Spare cells | about 1% of placed cells, one cluster within about 20 um of every row position | 867 cells (1.2%) in 51 clusters, worst row position 19.1 um from the nearest spare of a kind, 1,581 inputs tied (`make spare-check`) | route_r12 |
+| Pins against release 1.1's abstract | equal | outline, names, directions, layers and shapes equal (`make lef-compare`) | route_r12 |
+| Power on the workload | reported | 87.2 mW, typical corner, 57.5 mW of it the macros | route_r12, sign-off power |
 
 `runs/runs.rst` holds the run table and a record of each run that decided
 something.
@@ -85,26 +89,31 @@ on run eco_r3's database, which route_r7 rebuilt. `signoff run --release` of
 checkout, gave SIGNOFF PASS under the release bars (30 checks passed, lock
 and record among them).
 
-| Check | route_r7, release 1.0 | route_r7, release 1.1 |
-|---|---|---|
-| size, placement, structure, design, grid, crossings, coverage, bench, equiv, lvs, parasitics, electrical, corners, slack, power, macros, routing, rtl, ir, gatesim, drc, mutants, clocks, constrained, exceptions, sdc, record | pass | pass |
-| frozen | not applicable | pass: ports, pins, pin order, outline, clock tree, placement (72 removed cells listed) |
-| goals | pass | pass, 8 of 8 |
-| lock | not applicable in the clone, which has no locked limits beside it; `signoff run --only lock` passes in the project's checkout | as release 1.0 |
-| antenna, rebuilt, levels, faults | not applicable | not applicable |
-| own checks | scan shift, four-state check, clock report, SLVT, idle power: pass | scan shift, four-state check, clock report, SLVT, idle power: pass |
+| Check | route_r7, release 1.0 | route_r7, release 1.1 | route_r12, release 2.0 |
+|---|---|---|---|
+| size, placement, structure, design, grid, crossings, coverage, bench, equiv, lvs, parasitics, electrical, corners, slack, power, macros, routing, rtl, ir, gatesim, drc, mutants, clocks, constrained, exceptions, sdc, record | pass | pass | pass (`record` at 7b6cdc9) |
+| frozen | not applicable | pass: ports, pins, pin order, outline, clock tree, placement (72 removed cells listed) | not applicable |
+| goals | pass | pass, 8 of 8 | pass |
+| lock | not applicable in the clone, which has no locked limits beside it; `signoff run --only lock` passes in the project's checkout | as release 1.0 | pass in `signoff run --release` at 7b6cdc9 from a checkout with the locked limits beside it; not applicable in the clean clones |
+| antenna, rebuilt, levels, faults | not applicable | not applicable | not applicable |
+| own checks | scan shift, four-state check, clock report, SLVT, idle power: pass | scan shift, four-state check, clock report, SLVT, idle power: pass | scan shift, four-state check, clock report, SLVT, idle power, spare check: pass |
 
-Release 2.0 is not signed off. Run route_r10, one `make signoff` from a
-clean checkout of 55e2176 (record `runs/route_r10.rst`), built the design to
-its GDS with every ECO round routed to 0 markers. Its `signoff run` passed
-27 checks and failed only `record`, whose rows are still release 1.0's;
-`signoff run --record` on the same database gave SIGNOFF PASS (27 passed,
-record not applicable while it is written), and every own check passed.
-Its hand-off abstract, however, had 1,368 of 1,544 signal pins in other
-places than release 1.1's (`make lef-compare`), so the parent could not
-take it unchanged. The pins now come from release 1.1's abstract
-(`flow/pins.csv`, c5321b8), and `make signoff` has to run again from that
-commit. route_r10's rows are not in `runs/signoff.csv`.
+Release 2.0 is signed off: run route_r12, one `make signoff` from a clean
+checkout of 853d9d1 with an empty `build/` (record `runs/route_r12.rst`),
+built it to its GDS in 2 h 37 min, and every own check passed on its final
+database. That `make signoff` failed only `record`, since the `huron_bge`
+rows were still release 1.0's. `signoff run --record` on the same database
+wrote release 2.0's rows, committed at 7b6cdc9, and `signoff run` at 7b6cdc9
+on that database gave **SIGNOFF PASS** (28 passed, `record` among them;
+not applicable: lock, frozen, antenna, rebuilt, levels, faults). Between
+853d9d1 and 7b6cdc9 only the CI target, the README and `runs/signoff.csv`
+changed, and later commits change documents and run records only. `make
+handoff` built and read back every view, and `make lef-compare` found the
+abstract's outline and all 1,544 signal pins equal to release 1.1's.
+`signoff run --release` at 7b6cdc9 on
+the same database, from a checkout with the locked limits beside it, gave
+SIGNOFF PASS under the release bars (29 passed, `lock` and `record` among
+them). No `make signoff` has run from an empty `build/` at 7b6cdc9 itself.
 
 ## Known weak spots
 
@@ -120,27 +129,30 @@ commit. route_r10's rows are not in `runs/signoff.csv`.
   ports, because the splitter and the counter loop take it within the read
   window. `make busy-proof` proves on the RTL that the term sets `BUSY`; no
   bench run sees it alone.
-* On route_r9 the tree stage's prediction placed the lowest `core_clk` sink
-  11.6 ps later than the routed extraction did (request region) and the
-  highest 3.8 ps earlier. The window held before the ECO, but the 15 ps
-  guard was nearly used up at the low end. Its per-layer clock wire
-  capacitances were fitted once to route_r7's extraction.
+* The tree stage's prediction places the lowest `core_clk` sink later than
+  the routed extraction does: 9.0 ps in route_r12 (298.1 against 289.1 ps)
+  and 11.6 ps in route_r9, with the highest 3.3 and 3.8 ps early. The
+  window held before the ECO in both, but most of the 15 ps guard at the low
+  end was used. Its per-layer clock wire capacitances were fitted once to
+  route_r7's extraction.
 * No spare flop takes `cfg_clk`: its 110 flops lie among `core_clk` flops
-  and never win the vote of the 20 registers nearest a cluster. Six of the
-  51 clusters sit in pin channels, three of them in one channel.
+  and never win the vote of the 20 registers nearest a cluster (route_r9
+  and route_r12). In route_r9 six of the 51 clusters sat in pin channels,
+  three of them in one channel.
 * The spare flops are on no scan chain, so logic that a metal-only ECO
   builds from them is not tested by scan.
-* Release 2.0 is not signed off. Run route_r10 closed timing, routing and
-  every own check (setup +7.0 ps, hold +1.7 ps, 0 markers), but its pins
-  were placed by `place_pins` against 2.0's netlist and 1,368 of the 1,544
-  signal pins differ from release 1.1's. The floorplan now makes every pin
-  from `flow/pins.csv` (release 1.1's abstract), and no `make signoff` has
-  ended with it yet. Run route_r11 (`make signoff` at c5321b8) placed it at
-  +56.1 ps worst slack at the slow corner (core_clk +66.7 ps, tile_clk
-  +56.1 ps, 0 failing endpoints; route_r10 +50.6 ps); its routed timing is
-  not known. The `huron_bge` rows of `runs/signoff.csv` are still
-  release 1.0's, so the first `make signoff` of 2.0 fails `record` until
-  `signoff run --record` has written 2.0's rows.
+* Shift hold at the fast corner is +0.1 ps in sign-off (route_r12,
+  `axil_wdata[15]` to `u_csr.core_req_wdata[15]`), met but with no margin.
+  The hand-off netlist read-back gives +3.5 ps for the same mode and
+  corner, and the difference was not examined.
+* Each ECO route session times its own result after reading the
+  constraints ahead of the extraction. The SDC picks the reference register
+  of the input and output budgets while it is read, so the session picks it
+  on estimates, and its report read -16.0 ps where the next round, which
+  reads the extraction first as sign-off does, read +2.8 and +3.5 ps on the
+  same databases (route_r12). The rounds' decisions rest on their own
+  reading, so only the session's report is wrong. Reading the constraints
+  after the extraction would correct it, and has not been done.
 * The ECO rounds' detailed route stops on pins without access point
   (DRT-1231) on two scan-enable pins, `u_spad_port.entry_data[1][350]/SE`
   and `u_aligner.beat0_data[0][503]/SE`, in route_r9 and route_r10. Each stop
@@ -156,7 +168,9 @@ commit. route_r10's rows are not in `runs/signoff.csv`.
   opens, and the second among six latent nets in the third pass, where only
   workers with markers open. Neither the ECO's cells nor the spares nor the
   grid take the access. Clearing such nets' wires before the first session
-  would avoid the stops, and has not been tried.
+  would avoid the stops, and has not been tried. route_r12, with release
+  1.1's pins, did not stop: the replay finds no net there for the first pass
+  and five latent ones for the third, whose workers held no markers.
 
 Closed from the 1.x list: release 1.0's bench reset grace-period fault and
 the `EVENT_COUNT` fault (`test=resets_random` passes at seeds 25, 78, 84,
@@ -168,8 +182,10 @@ bit's `BUSY` term (`test=quiesce` sees it alone during a long tile reset),
 and the tree stage's table of per-zone offsets (2.0's tree stage predicts
 from its own global route, and route_r9's routed tree met the window before
 any ECO round), and route_r9's ECO round that did not converge (each route
-attempt now runs in a session of its own, and route_r10's three rounds
-routed to 0 markers, padding 30 clock sinks in all). The functional ECO's
+attempt now runs in a session of its own, and route_r10's and route_r12's
+rounds routed to 0 markers), and route_r10's pins in 2.0's own order (the
+floorplan makes every pin from release 1.1's abstract, and route_r12's
+abstract equals it). The functional ECO's
 own timing view was release 1.1's and does not apply to 2.0.
 
 ## Release 2.0
@@ -191,32 +207,34 @@ The worst setup path of release 1.x was the rotate select's buffer tree
 these RTL changes after release 1.0's freeze. The placed run place_r3 found
 the scratchpad port's read pointer to have the same structure.
 
-| Figure | route_r7, release 1.1 | route_r10, 2.0's changes with pins not yet 1.1's |
+| Figure | route_r7, release 1.1 | route_r12, release 2.0 |
 |---|---|---|
-| cells at synthesis / placed | 60,918 / 70,406 | 61,947 / 69,680, 867 spares among them |
-| worst setup, placed (7_repair, slow) | +36.3 ps (`spad_wr_data[17]`, from `read_ptr`) | +50.6 ps |
-| worst setup / hold after detailed routing, before the ECO rounds | -26.3 ps on 77 endpoints / -16.6 ps | -13.2 ps on 1 endpoint / -10.4 ps |
-| router markers after detailed routing | 0 | 5, cleared by the first ECO round |
-| core_clk insertion, routed, before the ECO | 276.7 to 329.2 ps | 284.8 to 338.6 ps (skew 53.8) |
-| cfg_clk insertion, routed, before the ECO | 280.9 to 311.7 ps | 300.6 to 320.1 ps |
-| tile_clk insertion, routed, before the ECO | | 279.9 to 303.1 ps, the FIFO macros' write clocks included |
-| clock sinks padded by the ECO rounds | 692 in the first round (880 over two) | 30 in the first round, 0 in the second and third |
-| worst func setup, sign-off (slow) | +4.7 ps, `u_aligner.out_data[413]` | +7.0 ps, `read_ptr_copy[2]` to `spad_wr_data[147]` |
-| worst hold, sign-off | +1.4 ps (func, fast) | +5.0 ps func (fast), +1.7 ps shift (slow) |
-| wire length, final | 600,759 um | 571,616 um |
-| power, typical corner / IR drop | 88.9 mW / 2.47% | 86.6 mW / 2.44% |
-| idle power | 9.08 against 92.20 mW (9.8%) | 9.12 against 88.50 mW (10.3%) |
-| core_clk / cfg_clk / tile_clk insertion, final, slow | 285.7-330.7 / 290.7-317.6 / 287.8-307.5 ps | 289.3-342.2 / 300.8-320.4 / 280.2-303.5 ps |
-| SLVT share | 6.55% | 6.15% |
-| pins against release 1.1's abstract | | 1,368 of 1,544 differ (`make lef-compare`); fixed at c5321b8, not yet rebuilt |
+| cells at synthesis / placed | 60,918 / 70,406 | 61,947 / 70,189, 867 spares among them |
+| worst setup, placed (7_repair, slow) | +36.3 ps (`spad_wr_data[17]`, from `read_ptr`) | +56.1 ps |
+| worst setup / hold after detailed routing, before the ECO rounds | -26.3 ps on 77 endpoints / -16.6 ps | -23.2 ps on 17 endpoints / -9.7 ps |
+| router markers after detailed routing | 0 | 0 |
+| core_clk insertion, routed, before the ECO | 276.7 to 329.2 ps | 289.1 to 340.7 ps (skew 51.6) |
+| cfg_clk insertion, routed, before the ECO | 280.9 to 311.7 ps | 306.9 to 319.5 ps |
+| tile_clk insertion, routed, before the ECO | | 292.4 to 318.0 ps, the FIFO macros' write clocks included |
+| clock sinks padded by the ECO rounds | 692 in the first round (880 over two) | 0 |
+| worst func setup, sign-off (slow) | +4.7 ps, `u_aligner.out_data[413]` | +3.5 ps, `tile_desc_data[127]` to the descriptor FIFO RAM (input budget); no aligner path among the worst |
+| worst hold, sign-off | +1.4 ps (func, fast) | +5.0 ps func (fast), +0.1 ps shift (fast) |
+| wire length, final | 600,759 um | 580,161 um |
+| power, typical corner / IR drop | 88.9 mW / 2.47% | 87.2 mW / 2.48% |
+| idle power | 9.08 against 92.20 mW (9.8%) | 9.13 against 89.50 mW (10.2%) |
+| core_clk / cfg_clk / tile_clk insertion, final, slow | 285.7-330.7 / 290.7-317.6 / 287.8-307.5 ps | 292.4-341.6 / 306.8-319.4 / 292.4-318.1 ps |
+| SLVT share | 6.55% | 6.28% |
+| pins against release 1.1's abstract | | equal (`make lef-compare`) |
 
-`make lef-compare REFERENCE_LEF=...` compares the hand-off abstract's
-outline and every pin's direction, layers and shapes with release 1.1's
-abstract, built at 8361d03 by run route_r7's `make handoff`. On route_r10's
-abstract it failed on 1,368 pins. Since c5321b8 the floorplan makes every
+Run route_r10 (record `runs/route_r10.rst`) built the same changes with the
+pins that `place_pins` gave 2.0's netlist, and 1,368 of its 1,544 signal
+pins differed from release 1.1's. Since c5321b8 the floorplan makes every
 signal pin from `flow/pins.csv`, which `scripts/pin_table.py` wrote from
-that abstract, and `make check-floorplan` compares each pin with it. The
-outline and the power grid are unchanged from release 1.1.
+release 1.1's abstract (built at 8361d03 by run route_r7's `make handoff`),
+and `make check-floorplan` compares each pin with it. `make lef-compare
+REFERENCE_LEF=...` compares a hand-off abstract's outline and every pin's
+direction, layers and shapes with that abstract, and route_r12's passed.
+The outline and the power grid are unchanged from release 1.1.
 
 ## Release 1.0
 
@@ -313,7 +331,8 @@ endpoint (7_repair of route_r8 and route_r9, byte for byte equal), inside the
 a report, a review or a failing test. Release 1.0's RTL was frozen at
 2210050.
 
-The floorplan, pin script and power grid are release 1.0's. The frozen
+The floorplan and power grid are release 1.0's, and every signal pin stands
+where releases 1.0 and 1.1 have it (`flow/pins.csv`). The frozen
 floorplan, sized from the synthesized standard-cell area and the nine macros
 at a 1.6:1 core and 52% starting utilization, gives this outline:
 
@@ -351,7 +370,7 @@ core gives a starting utilization of 51.9%. The die area is the value for
 | `make clock-report`, `make clock-report-fails` | per-region insertion and skew at both corners on the final database with its parasitics, and the same under a tightened ceiling |
 | `make idle-power`, `make idle-power-fails` | idle against full-load cell power of the final netlist at the typical corner, and the same on a bad input |
 | `make pads` | writes the parent pad feed points for the drop analysis (`signoff/huron_bge.pads.toml`) from the power grid |
-| `make signoff` | from a clean checkout: every stage to the GDS, `signoff run` in both modes at every corner and the own checks on its final database (`make -k own-checks` runs each past a failing one); in route_r10 3 h 41 min to the GDS and about 4 h 30 min in all on 12 cores, outside CI |
+| `make signoff` | from a clean checkout: every stage to the GDS, `signoff run` in both modes at every corner and the own checks on its final database (`make -k own-checks` runs each past a failing one); in route_r12 2 h 37 min to the GDS and 3 h 15 min in all on 12 cores (route_r10, with three route sessions stopped on pins without access, 3 h 41 min to the GDS), outside CI |
 | `make lef-compare REFERENCE_LEF=...`, `make lef-compare-fails` | the hand-off abstract's outline and pins against a released abstract, and the same against a copy with one pin moved |
 | `make ci` | function, pytest, xcheck, the `BUSY` proof, placement, the select copy count, the spare check, the floorplan checks and early sign-off, each with its failing case; the function checks and the flow run side by side (12 threads); `.ci/run` calls it |
 
