@@ -20,7 +20,6 @@ free_scan_enable
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
-read_budgets
 
 set cleared {}
 if {[file exists $pin_access_list]} {
@@ -93,6 +92,12 @@ if {$markers > $route_markers} {
   foreach corner {slow fast} {
     read_spef -corner $corner $results/$eco_out.spef
   }
+
+  # The budgets' reference registers are chosen while the SDC is read, so it
+  # is read once the extraction is in, as sign-off reads it. Read on
+  # estimates, a register 26 ps late was chosen and the report was 19.5 ps
+  # pessimistic in route_r12.
+  read_budgets
   set summary [slack_summary "after ECO"]
 }
 set out [open $route_result w]

@@ -113,7 +113,8 @@ arrives 26.0 ps later than the mean with the extraction (372.4 against
 346.4 ps on ``flit_req_ready`` to ``u_req_port.flit_req_tag[7]``). The
 round reads the extraction first, as sign-off does, and its figures are
 within a few ps of sign-off's. Only the session's report is affected. The
-round's decisions come from its own reading.
+round's decisions come from its own reading. After this run the session
+reads the constraints after the extraction (trial t2, runs table).
 
 Sign-off
 --------

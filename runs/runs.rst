@@ -300,6 +300,19 @@ figure that rests on them is an estimate.
      - 0
      - 61,947 at synthesis, 70,189 placed
      -
+   * - t2 (ECO trial)
+     - after e635100, third ECO round on a copy of route_r12's 9_eco2.odb
+     - 4
+     - the route session reads the constraints after its extraction: its
+       report reads +3.5 (route_r12's session -16.0); database byte for byte
+       route_r12's 9_eco3.odb
+     - +3.5 after the round
+     - 0
+     - +5.0 (func, fast)
+     - 0
+     - 0 router markers
+     - 0 cells added
+     -
 
 Standard-cell area is the synthesized area less the 7,354 um2 that synthesis
 counts for the nine macros.

@@ -145,14 +145,6 @@ them). No `make signoff` has run from an empty `build/` at 7b6cdc9 itself.
   `axil_wdata[15]` to `u_csr.core_req_wdata[15]`), met but with no margin.
   The hand-off netlist read-back gives +3.5 ps for the same mode and
   corner, and the difference was not examined.
-* Each ECO route session times its own result after reading the
-  constraints ahead of the extraction. The SDC picks the reference register
-  of the input and output budgets while it is read, so the session picks it
-  on estimates, and its report read -16.0 ps where the next round, which
-  reads the extraction first as sign-off does, read +2.8 and +3.5 ps on the
-  same databases (route_r12). The rounds' decisions rest on their own
-  reading, so only the session's report is wrong. Reading the constraints
-  after the extraction would correct it, and has not been done.
 * The ECO rounds' detailed route stops on pins without access point
   (DRT-1231) on two scan-enable pins, `u_spad_port.entry_data[1][350]/SE`
   and `u_aligner.beat0_data[0][503]/SE`, in route_r9 and route_r10. Each stop
@@ -185,7 +177,14 @@ any ECO round), and route_r9's ECO round that did not converge (each route
 attempt now runs in a session of its own, and route_r10's and route_r12's
 rounds routed to 0 markers), and route_r10's pins in 2.0's own order (the
 floorplan makes every pin from release 1.1's abstract, and route_r12's
-abstract equals it). The functional ECO's
+abstract equals it). After release 2.0, the ECO route session's own timing
+report, which read the constraints ahead of the extraction and so took the
+budgets' reference register on estimates (-16.0 ps where the next round and
+sign-off read +3.5 ps in route_r12), reads them after it: in trial t2, the
+third round on a copy of route_r12's `9_eco2.odb`, the session reads
++3.5 ps, and its database is byte for byte route_r12's `9_eco3.odb`.
+Release 2.0's commit keeps the earlier order, which changes only that
+report. The functional ECO's
 own timing view was release 1.1's and does not apply to 2.0.
 
 ## Release 2.0
