@@ -86,8 +86,8 @@ to see 280 to 350 ps of insertion at the slow corner, and ``tile_clk`` sinks
 under 350 ps, with under 80 ps of skew in each domain. Port delays are counted
 from the mean clock arrival at the port registers, so the parent's timing of the
 flit, scratchpad and tile interfaces holds when the neighbors are built to the
-same window. The layout of run ``route_r4`` meets the window in every region
-(see below).
+same window. The layout of run ``route_r12`` (release 2.0) meets the window
+in every region (see below).
 
 Clock report
 ------------
@@ -111,21 +111,23 @@ is the point that the port budgets count from. Each report has four parts:
 The window and the tile ceiling are judged at the slow corner, and the skew of
 each whole domain at both corners. The command fails on any miss. The
 port-register offsets are only reported, because sign-off's ``clocks`` check
-judges them. These lines come from run ``route_r4`` at the slow corner:
+judges them. These lines come from run ``route_r12`` at the slow corner:
 
 ::
 
    clock     region    sinks macros      min     mean      max     skew
-   core_clk  req        1076      2    286.4    299.7    316.9     30.5
-   core_clk  all       10307      9    286.4    306.7    330.2     43.8
-   cfg_clk   all         111      0    289.4    299.8    316.2     26.8
-   tile_clk  all          59      0    287.5    298.6    307.0     19.5
+   core_clk  req        1096      2    294.8    310.1    324.6     29.9
+   core_clk  land       1699      4    302.3    324.3    341.6     39.4
+   core_clk  spad       5680      0    292.4    315.3    333.5     41.2
+   core_clk  all       10458     12    292.4    316.0    341.6     49.3
+   cfg_clk   all         111      0    306.8    314.5    319.4     12.6
+   tile_clk  all          65      2    292.4    305.4    318.1     25.6
 
-Here the earliest ``core_clk`` sink, in the ``req`` region, is 6.4 ps over the
-floor and the latest 19.8 ps under the ceiling. The routed tree was brought
-there by the ECO's clock floor, which pads every sink under 285 ps on the
-routed extraction; the parent can read the same margins from the delivered
-reports.
+Here the earliest ``core_clk`` sink, in the ``spad`` region, is 12.4 ps over
+the floor and the latest, in the ``land`` region, 8.4 ps under the ceiling.
+The tree stage built the tree to this window by itself, and the ECO rounds'
+clock floor padded no sink. The parent can read the same margins from the
+delivered reports.
 
 
 Resets
@@ -248,7 +250,7 @@ It holds 192 feed points under 12 VDD pads and 216 under 15 VSS pads. The VSS
 pads at x = 218.08 um overhang the east edge and cover one strap each.
 
 The analysis draws the block's power on the bench workload at the typical
-corner, 88.9 mW in run ``route_r4`` (sign-off's power check), of which 57.5 mW
+corner, 87.2 mW in run ``route_r12`` (sign-off's power check), of which 57.5 mW
 are the macros, their Liberty power plus the specification's 4 mW for each
 64x256 and 2 mW for each register file. At 0.7 V that is about 127 mA on each
 rail, or about 11 mA a VDD pad and 8.5 mA a VSS pad on average. The macro power
@@ -257,8 +259,8 @@ rests on typical-only views, so the current is an estimate.
 The specification's limit of 3% static drop per rail is the block's share,
 from its M9 straps to its cells. The parent's drop up to the pads adds to it and
 must be budgeted by the parent. If the parent's pads are placed differently, the
-block's drop must be run again with the real positions. In run ``route_r4`` the
-drop with these pads was 2.47% on VDD (17.3 mV, at the descriptor FIFO's
+block's drop must be run again with the real positions. In run ``route_r12`` the
+drop with these pads was 2.48% on VDD (17.3 mV, at the descriptor FIFO's
 ``u_ram_lo`` macro in the north-west) and 1.54% on VSS (10.8 mV, at
 ``u_ram_hi``), inside the limit.
 
@@ -419,7 +421,8 @@ Notes on the views:
   reference register of every budget and needs no other file. Its reference
   registers are those nearest the mean at the slow corner.
 
-We built the views from the route_r4 final database, and every view read back.
+We built the views from the route_r4 final database (release 1.0), and every
+view read back.
 The slack is that of the written SDC on the netlist and SPEF, in the read-back
 session of each mode and corner; the insertion is the model's earliest and
 latest clock tree path on the clock port, with the 5% derates.
@@ -453,6 +456,13 @@ The shift models hold the gates' SE pins at 0 (see above), so their read-back
 times the registers behind the gates; sign-off's shift hold on the same
 database was 5.0 ps.
 
+Release 2.0's views, built from run ``route_r12``'s final database, read back
+with these worst setup and hold slacks: ``func`` slow +3.51 and +7.14 ps,
+``func`` fast +137.44 and +5.02 ps, ``shift`` slow +3,281.10 and +11.78 ps,
+``shift`` fast +3,472.14 and +3.54 ps. Their model insertions were not
+tabulated. Sign-off's shift hold on that database was +0.1 ps at the fast
+corner.
+
 
 Clock report in the hand-off
 ----------------------------
@@ -466,8 +476,9 @@ with misses is still delivered, since a layout can be handed off before
 sign-off, but a report without its verdict line fails ``make handoff``.
 
 In the views from route_r4 the port registers lay from -20.0 ps to +19.6 ps of
-the ``core_clk`` mean of 306.7 ps at the slow corner, and both reports end
-with ``clock report: all targets met``.
+the ``core_clk`` mean of 306.7 ps at the slow corner. In those from
+route_r12 they lay from -23.2 ps to +25.4 ps of the ``core_clk`` mean of
+316.0 ps. Both runs' reports end with ``clock report: all targets met``.
 
 
 Test mode and scan
@@ -487,17 +498,20 @@ are stitched by location after placement. Each chain takes a vertical strip of
 equal flop count, from west to east, and runs up the west half of its strip and
 down the east half, so both of its ends lie near the scan pins. The two chains
 that start with the ``tile_clk`` or ``cfg_clk`` flops on the north edge run
-down their strip in one pass. In run ``route_r4``:
+down their strip in one pass. In run ``route_r12`` (release 2.0):
 
-* 10,400 flops are on the chains, 650 to a chain.
-* Chain 7 starts with the 30 ``tile_clk`` flops and chain 11 with the 106
+* 10,450 flops are on the chains, 654 on chains 0 and 1 and 653 on the
+  others.
+* Chain 7 starts with the 30 ``tile_clk`` flops and chain 10 with the 106
   ``cfg_clk`` flops, each group followed by a lockup latch ahead of the
   ``core_clk`` flops.
-* The SRAM macros, the 56 synchronizer stages (plain flops) and the 10 flops
-  with an asynchronous clear are not on the chains.
+* The SRAM macros, the 56 synchronizer stages (plain flops), the 10 flops
+  with an asynchronous clear and the 102 spare flops are not on the chains.
 * Each scan flop passes its inverted output to the next, so a chain of odd
-  length inverts the data and one of even length does not; every chain of
-  route_r4 has 650 flops and passes its data unchanged.
+  length inverts the data and one of even length does not. In release 2.0
+  chains 0 and 1 pass their data unchanged and chains 2 to 15 invert it.
+  Every chain of release 1.0 and 1.1 had 650 flops and passed its data
+  unchanged.
 
 Shift procedure
 ---------------
@@ -509,12 +523,12 @@ Shift procedure
    from the mean arrival of ``scan_clk`` at the flops, and the same on the
    functional data ports and the resets.
 #. A bit driven on ``scan_in[k]`` appears on ``scan_out[k]`` after as many
-   ``scan_clk`` cycles as chain k has flops, so 650 cycles load or unload every
-   chain.
+   ``scan_clk`` cycles as chain k has flops, so 654 cycles load or unload every
+   chain (650 in releases 1.0 and 1.1).
 
 ``make scan-sim`` simulates this on the final netlist. It pushes a
 pseudo-random pattern of twice the longest chain through every chain from a
-random start state. In run ``route_r4`` all 16 chains passed, 1,300 bits each.
+random start state. In run ``route_r12`` all 16 chains passed, 1,308 bits each.
 
 
 Spare cells
@@ -633,8 +647,8 @@ corners:
 The kit's extraction rules hold one process corner, so all three corners use
 the same extracted parasitics.
 
-Run ``route_r4`` is signed off in both modes at all three corners (SIGNOFF
-PASS, figures in ``runs/signoff.csv``).
+Release 2.0 (run ``route_r12``) is signed off in both modes at all three
+corners (SIGNOFF PASS, figures in ``runs/signoff.csv``).
 
 
 Estimates
