@@ -9,7 +9,7 @@ at 10:43 UTC. Nothing in the clone was changed or built by hand. The flow
 files of 853d9d1 are those of c5321b8, the first commit whose floorplan
 makes every signal pin from ``flow/pins.csv``. Run route_r11 started the
 same flow at c5321b8 and was stopped during its detailed route; its
-databases up to ``8_cts.odb`` are byte for byte this run's.
+databases up to ``9_global_route.odb`` are byte for byte this run's.
 
 ``make signoff`` ended with exit status 2 for ``record`` alone, and every
 own check passed. ``record`` failed since the ``huron_bge`` rows of
