@@ -105,15 +105,18 @@ metal-gds-diff: $(METAL_RESULTS)/10_final.gds
 	cat $(METAL_BUILD)/reports/gds_layers.txt
 
 # SIGN-OFF OF RELEASE 2.1
+# Sign-off reads the patched design and bench under build/metal/src and the
+# patched synthesis as its equivalence reference, so both are built first.
 METAL_SIGNOFF_OUT ?= $(METAL_ROOT)/build/signoff/metal_full
+METAL_SIGNOFF_INPUTS := $(METAL_RESULTS)/10_final.gds $(METAL_SRC)/patched $(METAL_BUILD)/synth.done
 
-metal-signoff: $(METAL_RESULTS)/10_final.gds
+metal-signoff: $(METAL_SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory metal-signoff-run; status=$$?; \
 	$(MAKE) --no-print-directory -k metal-own-checks || status=1; \
 	$(MAKE) --no-print-directory metal-gds-diff || status=1; \
 	exit $$status
 
-metal-signoff-run: $(METAL_RESULTS)/10_final.gds
+metal-signoff-run: $(METAL_SIGNOFF_INPUTS)
 	@mkdir -p $(METAL_BUILD)/logs
 	signoff run $(METAL_CONFIG) -j 8 --out $(METAL_SIGNOFF_OUT) 2>&1 | tee $(METAL_BUILD)/logs/signoff.log; \
 	tail -n 1 $(METAL_BUILD)/logs/signoff.log | grep -Eq 'SIGNOFF (PASS|OPEN)'
