@@ -139,9 +139,11 @@ box, which sign-off's ``routing`` check does not count. The passes of
 metal_r3 were run by hand with the stage's scripts. ``make metal-route``
 then ran its own loop from the start on copies of the same databases
 (``build/metal_loop``, 3 threads): 16, 4 and 0 markers in its three passes,
-so the stage as committed ends clean, with a routing that differs from
-metal_r3's in the spots of its second pass. That database was not signed
-off. In sign-off,
+so the stage as committed ends clean. Its obstruction list has one M2 spot
+more than metal_r3's second pass, and this record first said that its
+routing differs from metal_r3's without comparing them. Run metal_r4 made
+the same loop from a clean checkout, and its routed and final databases
+are byte for byte metal_r3's. In sign-off,
 ``routing`` passed::
 
   PASS  routing      5 of 5 items passed, 727 s
@@ -230,4 +232,6 @@ Still open
 * ``equiv`` stays open on the ``tool:`` row, so sign-off of
   ``huron_bge_metal`` can reach SIGNOFF OPEN, not PASS.
 * One ``make signoff`` from a clean checkout that builds and signs off both
-  releases and passes ``record`` with the rows written here.
+  releases and passes ``record`` with the rows written here (run metal_r4
+  made it at cad3cb9, whose ``metal-signoff`` lacked the patched sources
+  and synthesis; see its record).

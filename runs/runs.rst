@@ -351,6 +351,21 @@ figure that rests on them is an estimate.
      - 0
      - 0 cells added
      -
+   * - metal_r4
+     - cad3cb9 (release 2.0), patched copy (release 2.1); make signoff in a
+       clean clone, then make metal-signoff at a904cd9
+     - 4
+     - release 2.0 byte for byte route_r12's, SIGNOFF PASS with record;
+       release 2.1 byte for byte metal_r3's, SIGNOFF OPEN (28 passed,
+       record among them; open: equiv) once metal-signoff built its
+       sources; own checks passed on both
+     - +3.5 and +3.2 signed off
+     - 0
+     - +1.4 (shift, fast)
+     - 0
+     - 0
+     - 0 cells added
+     -
 
 Standard-cell area is the synthesized area less the 7,354 um2 that synthesis
 counts for the nine macros.

@@ -28,7 +28,7 @@ built but not signed off (section Release 2.1).
 | 1.0 | 5d672bb | the first implementation | `make signoff` at 5d672bb (run route_r5) |
 | 1.1 | 8361d03 | a functional ECO on 1.0's layout: `STATUS.BUSY` counts what a core reset would lose, `ID` 0x42470002 | `make signoff` at 8361d03 builds 1.0 and then the ECO on its database (run route_r7) |
 | 2.0 | 7b6cdc9 | a new implementation with 1.1's behaviour, `ID` 0x42470003, spare cells | `make signoff` at 7b6cdc9 (run route_r12: the layout by `make signoff` at 853d9d1, whose flow files are 7b6cdc9's, and `signoff run` at 7b6cdc9 with 2.0's rows) |
-| 2.1 | not released | a metal-only change on 2.0's layout: `ERROR.EVENT_LOST`, `ID` 0x42470004 | `make signoff` builds 2.0 and then the change on its final database (runs metal_r1 and metal_r2 on route_r12's database, not signed off) |
+| 2.1 | not released | a metal-only change on 2.0's layout: `ERROR.EVENT_LOST`, `ID` 0x42470004 | `make signoff` builds 2.0 and then the change on its final database (run metal_r4: `make signoff` at cad3cb9 in a clean clone and `make metal-signoff` at a904cd9 in the same clone; not signed off, `equiv` open on a `tool:` row) |
 
 ## Targets and results
 
@@ -245,39 +245,49 @@ found 24 corner-spacing and end-of-line misses against held wires in
 metal_r1 and 16 in metal_r2. `make metal-route` now checks the spliced
 result with the router's own rules, turns each marker on a changed net into
 an obstruction for the next pass (three passes at most), and fails on any
-marker left. metal_r3 reached 0 in passes run by hand, and the stage's own
-loop, run afterwards on copies of the same databases, went from 16 to 4 to
-0 markers.
+marker left. metal_r3 reached 0 in passes run by hand. The stage's own
+loop went from 16 to 4 to 0 markers, and in run metal_r4 its routed and
+final databases are byte for byte metal_r3's.
 
-Release 2.1 is not signed off. Runs metal_r1 to metal_r3 built it on
-route_r12's final database, which `make signoff` rebuilds, and the one
-`make signoff` from a clean checkout that builds both releases has not run
-yet (record `runs/metal_r3.rst`). On metal_r3's database sign-off passed
-28 checks and failed only `record`. `signoff run --record` then wrote the
-`huron_bge_metal` rows of `runs/signoff.csv` and gave SIGNOFF OPEN (28
-passed, `equiv` open on a `tool:` row).
+Release 2.1 is not signed off: sign-off of `huron_bge_metal` reaches
+SIGNOFF OPEN, with `equiv` open on a `tool:` row, and only SIGNOFF PASS is
+signed off. Run metal_r4 (record `runs/metal_r4.rst`) was one `make
+signoff` in a clean clone of cad3cb9 with an empty `build/`. It rebuilt
+release 2.0 byte for byte against route_r12 (every database to
+`10_final.odb`; the GDS differs in its time stamps only), gave **SIGNOFF
+PASS** for `huron_bge` with `record` passing on release 2.0's rows, and the
+own checks passed. It then built release 2.1 in 15 min, byte for byte
+metal_r3's database, but its sign-off failed 13 checks on missing files:
+`metal-signoff` did not build the patched sources and synthesis that
+sign-off reads. a904cd9 makes them its prerequisites. `make metal-signoff`
+at a904cd9 in the same clone built them and gave SIGNOFF OPEN (28 passed,
+`record` among them on the rows from metal_r3; open: `equiv`), and the own
+checks passed on release 2.1's database.
 
-| Figure | route_r12, release 2.0 | metal_r3, release 2.1 |
+| Figure | route_r12, release 2.0 | metal_r4 (metal_r3's database), release 2.1 |
 |---|---|---|
 | spares used / nets rerouted | | 22 spares in clusters 9 to 12 / 48 (goal at most 150) |
 | cells added, removed, resized, moved | | 0, 0, 0, 0 (sign-off `frozen` passes, M5 to M9 and V4 to V9 unchanged) |
-| masks that change | | M1 (via pads), V1, M2, V2, M3, V3, M4 (per-layer GDS XOR, metal_r1) |
+| masks that change | | M1 (via pads), V1, M2, V2, M3, V3, M4 (per-layer GDS XOR, `make metal-gds-diff` in metal_r4) |
 | func setup / hold, worst corner | +3.5 / +5.0 ps | +3.2 / +5.0 ps |
 | shift hold, fast | +0.1 ps | +1.4 ps |
 | core_clk / cfg_clk / tile_clk insertion, slow | 292.4-341.6 / 306.8-319.4 / 292.4-318.1 ps | 292.4-341.6 / 307.8-320.4 / 292.4-318.4 ps |
 | power / IR drop / idle power / SLVT | 87.2 mW / 2.48% / 10.2% / 6.28% | 87.3 mW / 2.48% / 10.2% / 6.28% |
 | bench / gatesim / coverage / mutants | 18 of 18 / 24 of 24 / 99.0, 98.2% / 29 of 30, 20 of 20 | 18 of 18 / 24 of 24 / 99.0, 98.2% / 29 of 30, 20 of 20 |
 | router markers / DRC in sign-off | 0 / 0 | 0 / 0 |
-| sign-off | SIGNOFF PASS | 28 passed; failed: record (no rows yet, written afterwards); open: equiv |
-| abstract against release 2.0's | | equal (`make lef-compare`) |
+| sign-off | SIGNOFF PASS (route_r12; metal_r4 too, `record` passing) | SIGNOFF OPEN: 28 passed, `record` among them; open: `equiv` (`tool:` row) |
+| abstract against release 2.0's | | equal (`make lef-compare` on metal_r3's database) |
 
 What stands between release 2.1 and its sign-off:
 
 * `equiv` leaves four next states of `u_spad_port.entry_ecc`, which the ECO
-  does not touch, undecided (`signoff/pending`, a `tool:` row). `make
-  metal-cone-equiv` proves them by BDD.
-* One `make signoff` from a clean checkout that builds and signs off both
-  releases has not run.
+  does not touch, undecided (`signoff/pending`, a `tool:` row). The check's
+  last ABC script (`&fraig -x`, `&sat -a` at 50,000 conflicts) stops short
+  of them, and ABC's `dprove` proves the same miter, the check's own
+  `abc.aig`, in about 3 s. `make metal-cone-equiv` proves the four by BDD
+  and stands in for the item.
+* `make signoff` has not run in one piece at a904cd9 or later: in metal_r4
+  release 2.1's sign-off needed `make metal-signoff` after the fix.
 
 ## Release 2.0
 
@@ -461,14 +471,14 @@ core gives a starting utilization of 51.9%. The die area is the value for
 | `make clock-report`, `make clock-report-fails` | per-region insertion and skew at both corners on the final database with its parasitics, and the same under a tightened ceiling |
 | `make idle-power`, `make idle-power-fails` | idle against full-load cell power of the final netlist at the typical corner, and the same on a bad input |
 | `make pads` | writes the parent pad feed points for the drop analysis (`signoff/huron_bge.pads.toml`) from the power grid |
-| `make signoff` | from a clean checkout: every stage to the GDS, `signoff run` in both modes at every corner and the own checks on its final database (`make -k own-checks` runs each past a failing one); in route_r12 2 h 37 min to the GDS and 3 h 15 min in all on 12 cores (route_r10, with three route sessions stopped on pins without access, 3 h 41 min to the GDS), outside CI |
+| `make signoff` | from a clean checkout: every stage to the GDS, `signoff run` in both modes at every corner and the own checks on its final database (`make -k own-checks` runs each past a failing one); in route_r12 2 h 37 min to the GDS and 3 h 15 min in all on 12 cores, in metal_r4 2 h 16 min to release 2.0's GDS, 2 h 50 min to its own checks' end and 15 min more to release 2.1's GDS (route_r10, with three route sessions stopped on pins without access, 3 h 41 min to the GDS), outside CI |
 | `make metal-source`, `make metal-synth`, `make metal-function` | release 2.1's patched copy, its synthesis, and its lock, design and bench checks |
 | `make metal-event-lost-release` | the patched bench's `test=event_lost` on release 2.0's RTL, which must fail |
 | `make metal-layout` | release 2.1 on release 2.0's final database: spare wiring (`eco/metal.tcl`), `make metal-route` (changed nets on M2 to M4 with every other net held, and the router's rule check of the result), finish, `make held-layers` |
 | `make held-layers`, `make held-layers-fails` | cells, rerouted nets and every shape from M5 up against release 2.0's database, and the same with one M5 wire moved |
 | `make metal-cone-equiv`, `make metal-cone-equiv-fails` | BDD proof of the ECC next states that sign-off leaves undecided, and the same with a register paired with its neighbour |
 | `make metal-gds-diff` | per-layer XOR of release 2.0's and 2.1's GDS |
-| `make metal-signoff` | `signoff run signoff/huron_bge_metal.toml` and the own checks on release 2.1's database; `make signoff` runs it after release 2.0's |
+| `make metal-signoff` | the patched sources and synthesis, `signoff run signoff/huron_bge_metal.toml` and the own checks on release 2.1's database; `make signoff` runs it after release 2.0's |
 | `make spare-check SPARE_USED_TABLE=doc/spares.csv`, `make spare-check-used-fails` | the spare check with the used spares against the table, and the same with a wrong net for one of them |
 | `make xcheck XCHECK_NETLIST=...` | the four-state check on a gate-level netlist, with cell models made by Yosys from the Liberty |
 | `make lef-compare REFERENCE_LEF=...`, `make lef-compare-fails` | the hand-off abstract's outline and pins against a released abstract, and the same against a copy with one pin moved |
