@@ -593,8 +593,9 @@ ECO with the spares
 
 Release 2.1 (``ERROR.EVENT_LOST``, ``ID`` 0x42470004) is the first change
 built from the spares, in the metal layers of release 2.0's final database.
-This is what it did and found (runs metal_r1 to metal_r3, on route_r12's
-database):
+This is what it did and found (runs metal_r1 to metal_r3 on route_r12's
+database, and metal_r4, which rebuilt release 2.0 from a clean checkout
+and release 2.1 on it, with the same databases):
 
 #. The patched RTL is synthesized as release 2.0's is, and its netlist is
    the reference of the register proof. Each signal that the change needs was
@@ -618,8 +619,11 @@ database):
    spacing only, so the spliced result is checked again with every net
    regular by the router's own rules over the changed nets' box. Each
    marker on a changed net becomes an obstruction for the next pass, and
-   run metal_r3 reached 0 markers in its third pass (the first pass alone
-   left 16 corner-spacing misses, as sign-off found in metal_r2).
+   the stage reaches 0 markers in its third pass (16, 4 and 0 in metal_r4,
+   whose database is byte for byte metal_r3's; the first pass alone leaves
+   the 16 corner-spacing misses that sign-off found in metal_r2). The
+   metal stages take 15 min from release 2.0's final database to release
+   2.1's GDS, three route passes of about 3.5 min each among them.
 #. A changed net is routed again in full, so a net that release 2.0 routes on
    M5 or above cannot be tapped without changing a held layer. Four of the
    first choices did (the inverted ``START`` and ``RUN`` states,
@@ -644,6 +648,11 @@ database):
    ``make spare-check SPARE_USED_TABLE=doc/spares.csv`` checks the used
    spares against it and the free ones as before. The spread is still
    judged over every spare, used ones included.
+#. Sign-off of release 2.1 reads the patched design, bench and synthesis
+   under ``build/metal``, so ``make metal-signoff`` builds them first. In
+   metal_r4's ``make signoff`` at cad3cb9 it did not, and 13 checks failed
+   on missing files; earlier runs had built them beforehand with ``make
+   metal-source metal-synth``.
 
 Every spare that the ECO leaves unused keeps its tied inputs and open
 output. A spare flop is already a sink of its clock's tree, and a flop

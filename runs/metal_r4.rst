@@ -132,7 +132,9 @@ a904cd9 makes the patched sources and synthesis prerequisites of
 a904cd9, which changes only ``eco/metal.mk`` and ``signoff/pending`` (the
 text of the ``equiv`` row), and ``make metal-signoff`` ran in it from
 21:38 UTC. Make found the layout up to date and ran sign-off and the own
-checks again on the same database.
+checks again on the same database. It ended at 22:19 UTC with exit status
+0: every own check passed again, each also failing on its bad input, and
+the per-layer XOR again found the same 7 of 47 layers.
 
 Sign-off there, with ``record`` on the ``huron_bge_metal`` rows that
 ``signoff run --record`` wrote from metal_r3's database::
@@ -150,7 +152,11 @@ setup +3.2 ps (slow), hold +1.4 ps (shift, fast), 87.31 mW, 580,868 um of
 wire, 61,860 cells in the patched synthesis; bench 18 of 18, gatesim 24 of
 24, mutants 29 of 30 and 20 of 20. ``equiv`` leaves the same four next
 states of ``u_spad_port.entry_ecc`` undecided, and it is open on its
-``tool:`` row.
+``tool:`` row. ``signoff run --record`` on the same database, in a
+second clone of a904cd9 with this run's ``build/`` linked in, gave SIGNOFF
+OPEN (27 passed; open: equiv; record not applicable while written) and
+wrote ``huron_bge_metal`` rows equal to the committed ones, so
+``runs/signoff.csv`` is unchanged.
 
 Still open
 ----------
