@@ -158,6 +158,10 @@ OPEN (27 passed; open: equiv; record not applicable while written) and
 wrote ``huron_bge_metal`` rows equal to the committed ones, so
 ``runs/signoff.csv`` is unchanged.
 
+In the project's checkout at 6ecf3da, with the locked limits beside it,
+``signoff run --only lock`` passes for both ``huron_bge`` and
+``huron_bge_metal``.
+
 Still open
 ----------
 
