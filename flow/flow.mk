@@ -139,7 +139,8 @@ spare-check-fails: $(SPARE_DB)
 
 # With a spare table, the check must also fail when a used spare drives
 # another net than the table gives. The copy of the table names a wrong net
-# for the release 2.1 flag register's output.
+# for the release 2.1 flag register's output. A second copy lists every XOR2
+# spare as used, and the spread must then fail with no free XOR2 left.
 SPARE_USED_TABLE_FAILS ?= $(FLOW_ROOT)/doc/spares.csv
 
 spare-check-used-fails: $(SPARE_DB)
@@ -151,6 +152,13 @@ spare-check-used-fails: $(SPARE_DB)
 		echo "spare check passed a table with a wrong net for a used spare"; exit 1; fi
 	grep '^FAIL' $(SPARE_OUT)/logs/wrong_spares.log
 	grep -q '^FAIL used: spare_11_dff drives' $(SPARE_OUT)/logs/wrong_spares.log
+	awk -F, -v OFS=, '$$2 ~ /^XOR2x1_/ && $$NF == "" { $$NF = "spent_" $$1 } { print }' $(SPARE_USED_TABLE_FAILS) \
+		> $(SPARE_OUT)/results/spent_spares.csv
+	if SPARE_DB=$(SPARE_DB) SPARE_USED_TABLE=$(SPARE_OUT)/results/spent_spares.csv $(SPARE_RUN) \
+			> $(SPARE_OUT)/logs/spent_spares.log 2>&1; then \
+		echo "spare check passed a table with every XOR2 spare used"; exit 1; fi
+	grep '^FAIL spread' $(SPARE_OUT)/logs/spent_spares.log
+	grep -q '^FAIL spread: no free spare XOR2x1_ASAP7_75t_R' $(SPARE_OUT)/logs/spent_spares.log
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

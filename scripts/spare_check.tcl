@@ -141,7 +141,6 @@ if {[catch {
   set problems {}
   set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
   set centres {}
-  set kind_points {}
   set cluster_points {}
   foreach cluster [lsort -integer [dict keys $spares]] {
     set xs {}
@@ -161,7 +160,6 @@ if {[catch {
       set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
       lappend xs $x
       lappend ys $y
-      dict lappend kind_points $kind [list $x $y]
       dict set cluster_points $cluster $kind [list $x $y]
     }
     set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
@@ -171,15 +169,47 @@ if {[catch {
   result placement $problems "every spare placed, none on a macro"
 
   # SPREAD
-  # Every row position, at 1 um steps, must lie within 20 um of a legalized
-  # spare of every kind. A position is measured against the spares of its
-  # nearest cluster first, and against all spares only where that bound
-  # exceeds the worst distance so far.
+  # Every row position, at 1 um steps, is measured against the nearest spare
+  # of each kind, and the worst distance of each kind is printed. Release
+  # 2.0's target holds every kind of a cluster (inv0 and inv1 apart) within
+  # 20 um of every row position. With a spare table, the used spares leave
+  # the measure and a kind is a cell type: the distances are those of the
+  # spares still free for the next change, and they are reported, not held,
+  # since a metal ECO spends the spares where its logic lies. A kind with no
+  # free spare fails. A position is measured against its nearest
+  # cluster's spare of a kind first, and against every spare of that kind only
+  # where that bound exceeds the kind's worst distance so far.
   set problems {}
-  set worst 0.0
-  set worst_point {}
-  set worst_kind ""
+  set kind_names {}
+  dict for {kind cell} $kinds {
+    set group [expr {[llength $used] ? $cell : $kind}]
+    if {$group ni $kind_names} {
+      lappend kind_names $group
+    }
+  }
+  set free_points [dict create]
+  set free_cluster_points [dict create]
+  dict for {cluster cells} $spares {
+    dict for {kind inst} $cells {
+      if {[$inst getName] in $used || ![dict exists $cluster_points $cluster $kind]} {
+        continue
+      }
+      set group [expr {[llength $used] ? [[$inst getMaster] getName] : $kind}]
+      set point [dict get $cluster_points $cluster $kind]
+      dict lappend free_points $group $point
+      dict set free_cluster_points $cluster $group \
+        [concat [expr {[dict exists $free_cluster_points $cluster $group] ? [dict get $free_cluster_points $cluster $group] : {}}] [list $point]]
+    }
+  }
+  foreach kind $kind_names {
+    set worst($kind) 0.0
+    set worst_at($kind) {}
+    if {![dict exists $free_points $kind]} {
+      lappend problems "no free spare $kind"
+    }
+  }
   set exact 0
+  set positions 0
   if {[llength $centres]} {
     set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
     set clusters [lsort -integer [dict keys $spares]]
@@ -193,6 +223,7 @@ if {[catch {
         }
       }
       for {set x [expr {[um [$box xMin]] + 0.5}]} {$x < [um [$box xMax]]} {set x [expr {$x + 1.0}]} {
+        incr positions
         set near 1e9
         set nearest ""
         foreach {cluster centre} $near_clusters {
@@ -203,57 +234,66 @@ if {[catch {
             set nearest $cluster
           }
         }
-        set bound 0.0
-        if {$nearest eq ""} {
-          set bound 1e9
-        } else {
-          set points [dict get $cluster_points $nearest]
-          foreach kind [dict keys $kinds] {
-            if {![dict exists $points $kind]} {
-              set bound 1e9
-              break
+        set points {}
+        if {$nearest ne "" && [dict exists $free_cluster_points $nearest]} {
+          set points [dict get $free_cluster_points $nearest]
+        }
+        foreach kind $kind_names {
+          if {[dict exists $points $kind]} {
+            set bound 1e9
+            foreach point [dict get $points $kind] {
+              lassign $point px py
+              set bound [expr {min($bound, hypot($px - $x, $py - $y))}]
             }
-            lassign [dict get $points $kind] px py
-            set bound [expr {max($bound, hypot($px - $x, $py - $y))}]
+            if {$bound <= $worst($kind)} {
+              continue
+            }
           }
-        }
-        if {$bound <= $worst} {
-          continue
-        }
-        incr exact
-        set far 0.0
-        set far_kind ""
-        foreach kind [dict keys $kinds] {
+          incr exact
           set best 1e9
-          if {[dict exists $kind_points $kind]} {
-            foreach point [dict get $kind_points $kind] {
+          if {[dict exists $free_points $kind]} {
+            foreach point [dict get $free_points $kind] {
               lassign $point px py
               if {abs($px - $x) < $best && abs($py - $y) < $best} {
                 set best [expr {min($best, hypot($px - $x, $py - $y))}]
               }
             }
           }
-          if {$best > $far} {
-            set far $best
-            set far_kind $kind
+          if {$best > $worst($kind)} {
+            set worst($kind) $best
+            set worst_at($kind) [list $x $y]
           }
         }
-        if {$far > $worst} {
-          set worst $far
-          set worst_point [list $x $y]
-          set worst_kind $far_kind
-        }
       }
-    }
-    if {$worst > $radius} {
-      lappend problems [format "row position %.1f %.1f is %.1f um from the nearest spare %s" {*}$worst_point $worst $worst_kind]
     }
   } else {
     lappend problems "no cluster to measure from"
   }
-  if {[llength $worst_point]} {
-    set summary [format "worst row position %.1f um from the nearest spare %s (at %.1f %.1f, %d positions measured against every spare)" \
-      $worst $worst_kind {*}$worst_point $exact]
+  set far 0.0
+  set far_kind ""
+  if {$positions} {
+    puts [format "worst distance from a row position to the nearest %s spare of each kind, um" \
+      [expr {[llength $used] ? "free" : "placed"}]]
+    foreach kind $kind_names {
+      if {![dict exists $free_points $kind]} {
+        puts [format "  %-24s no free spare" $kind]
+        continue
+      }
+      puts [format "  %-24s %5.1f at %.1f %.1f" $kind $worst($kind) {*}$worst_at($kind)]
+      if {$worst($kind) > $far} {
+        set far $worst($kind)
+        set far_kind $kind
+      }
+      if {![llength $used] && $worst($kind) > $radius} {
+        lappend problems [format "row position %.1f %.1f is %.1f um from the nearest spare %s" \
+          {*}$worst_at($kind) $worst($kind) $kind]
+      }
+    }
+    set summary [format "worst row position %.1f um from the nearest %sspare %s (%d positions, %d measured against every spare of a kind)" \
+      $far [expr {[llength $used] ? "free " : ""}] $far_kind $positions $exact]
+    if {[llength $used]} {
+      append summary [format "; with %d spares used, reported, not held to release 2.0's %.0f um" [llength $used] $radius]
+    }
   } else {
     set summary "no row position measured"
     if {![llength $problems]} {
