@@ -40,22 +40,34 @@ metal-function: $(METAL_SRC)/patched
 # EVENT_LOST RUN ON RELEASE 2.0
 # The patched bench's event_lost run must fail on release 2.0's own RTL. The
 # bench is built as sign-off builds it, with the clock gate cell's model from
-# the four-state check.
+# the four-state check. The check must itself fail when handed the patched
+# RTL, on which the run passes.
 METAL_RELEASE_RTL := $(addprefix $(METAL_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL_ROOT)/design.json"))["files"]))'))
-METAL_EVENT_LOST := $(METAL_BUILD)/event_lost_release
+METAL_EVENT_LOST_RTL ?= $(METAL_RELEASE_RTL)
+METAL_EVENT_LOST ?= $(METAL_BUILD)/event_lost_release
+
+.PHONY: metal-event-lost-release-fails
 
 metal-event-lost-release: $(METAL_SRC)/patched
 	rm -rf $(METAL_EVENT_LOST)
 	@mkdir -p $(METAL_EVENT_LOST)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 		-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -j 4 --Mdir $(METAL_EVENT_LOST)/obj --top-module huron_bge_tb -o bench \
-		-I$(METAL_SRC)/tb $(METAL_ROOT)/sim/*.sv $(METAL_ROOT)/tests/xcheck/ICGx2_ASAP7_75t_L.sv $(METAL_RELEASE_RTL) \
+		-I$(METAL_SRC)/tb $(METAL_ROOT)/sim/*.sv $(METAL_ROOT)/tests/xcheck/ICGx2_ASAP7_75t_L.sv $(METAL_EVENT_LOST_RTL) \
 		$(METAL_SRC)/tb/huron_bge_tb.sv > $(METAL_EVENT_LOST)/build.log 2>&1 || { tail -n 20 $(METAL_EVENT_LOST)/build.log; exit 1; }
 	if $(METAL_EVENT_LOST)/obj/bench +verilator+seed+1 +test=event_lost +period_ns=0.941176 > $(METAL_EVENT_LOST)/run.log 2>&1; \
 		then :; fi
 	@if ! grep -q 'BENCH FAIL' $(METAL_EVENT_LOST)/run.log || grep -q 'BENCH PASS' $(METAL_EVENT_LOST)/run.log; then \
 		tail -n 5 $(METAL_EVENT_LOST)/run.log; echo "event_lost run did not fail on release 2.0"; exit 1; fi
 	grep -m 1 'event_lost case' $(METAL_EVENT_LOST)/run.log
+
+metal-event-lost-release-fails: $(METAL_SRC)/patched
+	@mkdir -p $(METAL_BUILD)/logs
+	if $(MAKE) --no-print-directory metal-event-lost-release METAL_EVENT_LOST_RTL="$(METAL_RTL)" \
+			METAL_EVENT_LOST=$(METAL_BUILD)/event_lost_patched > $(METAL_BUILD)/logs/event_lost_patched.log 2>&1; then \
+		tail -n 5 $(METAL_BUILD)/logs/event_lost_patched.log; echo "event_lost check passed the patched RTL"; exit 1; fi
+	grep 'event_lost run did not fail' $(METAL_BUILD)/logs/event_lost_patched.log
+	grep -q 'BENCH PASS' $(METAL_BUILD)/event_lost_patched/run.log
 
 # LAYOUT
 # The start is release 2.0's final database. The spare wiring, the route of
@@ -98,11 +110,28 @@ $(METAL_RESULTS)/10_final.gds: $(METAL_RESULTS)/metal_routed.odb $(METAL_ROOT)/e
 
 # GDS LAYERS
 # The masks that release 2.1 cuts again: a per-layer XOR of the two GDS files.
+# Only M1 to M4 and V1 to V3 (drawing) may differ, and some layer must. The
+# check must fail on a copy of release 2.1's GDS with a 1 um square added on
+# M5, and name M5.
+METAL_GDS_LAYERS := 19/0,20/0,21/0,25/0,30/0,35/0,40/0
+METAL_GDS_DIFF = taskset -c $(METAL_CPUS) $(PYTHON_EXE) $(METAL_ROOT)/scripts/gds_layer_diff.py \
+	$(BACKEND_RESULTS)/10_final.gds $(1) $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --may-differ $(METAL_GDS_LAYERS)
+
+.PHONY: metal-gds-diff-fails
+
 metal-gds-diff: $(METAL_RESULTS)/10_final.gds
 	@mkdir -p $(METAL_BUILD)/reports
-	taskset -c $(METAL_CPUS) $(PYTHON_EXE) $(METAL_ROOT)/scripts/gds_layer_diff.py $(BACKEND_RESULTS)/10_final.gds $< \
-		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp > $(METAL_BUILD)/reports/gds_layers.txt
-	cat $(METAL_BUILD)/reports/gds_layers.txt
+	$(call METAL_GDS_DIFF,$<) > $(METAL_BUILD)/reports/gds_layers.txt; status=$$?; \
+	cat $(METAL_BUILD)/reports/gds_layers.txt; exit $$status
+
+metal-gds-diff-fails: $(METAL_RESULTS)/10_final.gds
+	@mkdir -p $(METAL_BUILD)/logs $(METAL_BUILD)/broken
+	$(PYTHON_EXE) $(METAL_ROOT)/scripts/gds_add_shape.py $< $(METAL_BUILD)/broken/m5_square.gds 50/0 100 60 101 61
+	if $(call METAL_GDS_DIFF,$(METAL_BUILD)/broken/m5_square.gds) > $(METAL_BUILD)/logs/gds_layers_fails.log 2>&1; then \
+		cat $(METAL_BUILD)/logs/gds_layers_fails.log; echo "layer comparison passed a square added on M5"; exit 1; fi
+	grep '^FAIL' $(METAL_BUILD)/logs/gds_layers_fails.log
+	grep -q '^FAIL gds layers: 50/0 M5 drawing differs' $(METAL_BUILD)/logs/gds_layers_fails.log
+	rm -f $(METAL_BUILD)/broken/m5_square.gds
 
 # SIGN-OFF OF RELEASE 2.1
 # Sign-off reads the patched design and bench under build/metal/src and the
@@ -113,13 +142,14 @@ METAL_SIGNOFF_INPUTS := $(METAL_RESULTS)/10_final.gds $(METAL_SRC)/patched $(MET
 metal-signoff: $(METAL_SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory metal-signoff-run; status=$$?; \
 	$(MAKE) --no-print-directory -k metal-own-checks || status=1; \
-	$(MAKE) --no-print-directory metal-gds-diff || status=1; \
+	$(MAKE) --no-print-directory -k metal-gds-diff metal-gds-diff-fails || status=1; \
 	exit $$status
 
 metal-signoff-run: $(METAL_SIGNOFF_INPUTS)
 	@mkdir -p $(METAL_BUILD)/logs
-	signoff run $(METAL_CONFIG) -j 8 --out $(METAL_SIGNOFF_OUT) 2>&1 | tee $(METAL_BUILD)/logs/signoff.log; \
-	tail -n 1 $(METAL_BUILD)/logs/signoff.log | grep -Eq 'SIGNOFF (PASS|OPEN)'
+	$(if $(METAL_SIGNOFF_LOG),cat $(METAL_SIGNOFF_LOG),signoff run $(METAL_CONFIG) -j 8 --out $(METAL_SIGNOFF_OUT)) 2>&1 \
+		| tee $(METAL_BUILD)/logs/signoff.log; \
+	$(call SIGNOFF_VERDICT,$(METAL_BUILD)/logs/signoff.log)
 
 # REGISTER PROOF OF THE ECC BITS
 # Sign-off's register proof leaves four next states of the scratchpad port's
@@ -143,7 +173,7 @@ metal-cone-equiv-fails: $(METAL_RESULTS)/10_final.gds $(METAL_BUILD)/synth.done
 
 # OWN CHECKS ON RELEASE 2.1'S DATABASE
 metal-own-checks: metal-own-scan metal-own-xcheck metal-own-clock metal-own-slvt metal-own-power metal-own-spares \
-	metal-own-cone metal-own-held metal-event-lost-release
+	metal-own-cone metal-own-held metal-event-lost-release metal-event-lost-release-fails
 
 metal-own-scan: $(METAL_RESULTS)/10_final.gds
 	$(MAKE) --no-print-directory SCAN_DB=$(METAL_FINAL_DB) SCAN_BUILD=$(METAL_BUILD)/scan scan-sim scan-sim-fails

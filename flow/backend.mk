@@ -148,9 +148,17 @@ signoff: $(BACKEND_RESULTS)/10_final.gds
 	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	exit $$status
 
+# A sign-off step passes only when its log's last line is SIGNOFF PASS or
+# SIGNOFF OPEN. FAIL, ERROR, a crash or a cut log fail it, and make signoff
+# then ends with a non-zero status after the remaining checks. SIGNOFF_LOG and
+# METAL_SIGNOFF_LOG hand a step a saved log in place of a run, to show this.
+SIGNOFF_VERDICT = tail -n 1 $(1) | grep -Eq '^SIGNOFF (PASS|OPEN) ' || { echo "sign-off verdict: $$(tail -n 1 $(1))"; exit 1; }
+
 signoff-run: $(BACKEND_RESULTS)/10_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_FULL_OUT) 2>&1 | tee $(BACKEND_LOGS)/signoff.log; \
-	tail -n 1 $(BACKEND_LOGS)/signoff.log | grep -Eq 'SIGNOFF (PASS|OPEN)'
+	@mkdir -p $(BACKEND_LOGS)
+	$(if $(SIGNOFF_LOG),cat $(SIGNOFF_LOG),signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_FULL_OUT)) 2>&1 \
+		| tee $(BACKEND_LOGS)/signoff.log; \
+	$(call SIGNOFF_VERDICT,$(BACKEND_LOGS)/signoff.log)
 
 # One target a check, so that make -k runs every check past a failing one.
 own-checks: own-scan own-xcheck own-clock own-slvt own-power own-spares
