@@ -59,6 +59,72 @@ parent it changes the following:
   region.
 
 
+Release 2.1
+===========
+
+Release 2.1 is a metal-only change made on the final layout of release 2.0
+(run ``metal_r5``, which rebuilt both releases in one piece). Its sign-off
+ends at SIGNOFF OPEN: every check passes but the register proof, which the
+sign-off command leaves undecided on four next states of the scratchpad
+port's ECC register that the change does not touch. A BDD proof of those
+four stands in for it. Release 2.0 is the last release with a full SIGNOFF
+PASS. For the parent release 2.1 changes the following:
+
+* ``ID`` reads 0x42470004, and ``ERROR`` bit 3, ``EVENT_LOST`` (RW1C, core
+  side), is set when a tile reset discards a completion event (Huron-BGE
+  interface specification, section Changes in release 2.1). No other
+  register or port changes its behaviour.
+* The outline, every pin, the supply grid, the clocks, modes and timing
+  budgets are release 2.0's. ``make lef-compare`` against release 2.0's
+  abstract passes: the outline and all 1,546 pins are equal.
+* No cell is added, removed, moved or resized. Only the masks of M1 (via
+  landing pads), V1, M2, V2, M3, V3 and M4 change; every base layer and every
+  layer from V4 up is release 2.0's (per-layer XOR of the two GDS files,
+  ``make metal-gds-diff``).
+* The timing models change where the new logic lies on a port's path and
+  where new wires couple to old ones. ``scripts/lib_diff.py`` compares the
+  hand-off Liberty models of the two releases, table by table. The largest
+  changes (run ``metal_r5``'s hand-off against ``route_r12``'s):
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 16 34 16 34
+
+     * - Model
+       - Table, pin
+       - Release 2.0 / 2.1, ps
+       - Cause
+     * - func, slow
+       - setup (fall) of ``flit_rsp_valid`` to ``core_clk``
+       - 64.3 / 90.6
+       - the tag gate's enable register now takes its input through two
+         spares of cluster 9 (the wake term while the completion FIFO holds
+         an event); the path meets its input budget with +11.9 ps at the slow
+         corner
+     * - func, slow
+       - clock to output of ``tile_cpl_counter[0]`` (rise)
+       - 503.4 / 507.8
+       - 0.4 fF more on the output inverter's net, from a new wire beside it
+     * - func, fast
+       - every table
+       - within 2 ps
+       -
+     * - shift, slow
+       - setup (rise) of ``cfg_rst_n`` to ``scan_clk``
+       - 141.8 / 237.1
+       - ``axil_rdata[0..2]`` now take the ``ID`` terms from spares of
+         clusters 10 and 11; the shift setup slack stays over 3 ns
+     * - shift, fast
+       - setup (rise) of ``cfg_rst_n``; hold (fall) of ``tile_rst_n``
+       - 43.6 / 92.6; 139.6 / 133.6
+       -
+
+  The clock insertion of ``cfg_clk`` in the func models moves by about 1 ps
+  and that of ``scan_clk`` by under 0.01 ps.
+* The parent takes the GDS, the netlists, the SPEF, the Liberty models and
+  the SDC of release 2.1 again. The abstract is equal to release 2.0's.
+
+
 Clocks
 ======
 
@@ -594,8 +660,8 @@ ECO with the spares
 Release 2.1 (``ERROR.EVENT_LOST``, ``ID`` 0x42470004) is the first change
 built from the spares, in the metal layers of release 2.0's final database.
 This is what it did and found (runs metal_r1 to metal_r3 on route_r12's
-database, and metal_r4, which rebuilt release 2.0 from a clean checkout
-and release 2.1 on it, with the same databases):
+database, and metal_r4 and metal_r5, which rebuilt release 2.0 from a clean
+checkout and release 2.1 on it, with the same databases):
 
 #. The patched RTL is synthesized as release 2.0's is, and its netlist is
    the reference of the register proof. Each signal that the change needs was
@@ -644,15 +710,22 @@ and release 2.1 on it, with the same databases):
    no cell added, removed, moved or resized, exactly the 48 changed nets
    with other wiring, and none of the 74,694 shapes on M5 and up changed.
    It fails on a copy with one M5 segment moved by a track.
-#. ``doc/spares.csv`` gives the net that each used spare now drives, and
-   ``make spare-check SPARE_USED_TABLE=doc/spares.csv`` checks the used
-   spares against it and the free ones as before. The spread is still
-   judged over every spare, used ones included.
+#. ``doc/spares.csv`` gives the net that each used spare now drives; a
+   spare with no net there is free. ``make spare-check
+   SPARE_USED_TABLE=doc/spares.csv`` checks the used spares against it and
+   the free ones as before, and measures the spread over the free spares
+   only, by cell type. That figure is reported, not held: the 20 um target
+   was release 2.0's, and a change spends the spares where its logic lies.
+   After release 2.1 the worst row position is 49.9 um from a free NOR2,
+   42.1 um from a free AO21, 33.6 um from a free NAND2 and 31.7 um from a
+   free OAI21, all at the north edge above clusters 9 to 12; every other
+   kind stays within 19.0 um (run metal_r5).
 #. Sign-off of release 2.1 reads the patched design, bench and synthesis
    under ``build/metal``, so ``make metal-signoff`` builds them first. In
    metal_r4's ``make signoff`` at cad3cb9 it did not, and 13 checks failed
    on missing files; earlier runs had built them beforehand with ``make
-   metal-source metal-synth``.
+   metal-source metal-synth``. metal_r5's ``make signoff`` at 90f99d1 built
+   and signed off both releases in one piece in 3 h 49 min.
 
 Every spare that the ECO leaves unused keeps its tied inputs and open
 output. A spare flop is already a sink of its clock's tree, and a flop
@@ -690,6 +763,9 @@ the same extracted parasitics.
 
 Release 2.0 (run ``route_r12``) is signed off in both modes at all three
 corners (SIGNOFF PASS, figures in ``runs/signoff.csv``).
+
+Release 2.1 (run ``metal_r5``) passes the same timing checks in both modes
+at all three corners; its sign-off is open only on the register proof.
 
 
 Estimates

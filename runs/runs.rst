@@ -366,6 +366,22 @@ figure that rests on them is an estimate.
      - 0
      - 0 cells added
      -
+   * - metal_r5
+     - 90f99d1 (release 2.0 and the patched copy for 2.1); one make signoff
+       in a clean clone
+     - 4
+     - release 2.0 byte for byte route_r12's, SIGNOFF PASS with record;
+       release 2.1 byte for byte metal_r4's, SIGNOFF OPEN (28 passed,
+       record among them; open: equiv); own checks passed on both, each with
+       its failing case; exit status 0 in 3 h 49 min; --release: SIGNOFF
+       FAIL (equiv, open not allowed)
+     - +3.5 and +3.2 signed off
+     - 0
+     - +1.4 (shift, fast)
+     - 0
+     - 0
+     - 0 cells added
+     -
 
 Standard-cell area is the synthesized area less the 7,354 um2 that synthesis
 counts for the nine macros.

@@ -10,16 +10,20 @@ reaches zero. The block is one flat level, `huron_bge`, in ASAP7 at a 1.0625 GHz
 core clock, with nine SRAM macros. The specification is in `doc/plan.rst`, the
 ports and registers in `doc/interface.rst`.
 
-The current release is 2.0, a new implementation from the RTL up with
-release 1.1's behaviour (`STATUS.BUSY` also counts what a core reset would
-lose, `ID` reads 0x42470003), select copies on the two widest selects,
-spare cells for metal-only ECOs and a tree stage that predicts its routed
-insertion (section Release 2.0). It keeps release 1.1's outline, pins and
-power grid, so the parent takes it without a change. Release 2.1, a
-metal-only change on release 2.0's layout that adds `ERROR.EVENT_LOST`, is
-built but not signed off (section Release 2.1).
+The current release is 2.1, a metal-only change on release 2.0's final
+layout that adds `ERROR` bit 3, `EVENT_LOST`, and makes `ID` read
+0x42470004 (section Release 2.1). It is **not signed off in full**: run
+metal_r5, one `make signoff` in a clean clone, gave **SIGNOFF OPEN** for
+`huron_bge_metal`, with 28 checks passed and only `equiv`, the register
+proof, open on its `tool:` row in `signoff/pending`. The sign-off command's
+proof leaves four next states of `u_spad_port.entry_ecc`, which the change
+does not touch, undecided; `make metal-cone-equiv`, a BDD proof of those
+four next states with a failing case, stands in for the item. Release 2.0 is
+the last release with a full **SIGNOFF PASS** (runs route_r12 and
+metal_r5). Release 2.1 keeps every cell, the outline, the pins, the power
+grid and the budgets of release 2.0, so the parent's abstract is unchanged.
 
-![Final layout of run route_r12, release 2.0: the nine macros in dark blue with their halos, the pin-side channels in beige, the cells coloured by unit, and the 867 spare cells in pink](runs/route_r12.png)
+![Final layout of release 2.1 (run metal_r3; metal_r4 and metal_r5 rebuilt the same database byte for byte): the 22 spares that the change uses are ringed in pink, in clusters 9 to 12 along the north edge](runs/metal_r3.png)
 
 ## Releases
 
@@ -28,46 +32,49 @@ built but not signed off (section Release 2.1).
 | 1.0 | 5d672bb | the first implementation | `make signoff` at 5d672bb (run route_r5) |
 | 1.1 | 8361d03 | a functional ECO on 1.0's layout: `STATUS.BUSY` counts what a core reset would lose, `ID` 0x42470002 | `make signoff` at 8361d03 builds 1.0 and then the ECO on its database (run route_r7) |
 | 2.0 | 7b6cdc9 | a new implementation with 1.1's behaviour, `ID` 0x42470003, spare cells | `make signoff` at 7b6cdc9 (run route_r12: the layout by `make signoff` at 853d9d1, whose flow files are 7b6cdc9's, and `signoff run` at 7b6cdc9 with 2.0's rows) |
-| 2.1 | not released | a metal-only change on 2.0's layout: `ERROR.EVENT_LOST`, `ID` 0x42470004 | `make signoff` builds 2.0 and then the change on its final database (run metal_r4: `make signoff` at cad3cb9 in a clean clone and `make metal-signoff` at a904cd9 in the same clone; not signed off, `equiv` open on a `tool:` row) |
+| 2.1 | 90f99d1 | a metal-only change on 2.0's layout: `ERROR.EVENT_LOST`, `ID` 0x42470004; SIGNOFF OPEN, open only on `equiv` (`tool:` row) | `make signoff` at 90f99d1 builds 2.0 and then 2.1 on its final database (run metal_r5: SIGNOFF PASS for 2.0, SIGNOFF OPEN for 2.1) |
 
 ## Targets and results
 
-The table gives release 2.0. Its figures come from run route_r12, one
-`make signoff` of release 2.0 in a clean clone (record in
-`runs/route_r12.rst`, sign-off figures in `runs/signoff.csv`). Release 1.0's
-figures are in run route_r5's record and release 1.1's in route_r7's.
-Layout, power and timing figures rest on typical-only SRAM views and are
-estimates.
+The table gives release 2.1 from run metal_r5, one `make signoff` of both
+releases in a clean clone of 90f99d1 (record in `runs/metal_r5.rst`,
+sign-off figures in `runs/signoff.csv`), and release 2.0 from run
+route_r12, which metal_r5 rebuilt byte for byte with the same figures.
+Release 1.0's figures are in run route_r5's record and release 1.1's in
+route_r7's. Layout, power and timing figures rest on typical-only SRAM views
+and are estimates.
 
-| Target | Limit | Result | Run |
+| Target | Limit | Release 2.1 (metal_r5) | Release 2.0 (route_r12, metal_r5) |
 |---|---|---|---|
-| Scratchpad write rate (`bench_write_gbps`) | at least 425 Gb/s | 490.9 | route_r12, sign-off bench, test=workload |
-| Beat trip without contention (`bench_beat_latency_cycles`) | at most 11 cycles | 10 | route_r12, sign-off bench |
-| Bench runs | all pass | 18 of 18 on the RTL, 24 of 24 gate-level | route_r12, sign-off bench and gatesim |
-| Line and branch coverage | 90% | 99.0% lines, 98.2% branches | route_r12 |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | route_r12 |
-| Die area (`die_area_um2`) | at most 30,405 um2 | 30,404.8 (219.942 x 138.24 um) | route_r12 |
-| Cells | about 60,000 | 61,947 synthesized, 70,189 placed | route_r12 |
-| Netlist against RTL | proved | pass | route_r12, sign-off rtl |
-| Setup and hold, func, slow and fast corners | 0 | setup +3.5 ps, hold +5.0 ps (worst of the corners) | route_r12, sign-off slack |
-| Setup and hold, shift | 0 | setup +3,281 ps, hold +0.1 ps (recovery and removal included) | route_r12, sign-off slack |
-| Clock insertion, core_clk and cfg_clk, slow corner | 280 to 350 ps | core_clk 292.4 to 341.6 ps, cfg_clk 306.8 to 319.4 ps (`make clock-report`) | route_r12 |
-| The same on the routed database before any ECO round | 280 to 350 ps | core_clk 289.1 to 340.7 ps, cfg_clk 306.9 to 319.5 ps | route_r12, first ECO round |
-| Clock sinks padded by the ECO rounds | at most 50 | 0 (0, 0 and 0 in the three rounds) | route_r12 |
-| Clock skew | under 80 ps per domain | 49.3 ps core_clk, 12.6 cfg_clk, 25.6 tile_clk (slow corner) | route_r12 |
-| tile_clk insertion | under 350 ps | 318.1 ps | route_r12 |
-| Clock-pin slew, typical corner | at most 60 ps | 46.5 ps | route_r12, sign-off clocks |
-| Signal slew | at most 320 ps | no pin over | route_r12, sign-off electrical |
-| Routing | no marker, no overflow | 0 router markers, no overflow | route_r12 |
-| DRC and LVS | no class beyond a stock block's | pass | route_r12 |
-| Static IR drop at the parent pads | at most 3% a rail | 2.48% (worst rail) | route_r12 |
-| SLVT share | at most 35% of cells | 6.28% (`make slvt`) | route_r12 |
-| Idle cell power with nothing outstanding | under 15% of full load | 9.13 mW against 89.50 mW, 10.2% (`make idle-power`, typical corner, extracted parasitics) | route_r12 |
-| No control output unknown after reset | none | none (`make xcheck`) | route_r12 |
-| Scan shift through every chain | all bits | 16 chains of 1,308, no mismatch (`make scan-sim`) | route_r12 |
-| Spare cells | about 1% of placed cells, one cluster within about 20 um of every row position | 867 cells (1.2%) in 51 clusters, worst row position 19.1 um from the nearest spare of a kind, 1,581 inputs tied (`make spare-check`) | route_r12 |
-| Pins against release 1.1's abstract | equal | outline, names, directions, layers and shapes equal (`make lef-compare`) | route_r12 |
-| Power on the workload | reported | 87.2 mW, typical corner, 57.5 mW of it the macros | route_r12, sign-off power |
+| Scratchpad write rate (`bench_write_gbps`, test=workload) | at least 425 Gb/s | 490.9 | 490.9 |
+| Beat trip without contention (`bench_beat_latency_cycles`) | at most 11 cycles | 10 | 10 |
+| Bench runs | all pass | 18 of 18 on the RTL, 24 of 24 gate-level | 18 of 18, 24 of 24 |
+| Line and branch coverage | 90% | 99.0% lines, 98.2% branches | 99.0%, 98.2% |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| Die area (`die_area_um2`) | at most 30,405 um2 | 30,404.8 (219.942 x 138.24 um) | the same |
+| Cells | about 60,000 | 61,860 synthesized from the patched RTL; the 70,189 placed cells of 2.0, 22 spares now in use | 61,947 synthesized, 70,189 placed |
+| Netlist against RTL (sign-off `rtl`) | proved | pass | pass |
+| Register proof against the synthesized netlist (sign-off `equiv`) | proved | **open**: 4 of 10,520 next states undecided (`tool:` row); `make metal-cone-equiv` proves the 4 by BDD | pass |
+| Setup and hold, func, slow and fast corners | 0 | setup +3.2 ps, hold +5.0 ps (worst of the corners) | setup +3.5 ps, hold +5.0 ps |
+| Setup and hold, shift | 0 | setup +3,281 ps, hold +1.4 ps (recovery and removal included) | setup +3,281 ps, hold +0.1 ps |
+| Clock insertion, core_clk and cfg_clk, slow corner | 280 to 350 ps | core_clk 292.4 to 341.6 ps, cfg_clk 307.8 to 320.4 ps (`make clock-report`) | core_clk 292.4 to 341.6 ps, cfg_clk 306.8 to 319.4 ps |
+| The same on the routed database before any ECO round | 280 to 350 ps | release 2.0's tree, held by sign-off `frozen` | core_clk 289.1 to 340.7 ps, cfg_clk 306.9 to 319.5 ps |
+| Clock sinks padded by the ECO rounds | at most 50 | none (no cell added) | 0 (0, 0 and 0 in the three rounds) |
+| Clock skew | under 80 ps per domain | 49.3 ps core_clk, 12.5 cfg_clk, 25.9 tile_clk (slow corner) | 49.3, 12.6, 25.6 ps |
+| tile_clk insertion | under 350 ps | 318.4 ps | 318.1 ps |
+| Clock-pin slew, typical corner | at most 60 ps | 46.5 ps | 46.5 ps |
+| Signal slew | at most 320 ps | no pin over | no pin over |
+| Routing | no marker, no overflow | 0 router markers | 0 router markers, no overflow |
+| DRC and LVS | no class beyond a stock block's | pass | pass |
+| Static IR drop at the parent pads | at most 3% a rail | 2.48% (worst rail) | 2.48% |
+| SLVT share | at most 35% of cells | 6.28% (`make slvt`) | 6.28% |
+| Idle cell power with nothing outstanding | under 15% of full load | 9.13 mW against 89.50 mW, 10.2% (`make idle-power`, typical corner, extracted parasitics) | the same |
+| No control output unknown after reset | none | none (`make xcheck` on the final netlist) | none (`make xcheck` on the RTL) |
+| Scan shift through every chain | all bits | 16 chains of 1,308, no mismatch (`make scan-sim`) | the same |
+| Spare cells | about 1% of placed cells, one cluster within about 20 um of every row position (release 2.0) | 22 used, 845 free; free spares' worst row position reported, not held: NOR2 49.9, AO21 42.1, NAND2 33.6, OAI21 31.7 um, other kinds within 19.0 um (`make spare-check` with the spare table) | 867 cells (1.2%) in 51 clusters, worst row position 19.1 um from the nearest spare of a kind, 1,581 inputs tied |
+| Pins against the released abstract | equal | equal to release 2.0's (`make lef-compare`) | equal to release 1.1's |
+| Metal-only change | base layers, cells and layers from V4 up unchanged; at most 150 nets rerouted | 0 cells added, removed, resized or moved; 48 nets rerouted; M1 to M4 and V1 to V3 differ, no other layer (`make held-layers`, `make metal-gds-diff`) | |
+| Power on the workload | reported | 87.3 mW, typical corner, 57.6 mW of it the macros | 87.2 mW, 57.5 mW the macros |
 
 `runs/runs.rst` holds the run table and a record of each run that decided
 something.
@@ -92,14 +99,15 @@ on run eco_r3's database, which route_r7 rebuilt. `signoff run --release` of
 checkout, gave SIGNOFF PASS under the release bars (30 checks passed, lock
 and record among them).
 
-| Check | route_r7, release 1.0 | route_r7, release 1.1 | route_r12, release 2.0 |
-|---|---|---|---|
-| size, placement, structure, design, grid, crossings, coverage, bench, equiv, lvs, parasitics, electrical, corners, slack, power, macros, routing, rtl, ir, gatesim, drc, mutants, clocks, constrained, exceptions, sdc, record | pass | pass | pass (`record` at 7b6cdc9) |
-| frozen | not applicable | pass: ports, pins, pin order, outline, clock tree, placement (72 removed cells listed) | not applicable |
-| goals | pass | pass, 8 of 8 | pass |
-| lock | not applicable in the clone, which has no locked limits beside it; `signoff run --only lock` passes in the project's checkout | as release 1.0 | pass in `signoff run --release` at 7b6cdc9 from a checkout with the locked limits beside it; not applicable in the clean clones |
-| antenna, rebuilt, levels, faults | not applicable | not applicable | not applicable |
-| own checks | scan shift, four-state check, clock report, SLVT, idle power: pass | scan shift, four-state check, clock report, SLVT, idle power: pass | scan shift, four-state check, clock report, SLVT, idle power, spare check: pass |
+| Check | route_r7, release 1.0 | route_r7, release 1.1 | route_r12 and metal_r5, release 2.0 | metal_r5, release 2.1 |
+|---|---|---|---|---|
+| size, placement, structure, design, grid, crossings, coverage, bench, lvs, parasitics, electrical, corners, slack, power, macros, routing, rtl, ir, gatesim, drc, mutants, clocks, constrained, exceptions, sdc, record | pass | pass | pass (`record` at 7b6cdc9, and in metal_r5) | pass |
+| equiv | pass | pass | pass | **open** on its `tool:` row (4 ECC next states undecided); `make metal-cone-equiv` stands in |
+| frozen | not applicable | pass: ports, pins, pin order, outline, clock tree, placement (72 removed cells listed) | not applicable | pass, 18 of 18: base layers, ports, pins, pin order, outline, clock tree, M5 to M9, V4 to V9 |
+| goals | pass | pass, 8 of 8 | pass | pass, 8 of 8 |
+| lock | not applicable in the clone, which has no locked limits beside it; `signoff run --only lock` passes in the project's checkout | as release 1.0 | pass in `signoff run --release` at 7b6cdc9 from a checkout with the locked limits beside it; not applicable in the clean clones | pass in `signoff run --release` from a checkout with the locked limits beside it; not applicable in the clean clone |
+| antenna, rebuilt, levels, faults | not applicable | not applicable | not applicable | not applicable |
+| own checks | scan shift, four-state check, clock report, SLVT, idle power: pass | scan shift, four-state check, clock report, SLVT, idle power: pass | scan shift, four-state check, clock report, SLVT, idle power, spare check: pass | scan shift, four-state check on the final netlist, clock report, SLVT, idle power, spare check with the used spares, ECC cone proof, held layers, GDS layers, `event_lost` on 2.0's RTL: pass |
 
 Release 2.0 is signed off: run route_r12, one `make signoff` from a clean
 checkout of 853d9d1 with an empty `build/` (record `runs/route_r12.rst`),
@@ -116,7 +124,13 @@ abstract's outline and all 1,544 signal pins equal to release 1.1's.
 `signoff run --release` at 7b6cdc9 on
 the same database, from a checkout with the locked limits beside it, gave
 SIGNOFF PASS under the release bars (29 passed, `lock` and `record` among
-them). No `make signoff` has run from an empty `build/` at 7b6cdc9 itself.
+them). No `make signoff` has run from an empty `build/` at 7b6cdc9 itself;
+run metal_r5 at 90f99d1, whose release 2.0 stages differ from 7b6cdc9's
+only in the order of the ECO route session's timing report, rebuilt every
+database byte for byte and gave SIGNOFF PASS with `record` passing.
+
+Release 2.1 is not signed off in full: its sign-off ends at **SIGNOFF
+OPEN**, open only on `equiv` (section Release 2.1).
 
 ## Known weak spots
 
@@ -152,9 +166,25 @@ them). No `make signoff` has run from an empty `build/` at 7b6cdc9 itself.
 * Release 2.1's tag gate also runs while the tile leaves events in the
   completion FIFO, where release 2.0 stopped it. Idle power with nothing
   outstanding is unchanged (10.2%).
-* Release 2.1 takes all eight NOR2 of clusters 9 to 12. The spare check
-  still judges the spread over every spare, used ones included, so the
-  free spares near the flag's logic are farther than 20 um for that kind.
+* Release 2.1 takes all eight NOR2 of clusters 9 to 12, and some of their
+  NAND2, AO21 and OAI21. The spare check now measures the spread over the
+  free spares only, by cell type, and reports it without holding the 20 um
+  target, which was release 2.0's: at the north edge above those clusters
+  the worst row position is 49.9 um from a free NOR2, 42.1 um from a free
+  AO21, 33.6 um from a free NAND2 and 31.7 um from a free OAI21; every
+  other kind stays within 19.0 um (run metal_r5). A next change there takes
+  those kinds from farther away or builds them from other kinds.
+* Four next states of release 2.1's `u_spad_port.entry_ecc` are proved
+  equal to the patched synthesis only by the project's own BDD proof
+  (`make metal-cone-equiv`); sign-off's register proof leaves them
+  undecided, and under the release bars `signoff run --release` fails on
+  that item. The proof covers those four next states, not the whole
+  register set, which sign-off's proof decides.
+* In release 2.1, `flit_rsp_valid` reaches the tag gate's enable register
+  through two spares of cluster 9, and that path has +11.9 ps against its
+  input budget at the slow corner, where release 2.0's worst path from that
+  port had +36.4 ps. The parent's timing model shows the port's setup
+  requirement 26.2 ps larger (integration notes, section Release 2.1).
 * The four-state check in netlist mode (`XCHECK_NETLIST`) gives the
   registers without a reset that are still unknown at the reset's release a
   random value, since gates that compute a value and its inverse keep an
@@ -164,8 +194,10 @@ them). No `make signoff` has run from an empty `build/` at 7b6cdc9 itself.
   reset against a zero, and the write of 1 in the cycle of a set only
   through the order of outcomes as the reset moves. Random traffic allows
   `EVENT_LOST` wherever an event or a recovery zero is possible.
-* Shift hold at the fast corner is +0.1 ps in sign-off (route_r12,
-  `axil_wdata[15]` to `u_csr.core_req_wdata[15]`), met but with no margin.
+* Shift hold at the fast corner is +0.1 ps in sign-off (route_r12 and
+  metal_r5's release 2.0, `axil_wdata[15]` to `u_csr.core_req_wdata[15]`),
+  met but with no margin; +1.4 ps in release 2.1 (metal_r5), whose new
+  wires add capacitance next to that path.
   The hand-off netlist read-back gives +3.5 ps for the same path. The
   difference is the reference register of the port budgets: the hand-off
   SDC is written once, from a slow-corner session with the kit's Liberty,
@@ -220,7 +252,7 @@ Release 2.0's commit keeps the earlier order, which changes only that
 report. The functional ECO's
 own timing view was release 1.1's and does not apply to 2.0.
 
-## Release 2.1 (in progress)
+## Release 2.1
 
 Release 2.1 adds `ERROR` bit 3 `EVENT_LOST` (RW1C, core side), set when a
 tile reset discards a completion event, and `ID` reads 0x42470004
@@ -237,57 +269,86 @@ and bench, and a `[frozen]` table on release 2.0's final database. The plan
 is in the specification, section Release 2.1, and a fresh review of it gave
 rows DR-38 to DR-44 of the design review.
 
-![Final layout of run metal_r3, release 2.1 on release 2.0's layout: the 22 spares that the change uses are ringed in pink, in clusters 9 to 12 along the north edge](runs/metal_r3.png)
+Release 2.1 is commit 90f99d1. Its sign-off is **SIGNOFF OPEN**, open only
+on `equiv`, so it is not signed off in full:
 
-The changed nets are routed in a session where every other net is a special
-wire, and the router checks special wires for parallel spacing only. Sign-off
-found 24 corner-spacing and end-of-line misses against held wires in
-metal_r1 and 16 in metal_r2. `make metal-route` now checks the spliced
-result with the router's own rules, turns each marker on a changed net into
-an obstruction for the next pass (three passes at most), and fails on any
-marker left. metal_r3 reached 0 in passes run by hand. The stage's own
-loop went from 16 to 4 to 0 markers, and in run metal_r4 its routed and
-final databases are byte for byte metal_r3's.
+* Run metal_r5 (record `runs/metal_r5.rst`) was one `make signoff` in a
+  clean clone of 90f99d1 with an empty `build/`, from 23:07 UTC. It rebuilt
+  release 2.0 byte for byte against route_r12 (every database to
+  `10_final.odb`; the GDS differs in its time stamps only) and gave
+  **SIGNOFF PASS** for `huron_bge` (28 passed, `record` among them on
+  release 2.0's rows). It built release 2.1 on that final database, byte for
+  byte metal_r3's and metal_r4's, and gave `SIGNOFF OPEN huron_bge_metal:
+  28 passed; open: equiv` (`record` among the passed, on the committed
+  rows). Every own check passed on both databases, each also failing on its
+  bad input, and `make signoff` ended with exit status 0 at 02:56 UTC.
+* `equiv` leaves four next states of `u_spad_port.entry_ecc`, which the
+  change does not touch, undecided. The check's last ABC script (`&fraig
+  -x`, `&sat -a` at 50,000 conflicts) stops short of them, and ABC's
+  `dprove` proves the check's own miter (`abc.aig` of metal_r5) in
+  4.9 s (UNSATISFIABLE). The item stays open on its `tool:` row in `signoff/pending`.
+  `make metal-cone-equiv` proves the four next states by BDD on the final
+  and the synthesized netlists and stands in for it; it fails when a
+  register is paired with its neighbour.
+* `signoff run --release` of `huron_bge_metal` on metal_r5's database, from
+  a checkout with the locked limits beside it, whose release bars allow
+  nothing open, gave `SIGNOFF FAIL huron_bge_metal (not signed off): 29
+  passed; failed: equiv` (`lock` and `record` among the passed; exit status
+  1), since an open item counts as a failure under those bars. No release
+  pass is claimed for 2.1.
+* Release 2.0 stays the last release with a full SIGNOFF PASS.
 
-Release 2.1 is not signed off: sign-off of `huron_bge_metal` reaches
-SIGNOFF OPEN, with `equiv` open on a `tool:` row, and only SIGNOFF PASS is
-signed off. Run metal_r4 (record `runs/metal_r4.rst`) was one `make
-signoff` in a clean clone of cad3cb9 with an empty `build/`. It rebuilt
-release 2.0 byte for byte against route_r12 (every database to
-`10_final.odb`; the GDS differs in its time stamps only), gave **SIGNOFF
-PASS** for `huron_bge` with `record` passing on release 2.0's rows, and the
-own checks passed. It then built release 2.1 in 15 min, byte for byte
-metal_r3's database, but its sign-off failed 13 checks on missing files:
-`metal-signoff` did not build the patched sources and synthesis that
-sign-off reads. a904cd9 makes them its prerequisites. `make metal-signoff`
-at a904cd9 in the same clone built them and gave SIGNOFF OPEN (28 passed,
-`record` among them on the rows from metal_r3; open: `equiv`), and the own
-checks passed on release 2.1's database.
-
-| Figure | route_r12, release 2.0 | metal_r4 (metal_r3's database), release 2.1 |
+| Figure | route_r12, release 2.0 (metal_r5 rebuilt it byte for byte) | metal_r5, release 2.1 |
 |---|---|---|
+| sign-off | SIGNOFF PASS, 28 passed | SIGNOFF OPEN, 28 passed; open: `equiv` (`tool:` row) |
 | spares used / nets rerouted | | 22 spares in clusters 9 to 12 / 48 (goal at most 150) |
-| cells added, removed, resized, moved | | 0, 0, 0, 0 (sign-off `frozen` passes, M5 to M9 and V4 to V9 unchanged) |
-| masks that change | | M1 (via pads), V1, M2, V2, M3, V3, M4 (per-layer GDS XOR, `make metal-gds-diff` in metal_r4) |
+| cells added, removed, resized, moved | | 0, 0, 0, 0 (sign-off `frozen` passes 18 of 18; M5 to M9 and V4 to V9 unchanged, `make held-layers`) |
+| masks that change | | M1 (via pads), V1, M2, V2, M3, V3, M4 (`make metal-gds-diff`: 7 of 47 layers, all among those that may) |
 | func setup / hold, worst corner | +3.5 / +5.0 ps | +3.2 / +5.0 ps |
-| shift hold, fast | +0.1 ps | +1.4 ps |
+| shift setup / hold | +3,281 / +0.1 ps | +3,281 / +1.4 ps |
 | core_clk / cfg_clk / tile_clk insertion, slow | 292.4-341.6 / 306.8-319.4 / 292.4-318.1 ps | 292.4-341.6 / 307.8-320.4 / 292.4-318.4 ps |
 | power / IR drop / idle power / SLVT | 87.2 mW / 2.48% / 10.2% / 6.28% | 87.3 mW / 2.48% / 10.2% / 6.28% |
 | bench / gatesim / coverage / mutants | 18 of 18 / 24 of 24 / 99.0, 98.2% / 29 of 30, 20 of 20 | 18 of 18 / 24 of 24 / 99.0, 98.2% / 29 of 30, 20 of 20 |
 | router markers / DRC in sign-off | 0 / 0 | 0 / 0 |
-| sign-off | SIGNOFF PASS (route_r12; metal_r4 too, `record` passing) | SIGNOFF OPEN: 28 passed, `record` among them; open: `equiv` (`tool:` row) |
-| abstract against release 2.0's | | equal (`make lef-compare` on metal_r3's database) |
+| wire length | 580,161 um | 580,868 um |
+| free spares, worst row position (reported after 2.1) | every kind within 19.1 um (held at 20 um) | 845 free; NOR2 49.9, AO21 42.1, NAND2 33.6, OAI21 31.7 um, every other kind within 19.0 um |
+| abstract against release 2.0's | | equal (`make lef-compare`, metal_r5's hand-off) |
 
-What stands between release 2.1 and its sign-off:
+Spares that release 2.1 uses, by cell (`doc/spares.csv` names each with the
+net that it drives; a spare with no net there is free for the next change):
 
-* `equiv` leaves four next states of `u_spad_port.entry_ecc`, which the ECO
-  does not touch, undecided (`signoff/pending`, a `tool:` row). The check's
-  last ABC script (`&fraig -x`, `&sat -a` at 50,000 conflicts) stops short
-  of them, and ABC's `dprove` proves the same miter, the check's own
-  `abc.aig`, in about 3 s. `make metal-cone-equiv` proves the four by BDD
-  and stands in for the item.
-* `make signoff` has not run in one piece at a904cd9 or later: in metal_r4
-  release 2.1's sign-off needed `make metal-signoff` after the fix.
+| Cell | In the block | Used by 2.1 | Free |
+|---|---|---|---|
+| INVx1 | 102 | 4 | 98 |
+| BUFx2 | 102 | 0 | 102 |
+| NAND2x1 | 102 | 3 | 99 |
+| NOR2x1 | 102 | 8 | 94 |
+| AOI21x1 | 51 | 1 | 50 |
+| OAI21x1 | 51 | 2 | 49 |
+| AO21x1 | 51 | 3 | 48 |
+| XOR2x1 | 51 | 0 | 51 |
+| AO22x1 | 51 | 0 | 51 |
+| DFFHQNx1 | 51 | 1 (`spare_11_dff`, `clk_tag`) | 50 |
+| DFFASRHQNx1 | 51 | 0 | 51 |
+| TIEHIx1, TIELOx1 | 51 each | 0 | 51 each |
+
+The used ones all lie in clusters 9 to 12. The spare check on release 2.1's
+database measures the spread over the free spares only, by cell type, and
+reports it: the 20 um target was release 2.0's.
+
+The changed nets are routed in a session where every other net is a special
+wire, and the router checks special wires for parallel spacing only. Sign-off
+found 24 corner-spacing and end-of-line misses against held wires in
+metal_r1 and 16 in metal_r2. `make metal-route` checks the spliced result
+with the router's own rules, turns each marker on a changed net into an
+obstruction for the next pass (three passes at most), and fails on any
+marker left. Its passes went 16, 4 and 0 markers in metal_r4 and metal_r5.
+
+`make signoff` ends with a non-zero status when either sign-off ends in
+anything but PASS or OPEN, or when an own check fails. Handed a saved log
+of release 2.1's sign-off whose last line is SIGNOFF FAIL (`make signoff
+METAL_SIGNOFF_LOG=...`, in metal_r4's clone at 90f99d1), it ran every own
+check on both databases, which passed, and ended with exit status 2.
 
 ## Release 2.0
 
@@ -457,8 +518,8 @@ core gives a starting utilization of 51.9%. The die area is the value for
 | `make synth floorplan place repair` | flow stages, each saving a database under `build/flow/results`; synthesis fails unless the netlist holds all 48 rotate select copies and 8 read pointer copies |
 | `make check-select-copies-fails` | the copy count on a netlist with one select copy taken out, which must fail |
 | `make busy-proof`, `make busy-proof-fails` | yosys proof on the RTL that a descriptor in the descriptor FIFO and a pending-event bit each set `STATUS.BUSY`, and the same proof failing with each term dropped |
-| `make spare-check`, `make spare-check-fails` | spare cells of a database (`SPARE_DB`, default the detailed placement): count per cluster and kind, every row position within 20 um of each kind, inputs tied, outputs open, dont_touch, flop clocks; and the same check on a copy with a cluster removed, an input open and two flop clocks broken |
-| `make spares-table` | writes `doc/spares.csv` from the final database, or from `SPARE_TABLE_DB`, with the net that each used spare drives (the committed table is release 2.1's, from metal_r2, whose spares and nets metal_r3 keeps) |
+| `make spare-check`, `make spare-check-fails` | spare cells of a database (`SPARE_DB`, default the detailed placement): count per cluster and kind, every row position within 20 um of each kind (the worst distance of each kind printed), inputs tied, outputs open, dont_touch, flop clocks; and the same check on a copy with a cluster removed, an input open and two flop clocks broken |
+| `make spares-table` | writes `doc/spares.csv` from the final database, or from `SPARE_TABLE_DB`, with the net that each used spare drives; a spare with no net there is free (the committed table is release 2.1's, from metal_r5's final database) |
 | `make check-floorplan`, `make check-floorplan-fails` | floorplan and scan targets on the placed design, every signal pin against `flow/pins.csv`, and the same check on a copy with one pin on the wrong edge and one a track off its place |
 | `python3 scripts/pin_table.py RELEASE.lef flow/pins.csv` | writes the pin table from a released abstract (the committed table is from release 1.1's, built by `make handoff` at 8361d03) |
 | `make early` | `signoff run --early` on the globally placed database |
@@ -471,15 +532,16 @@ core gives a starting utilization of 51.9%. The die area is the value for
 | `make clock-report`, `make clock-report-fails` | per-region insertion and skew at both corners on the final database with its parasitics, and the same under a tightened ceiling |
 | `make idle-power`, `make idle-power-fails` | idle against full-load cell power of the final netlist at the typical corner, and the same on a bad input |
 | `make pads` | writes the parent pad feed points for the drop analysis (`signoff/huron_bge.pads.toml`) from the power grid |
-| `make signoff` | from a clean checkout: every stage to the GDS, `signoff run` in both modes at every corner and the own checks on its final database (`make -k own-checks` runs each past a failing one); in route_r12 2 h 37 min to the GDS and 3 h 15 min in all on 12 cores, in metal_r4 2 h 16 min to release 2.0's GDS, 2 h 50 min to its own checks' end and 15 min more to release 2.1's GDS (route_r10, with three route sessions stopped on pins without access, 3 h 41 min to the GDS), outside CI |
+| `make signoff` | from a clean checkout: every stage to the GDS, `signoff run` in both modes at every corner and the own checks on its final database (`make -k own-checks` runs each past a failing one); then release 2.1 on its final database, with its sign-off and own checks; each sign-off step passes only on a last log line SIGNOFF PASS or OPEN, and `SIGNOFF_LOG=` or `METAL_SIGNOFF_LOG=` hands a step a saved log instead of a run. In metal_r5: 2 h 14 min to release 2.0's GDS, 2 h 46 min to its own checks' end, 3 h 01 min to release 2.1's GDS and held-layer check, 3 h 49 min in all on 15 cores (route_r12: 2 h 37 min to the GDS; route_r10, with three route sessions stopped on pins without access, 3 h 41 min to the GDS), outside CI |
 | `make metal-source`, `make metal-synth`, `make metal-function` | release 2.1's patched copy, its synthesis, and its lock, design and bench checks |
-| `make metal-event-lost-release` | the patched bench's `test=event_lost` on release 2.0's RTL, which must fail |
+| `make metal-event-lost-release`, `make metal-event-lost-release-fails` | the patched bench's `test=event_lost` on release 2.0's RTL, which must fail; and the same check handed the patched RTL, where the run passes and the check must fail |
 | `make metal-layout` | release 2.1 on release 2.0's final database: spare wiring (`eco/metal.tcl`), `make metal-route` (changed nets on M2 to M4 with every other net held, and the router's rule check of the result), finish, `make held-layers` |
 | `make held-layers`, `make held-layers-fails` | cells, rerouted nets and every shape from M5 up against release 2.0's database, and the same with one M5 wire moved |
 | `make metal-cone-equiv`, `make metal-cone-equiv-fails` | BDD proof of the ECC next states that sign-off leaves undecided, and the same with a register paired with its neighbour |
-| `make metal-gds-diff` | per-layer XOR of release 2.0's and 2.1's GDS |
+| `make metal-gds-diff`, `make metal-gds-diff-fails` | per-layer XOR of release 2.0's and 2.1's GDS, which fails when a layer other than M1 to M4 and V1 to V3 differs or when none does; and the same on a copy of 2.1's GDS with a 1 um square added on M5 |
 | `make metal-signoff` | the patched sources and synthesis, `signoff run signoff/huron_bge_metal.toml` and the own checks on release 2.1's database; `make signoff` runs it after release 2.0's |
-| `make spare-check SPARE_USED_TABLE=doc/spares.csv`, `make spare-check-used-fails` | the spare check with the used spares against the table, and the same with a wrong net for one of them |
+| `make spare-check SPARE_USED_TABLE=doc/spares.csv`, `make spare-check-used-fails` | the spare check with the used spares against the table, the spread of the free spares reported per cell type and not held; and the same with a wrong net for one used spare, and with every XOR2 listed as used, which must fail with no free XOR2 |
+| `python3 scripts/lib_diff.py BEFORE.lib AFTER.lib` | how two hand-off Liberty models differ, table by table: tables in one only, tables that differ, and the largest change of each timing type (a report) |
 | `make xcheck XCHECK_NETLIST=...` | the four-state check on a gate-level netlist, with cell models made by Yosys from the Liberty |
 | `make lef-compare REFERENCE_LEF=...`, `make lef-compare-fails` | the hand-off abstract's outline and pins against a released abstract, and the same against a copy with one pin moved |
 | `make ci` | function, pytest, xcheck, the `BUSY` proof, placement, the select copy count, the spare check, the floorplan checks and early sign-off, each with its failing case, and release 2.1's lock, design and bench checks, its synthesis and the used-spare failing case; the function checks and the flow run side by side (12 threads); `.ci/run` calls it |
