@@ -121,8 +121,16 @@ PASS. For the parent release 2.1 changes the following:
 
   The clock insertion of ``cfg_clk`` in the func models moves by about 1 ps
   and that of ``scan_clk`` by under 0.01 ps.
+* The constraints as read are release 2.0's. The SDC as OpenSTA writes it
+  on the final database names other reference registers for the port
+  delays, since the mean clock arrival at the port registers moved by about
+  1 ps: in func ``u_csr.core_req_wdata[18]`` for the ``cfg_clk`` ports (was
+  ``[24]``) and ``u_tag_table.write_valid`` for the ``core_clk`` ports (was
+  ``u_splitter.end_byte[2][6]``), in shift ``u_csr.core_req_wdata[0]`` (was
+  ``u_rst_core.release_chain[1]``). The delays and budgets are the same.
 * The parent takes the GDS, the netlists, the SPEF, the Liberty models and
-  the SDC of release 2.1 again. The abstract is equal to release 2.0's.
+  the written SDC of release 2.1 again. The abstract is equal to release
+  2.0's.
 
 
 Clocks

@@ -248,6 +248,13 @@ The netlist read-back of release 2.1 gives worst slack (ps):
      - +3,471.45
      - +5.16
 
+The hand-off SDC that OpenSTA writes differs from release 2.0's only in
+the reference pins of the port delays (func: ``u_csr.core_req_wdata[18]``
+and ``u_tag_table.write_valid`` in place of ``u_csr.core_req_wdata[24]``
+and ``u_splitter.end_byte[2][6]``; shift: ``u_csr.core_req_wdata[0]`` in
+place of ``u_rst_core.release_chain[1]``); with those pins taken out, the
+two files are equal in both modes.
+
 Release 2.0's four Liberty models are byte for byte route_r12's.
 ``python3 scripts/lib_diff.py`` of release 2.0's model against release
 2.1's (6,149 tables in each func model, 6,188 in each shift model, the same

@@ -269,8 +269,10 @@ and bench, and a `[frozen]` table on release 2.0's final database. The plan
 is in the specification, section Release 2.1, and a fresh review of it gave
 rows DR-38 to DR-44 of the design review.
 
-Release 2.1 is commit 90f99d1. Its sign-off is **SIGNOFF OPEN**, open only
-on `equiv`, so it is not signed off in full:
+Release 2.1 is commit 90f99d1; later commits change documents, run
+records and the text of the `equiv` row in `signoff/pending` only. Its
+sign-off is **SIGNOFF OPEN**, open only on `equiv`, so it is not signed off
+in full:
 
 * Run metal_r5 (record `runs/metal_r5.rst`) was one `make signoff` in a
   clean clone of 90f99d1 with an empty `build/`, from 23:07 UTC. It rebuilt
