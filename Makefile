@@ -9,7 +9,6 @@ include flow/backend.mk
 include flow/power.mk
 include flow/handoff.mk
 include flow/metal.mk
-include eco/metal.mk
 
 .PHONY: ci function pytest model early picture picture-final
 
@@ -44,14 +43,11 @@ picture-final:
 
 # CI
 # Two groups run side by side, each in its own order: the function checks
-# (signoff on 8 jobs, then the project's own tests and proofs, then release
-# 2.1's lock, design and bench checks and its patched synthesis) and the flow
-# through global placement (4 threads) with its checks. The spare check's
-# used-spare case compares the placed release 2.0 with release 2.1's table.
-# Neither group reads what the other writes. Each group's output is printed
-# when it ends.
-CI_FUNCTION := function pytest xcheck xcheck-fails busy-proof busy-proof-fails metal-function metal-synth
-CI_FLOW := place check-select-copies-fails spare-check spare-check-fails spare-check-used-fails check-floorplan \
+# (signoff on 8 jobs, then the project's own tests and proofs) and the flow
+# through global placement (4 threads) with its checks. Neither group reads
+# what the other writes. Each group's output is printed when it ends.
+CI_FUNCTION := function pytest xcheck xcheck-fails busy-proof busy-proof-fails
+CI_FLOW := place check-select-copies-fails spare-check spare-check-fails check-floorplan \
 	check-floorplan-fails early
 
 .PHONY: ci-function ci-flow

@@ -29,13 +29,13 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.941176,
-      "target_ns": 0.941176
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
     },
     {
       "port": "cfg_clk",
-      "period_ns": 1.882353,
-      "target_ns": 1.882353
+      "period_ns": 1.777778,
+      "target_ns": 1.777778
     },
     {
       "port": "tile_clk",
@@ -77,18 +77,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=contexts_full",
-      "+test=events_blocked",
-      "+test=csr",
-      "+test=core_reset",
-      "+test=tile_reset",
-      "+test=resets_alone",
-      "+test=resets_random",
-      "+test=resets_random +tile_period_ns=2.5",
-      "+test=merge_two,strays",
-      "+test=gating",
-      "+test=quiesce"
+      "+test=workload +period_ns=0.888889",
+      "+test=contexts_full +period_ns=0.888889",
+      "+test=events_blocked +period_ns=0.888889",
+      "+test=csr +period_ns=0.888889",
+      "+test=core_reset +period_ns=0.888889",
+      "+test=tile_reset,event_lost +period_ns=0.888889",
+      "+test=resets_alone +period_ns=0.888889",
+      "+test=resets_random +period_ns=0.888889",
+      "+test=resets_random +tile_period_ns=2.5 +period_ns=0.888889",
+      "+test=merge_two,strays +period_ns=0.888889",
+      "+test=gating +period_ns=0.888889",
+      "+test=quiesce +period_ns=0.888889"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,14 +1,14 @@
 # CLOCKS
-create_clock -name core_clk -period 941.176 [get_ports core_clk]
+create_clock -name core_clk -period 888.889 [get_ports core_clk]
 
 # Divided 2:1 from core_clk at the generator with the same first edge, so
 # paths between the two are timed.
-create_clock -name cfg_clk -period 1882.353 -waveform {0 941.176} [get_ports cfg_clk]
+create_clock -name cfg_clk -period 1777.778 -waveform {0 888.889} [get_ports cfg_clk]
 
 create_clock -name tile_clk -period 800 [get_ports tile_clk]
 
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
-set_clock_uncertainty -setup 56.5 [get_clocks cfg_clk]
+set_clock_uncertainty -setup 53.4 [get_clocks cfg_clk]
 set_clock_uncertainty -setup 24 [get_clocks tile_clk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk cfg_clk tile_clk}]
 

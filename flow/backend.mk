@@ -134,9 +134,8 @@ pads: $(BACKEND_ROOT)/build/flow/results/3_pdn.odb
 # FULL SIGN-OFF
 # From a clean checkout this builds every stage to the GDS, runs sign-off in
 # both modes at both corners, and then the project's own checks on the final
-# database, each followed by its forced failure. It then builds release 2.1's
-# metal-only ECO on that database and does the same for it with its own
-# configuration. The run takes hours and stays out of CI.
+# database, each followed by its forced failure. The run takes hours and
+# stays out of CI.
 SIGNOFF_FULL_OUT ?= $(BACKEND_ROOT)/build/signoff/full
 FINAL_DB := $(BACKEND_RESULTS)/10_final.odb
 
@@ -145,13 +144,12 @@ FINAL_DB := $(BACKEND_RESULTS)/10_final.odb
 signoff: $(BACKEND_RESULTS)/10_final.gds
 	$(MAKE) --no-print-directory signoff-run; status=$$?; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	exit $$status
 
 # A sign-off step passes only when its log's last line is SIGNOFF PASS or
 # SIGNOFF OPEN. FAIL, ERROR, a crash or a cut log fail it, and make signoff
-# then ends with a non-zero status after the remaining checks. SIGNOFF_LOG and
-# METAL_SIGNOFF_LOG hand a step a saved log in place of a run, to show this.
+# then ends with a non-zero status after the remaining checks. SIGNOFF_LOG
+# hands the step a saved log in place of a run, to show this.
 SIGNOFF_VERDICT = tail -n 1 $(1) | grep -Eq '^SIGNOFF (PASS|OPEN) ' || { echo "sign-off verdict: $$(tail -n 1 $(1))"; exit 1; }
 
 signoff-run: $(BACKEND_RESULTS)/10_final.gds

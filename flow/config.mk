@@ -10,7 +10,7 @@ export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/huron_bge.sv $(filter-out %/huron_bge
 export VERILOG_TOP_PARAMS ?= CONTEXTS 4
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 941
+export ABC_CLOCK_PERIOD_IN_PS = 889
 export CORNER = WC
 
 # The first Vt named is taken for flops and clock buffers.

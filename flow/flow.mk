@@ -33,8 +33,7 @@ endef
 OPEN_TCL := $(FLOW_ROOT)/flow/open.tcl
 TIMED_TCL := $(OPEN_TCL) $(FLOW_ROOT)/constraints/func.sdc
 
-.PHONY: synth check-select-copies-fails floorplan place repair check-floorplan check-floorplan-fails spare-check spare-check-fails \
-	spare-check-used-fails clean-flow
+.PHONY: synth check-select-copies-fails floorplan place repair check-floorplan check-floorplan-fails spare-check spare-check-fails clean-flow
 .DELETE_ON_ERROR:
 
 # SYNTHESIS
@@ -136,29 +135,6 @@ spare-check-fails: $(SPARE_DB)
 	grep -q '^FAIL ties: spare_00_nand0/A is not tied' $(SPARE_OUT)/logs/broken_spares.log
 	grep -q '^FAIL clocks: spare_01_dff is clocked from' $(SPARE_OUT)/logs/broken_spares.log
 	grep -q '^FAIL clocks: spare_01_dffr is clocked from' $(SPARE_OUT)/logs/broken_spares.log
-
-# With a spare table, the check must also fail when a used spare drives
-# another net than the table gives. The copy of the table names a wrong net
-# for the release 2.1 flag register's output. A second copy lists every XOR2
-# spare as used, and the spread must then fail with no free XOR2 left.
-SPARE_USED_TABLE_FAILS ?= $(FLOW_ROOT)/doc/spares.csv
-
-spare-check-used-fails: $(SPARE_DB)
-	@mkdir -p $(SPARE_OUT)/logs $(SPARE_OUT)/results
-	sed 's/^\(spare_11_dff,.*\),event_lost_qn$$/\1,event_lost_q/' $(SPARE_USED_TABLE_FAILS) > $(SPARE_OUT)/results/wrong_spares.csv
-	! cmp -s $(SPARE_USED_TABLE_FAILS) $(SPARE_OUT)/results/wrong_spares.csv
-	if SPARE_DB=$(SPARE_DB) SPARE_USED_TABLE=$(SPARE_OUT)/results/wrong_spares.csv $(SPARE_RUN) \
-			> $(SPARE_OUT)/logs/wrong_spares.log 2>&1; then \
-		echo "spare check passed a table with a wrong net for a used spare"; exit 1; fi
-	grep '^FAIL' $(SPARE_OUT)/logs/wrong_spares.log
-	grep -q '^FAIL used: spare_11_dff drives' $(SPARE_OUT)/logs/wrong_spares.log
-	awk -F, -v OFS=, '$$2 ~ /^XOR2x1_/ && $$NF == "" { $$NF = "spent_" $$1 } { print }' $(SPARE_USED_TABLE_FAILS) \
-		> $(SPARE_OUT)/results/spent_spares.csv
-	if SPARE_DB=$(SPARE_DB) SPARE_USED_TABLE=$(SPARE_OUT)/results/spent_spares.csv $(SPARE_RUN) \
-			> $(SPARE_OUT)/logs/spent_spares.log 2>&1; then \
-		echo "spare check passed a table with every XOR2 spare used"; exit 1; fi
-	grep '^FAIL spread' $(SPARE_OUT)/logs/spent_spares.log
-	grep -q '^FAIL spread: no free spare XOR2x1_ASAP7_75t_R' $(SPARE_OUT)/logs/spent_spares.log
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -1,5 +1,5 @@
 # METAL-ONLY ECO ROUTE
-# The start is release 2.0's final layout, copied with its DEF. An edit
+# The start is the released final layout, copied with its DEF. An edit
 # script writes METAL_EDITED (and may list its nets in METAL_EDIT_NETS);
 # metal-route routes the nets whose pins changed on M1 to M4 and holds every
 # other wire.

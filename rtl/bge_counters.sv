@@ -39,6 +39,7 @@ module bge_counters (
   output logic        busy,
   output logic        underflow,
   output logic        zero_length,
+  output logic        zero_discarded,
   output logic        event_sent
 );
 
@@ -343,6 +344,7 @@ module bge_counters (
   logic         event_fire;
 
   assign pending_set = (256'd1 << write_counter) & {256{write_valid & write_zero & events_enable}};
+  assign zero_discarded = write_valid & write_zero & ~events_enable;
   assign pending_clear = (256'd1 << held_counter) & {256{event_fire}};
 
   assign evt_valid = held_valid & events_enable;

@@ -44,7 +44,7 @@ module bge_csr (
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
-  localparam logic [31:0] ID_VALUE = 32'h42470003;
+  localparam logic [31:0] ID_VALUE = 32'h42470004;
 
   typedef enum logic [2:0] {
     IDLE,

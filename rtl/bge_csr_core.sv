@@ -31,6 +31,7 @@ module bge_csr_core (
   input  logic        zero_length,
   input  logic        stray,
   input  logic        underflow,
+  input  logic        event_lost,
 
   output logic        busy
 );
@@ -75,12 +76,12 @@ module bge_csr_core (
 
   // ERROR FLAGS
 
-  logic [2:0] error_flags;
-  logic [2:0] error_set;
-  logic [2:0] error_clear;
+  logic [3:0] error_flags;
+  logic [3:0] error_set;
+  logic [3:0] error_clear;
   logic       local_access;
 
-  assign error_set = {underflow, stray, zero_length};
+  assign error_set = {event_lost, underflow, stray, zero_length};
 
   // A flag raised in the cycle it is cleared stays set.
   always_ff @(posedge clk) begin
@@ -104,7 +105,7 @@ module bge_csr_core (
   assign take = (state == IDLE) & req;
   assign counter_access = req_address[9:8] == 2'b01;
   assign local_access = take & ~counter_access;
-  assign error_clear = (local_access & req_write & (req_address == ADDR_ERROR)) ? req_wdata[2:0] : 3'd0;
+  assign error_clear = (local_access & req_write & (req_address == ADDR_ERROR)) ? req_wdata[3:0] : 4'd0;
 
   assign ctr_req_valid = state == COUNTER_REQUEST;
   assign ack = state == DONE;
@@ -165,7 +166,7 @@ module bge_csr_core (
   always_ff @(posedge clk) begin
     if (local_access) begin
       case (req_address)
-        ADDR_ERROR:          rsp_rdata <= {29'd0, error_flags};
+        ADDR_ERROR:          rsp_rdata <= {28'd0, error_flags};
         ADDR_DESC_COUNT:     rsp_rdata <= desc_count;
         ADDR_REQUEST_COUNT:  rsp_rdata <= request_count;
         ADDR_RESPONSE_COUNT: rsp_rdata <= response_count;

@@ -18,6 +18,7 @@ module bge_wake (
   input  logic csr_request,
   input  logic csr_busy,
   input  logic sequence_wake,
+  input  logic events_waiting,
 
   // LAND
   input  logic flit_rsp_valid,
@@ -31,7 +32,8 @@ module bge_wake (
   output logic enable_req,
   output logic enable_tag,
   output logic enable_land,
-  output logic enable_spad
+  output logic enable_spad,
+  output logic fifo_reset_start
 );
 
   // RESET HOLD
@@ -50,12 +52,14 @@ module bge_wake (
 
   assign core_reset = ~core_rst_n | (|core_after);
   assign fifo_reset = ~fifo_rst_n | (|fifo_after);
+  assign fifo_reset_start = ~fifo_rst_n & ~fifo_after[0];
 
   // REGION TERMS
   // tag exchanges handshakes with every other region, so it runs whenever any of them does.
   // A beat keeps land and tag running for the two cycles after it is registered,
   // until land_busy reaches these enables. The landing works on the beat and may read
-  // the tag table in those cycles.
+  // the tag table in those cycles. tag also runs while the completion FIFO holds an
+  // event, so that the first cycle of a FIFO reset is always a tag clock edge.
 
   logic beat_seen;
   logic req_term;
@@ -67,7 +71,7 @@ module bge_wake (
   assign land_term = core_reset | flit_rsp_valid | beat_seen | land_busy | spad_busy | credit_wake;
   assign spad_term = core_reset | spad_busy | land_wake_spad;
   assign tag_term = req_term | land_term | spad_term | fifo_reset | counters_busy | pending_any
-                  | csr_request | csr_busy | sequence_wake;
+                  | csr_request | csr_busy | sequence_wake | events_waiting;
 
   logic enable_land_q;
 

@@ -453,6 +453,9 @@ module huron_bge #(
   logic zero_length;
   logic event_sent;
   logic cpl_not_empty;
+  logic zero_discarded;
+  logic fifo_reset_start;
+  logic event_lost;
 
   bge_counters u_counters (
     .clk             (clk_tag),
@@ -482,6 +485,7 @@ module huron_bge #(
     .busy            (counters_busy),
     .underflow       (underflow),
     .zero_length     (zero_length),
+    .zero_discarded  (zero_discarded),
     .event_sent      (event_sent)
   );
 
@@ -499,6 +503,14 @@ module huron_bge #(
     .tile_cpl_ready   (tile_cpl_ready),
     .tile_cpl_counter (tile_cpl_counter)
   );
+
+  // EVENT LOSS
+  // A tile reset loses the events that the completion FIFO holds in the first cycle of
+  // its FIFO reset, those in the pending map when the sweep starts, and every zero
+  // reached while events are held back. A core reset clears the flag in the cycle in
+  // which the FIFO reset it starts would set it, or in the next one if the two reset
+  // synchronizers resolve one edge apart.
+  assign event_lost = (fifo_reset_start & cpl_not_empty) | (sweep_start & pending_any) | zero_discarded;
 
   // REGISTERS
 
@@ -579,6 +591,7 @@ module huron_bge #(
     .zero_length     (zero_length),
     .stray           (stray),
     .underflow       (underflow),
+    .event_lost      (event_lost),
     .busy            (csr_core_busy)
   );
 
@@ -622,6 +635,7 @@ module huron_bge #(
     .csr_request     (core_req),
     .csr_busy        (csr_core_busy),
     .sequence_wake   (sequence_wake),
+    .events_waiting  (cpl_not_empty),
     .flit_rsp_valid  (flit_rsp_valid),
     .land_busy       (land_busy),
     .credit_wake     (credit_wake),
@@ -630,7 +644,8 @@ module huron_bge #(
     .enable_req      (enable_req),
     .enable_tag      (enable_tag),
     .enable_land     (enable_land),
-    .enable_spad     (enable_spad)
+    .enable_spad     (enable_spad),
+    .fifo_reset_start (fifo_reset_start)
   );
 
 endmodule

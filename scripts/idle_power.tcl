@@ -23,7 +23,7 @@ set spef [setting POWER_SPEF ""]
 set threads [setting POWER_THREADS 4]
 set limit 15.0                           ;# idle power, % of full load
 set share_min 95.0                       ;# annotated pins, %
-set core_period 0.941176
+set core_period 0.888889
 
 foreach file [list $database {*}$spef] {
   if {![file readable $file]} {

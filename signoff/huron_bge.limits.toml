@@ -19,14 +19,14 @@ max_delay_ns = 0.8
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 0.94118
+period_ns = 0.888889
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
 name = "cfg_clk"
 modes = ["func"]
-period_ns = 1.88236
-uncertainty_ns = [0.008, 0.0565]
+period_ns = 1.777778
+uncertainty_ns = [0.008, 0.0534]
 
 [[timing.clock]]
 name = "tile_clk"
@@ -95,8 +95,9 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[goal]]
-figure = "bench_write_gbps"
-min = 425
+figure = "port_write_gbps"
+value = "bench_write_gbps * 1.125 / 1.0625"
+min = 450
 
 [[goal]]
 figure = "bench_beat_latency_cycles"

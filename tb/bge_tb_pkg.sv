@@ -70,8 +70,9 @@ package bge_tb_pkg;
   localparam int ERROR_ZERO_LENGTH = 0;
   localparam int ERROR_STRAY_LINE = 1;
   localparam int ERROR_UNDERFLOW = 2;
-  logic [2:0] error_must = '0;
-  logic [2:0] error_may = '0;
+  localparam int ERROR_EVENT_LOST = 3;
+  logic [3:0] error_must = '0;
+  logic [3:0] error_may = '0;
 
   // REMOTE MEMORY
   function automatic logic [7:0] remote_byte(logic [63:0] address);
