@@ -136,7 +136,7 @@ PASS. For the parent release 2.1 changes the following:
 Clocks
 ======
 
-* ``core_clk`` is the port's 1.0625 GHz flit clock. The flit layer and the
+* ``core_clk`` is the port's 1.125 GHz flit clock. The flit layer and the
   scratchpad port run on it synchronously with the block.
 * ``cfg_clk`` is ``core_clk`` divided by 2 at the generator, with its rising
   edges on alternate ``core_clk`` rising edges starting with the first. It comes
@@ -222,13 +222,13 @@ because its minimum length counts their edges:
      - Minimum length
    * - ``core_rst_n``
      - ``core_clk``, ``tile_clk``
-     - 8 cycles of the slower clock (7.53 ns at the nominal clocks)
+     - 8 cycles of the slower clock (7.11 ns at the nominal clocks)
    * - ``tile_rst_n``
      - ``core_clk``, ``tile_clk``
-     - 8 cycles of the slower clock (7.53 ns at the nominal clocks)
+     - 8 cycles of the slower clock (7.11 ns at the nominal clocks)
    * - ``cfg_rst_n``
      - ``cfg_clk``, ``core_clk``
-     - 8 ``cfg_clk`` cycles (15.06 ns)
+     - 8 ``cfg_clk`` cycles (14.22 ns)
 
 The lengths are derived in the Huron-BGE specification, section Minimum reset
 length. A reset reaches the logic behind each port within 3 edges of that port's
@@ -263,7 +263,7 @@ The flit layer must follow these rules, which the block relies on:
 * It sends one response line per request.
 
 After a core reset the block sends no request for ``DRAIN_CYCLES`` core cycles
-after the first returned credit. The default is 2048 cycles (1.93 us). It must
+after the first returned credit. The default is 2048 cycles (1.82 us). It must
 be set above the link's longest time from a request to its response, so that all
 responses to requests from before the reset have arrived, and been dropped as
 strays, before a tag is reused. The first request after a core reset therefore

@@ -30,7 +30,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.0625 GHz
+     - core clock, 1.125 GHz
    * - ``cfg_clk``
      - in
      - 1
@@ -377,7 +377,7 @@ Throughput and response order
 The scratchpad write rate of misaligned gets depends on the order in which the
 flit layer returns lines, because a line's trailing partial word is written
 alone when the next line of its descriptor has not yet landed. The engine meets
-the port's 425 Gb/s when the flit layer returns each line after its own delay,
+the port's 450 Gb/s when the flit layer returns each line after its own delay,
 drawn independently from a range no wider than 10 to 80 cycles, as in
 ``test=workload``. Return orders further from request order give less. The
 measured rates are listed in the Huron-BGE specification, section Throughput.
@@ -617,7 +617,7 @@ the RTL covers it.
 Software that posts descriptors and then polls ``BUSY`` before a core reset
 or a clock stop must start the ``STATUS`` read at least 2 ``tile_clk``
 periods plus 4 ``core_clk`` periods after the last descriptor was accepted
-(about 5.4 ns at 1.25 GHz and 1.0625 GHz). A read started earlier can miss
+(about 5.2 ns at 1.25 GHz and 1.125 GHz). A read started earlier can miss
 that descriptor. ``BUSY`` reads 0 only when a core reset would lose nothing.
 
 The cfg-side registers reset with ``cfg_rst_n`` only. The core-side registers

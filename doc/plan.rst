@@ -10,9 +10,10 @@ is raised by the descriptor's line count when the descriptor arrives and lowered
 as its lines are written, and the tile receives an event when it reaches zero.
 
 The block is one flat level, ``huron_bge``, in ASAP7. It has nine SRAM macros
-and four contexts, and it runs on the port's 1.0625 GHz core clock. It
-synthesizes to 60,562 cells (run ``place_r2``) against the 50,000 first
-estimated (see Sizing).
+and four contexts, and it runs on the port's 1.125 GHz core clock (888.889 ps),
+the flit clock of a port whose lanes run at 112.5 Gb/s. It synthesizes to
+60,562 cells (run ``place_r2``) against the 50,000 first estimated (see
+Sizing).
 Ports, registers and protocol rules are given in the Huron-BGE interface
 specification.
 
@@ -207,44 +208,48 @@ Throughput, sizes and timing margins
 Throughput
 ----------
 
-One beat per cycle gives 512 bits x 1.0625 GHz = 544 Gb/s each way, against the
-port's 4 x 106.25 = 425 Gb/s. At the port's rate a line arrives every
-128 B / 50 B = 2.56 cycles on average, so the write side must spend no more than
-2.56 writes per line.
+One beat per cycle gives 512 bits x 1.125 GHz = 576 Gb/s each way, against the
+port's 4 x 112.5 = 450 Gb/s. The port carries 400 bits, or 50 bytes, a cycle,
+as it did at 1.0625 GHz, so a line arrives every 128 B / 50 B = 2.56 cycles on
+average, and the write side must spend no more than 2.56 writes per line.
 
 An aligned line takes two writes. A line whose rotation is not zero spans three
 scratchpad words. Written alone, it would drain 128 / 3 = 42.7 bytes per cycle,
-or 363 Gb/s, which is short of the port. With a fraction m of lines merged with
+or 384 Gb/s, which is short of the port. With a fraction m of lines merged with
 the next line, a line costs 3 - m writes, so m must be at least 0.44. All lines
 of a descriptor but the last can merge, but only with a successor that is ready
 when the held word is due. The merge rate, and with it the rate on misaligned
 traffic, therefore depends on how far out of order the flit layer returns lines.
-``write_gbps`` (scratchpad bytes with strobe set per core cycle, times 8.5) on
-misaligned traffic was measured with three response orders. Only the first is a
-run of the project's bench. The other two come from a unit-level simulation of
-the response path on multi-line gets of 2 to 20 KB, which is not kept in the
-project, so they are indications only:
+
+The testbench reports ``write_gbps``, the scratchpad bytes with strobe set per
+core cycle times 8.5 (8 bits at 1.0625 GHz). The specification's limit is on
+``port_write_gbps``, which is ``write_gbps`` x 1.125 / 1.0625 and must be at
+least 450. Both count bytes per cycle, so the limit still asks for 50 bytes a
+cycle (``write_gbps`` at least 425). Release 2.x measured on misaligned traffic
+in ``test=workload``, where each line returns after its own random delay of 10
+to 80 cycles:
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 16 32
+   :widths: 22 18 20 40
 
-   * - Response order
+   * - Run
+     - Release
      - ``write_gbps``
-     - Run
-   * - each line after its own random delay of 10 to 80 cycles
+     - ``port_write_gbps`` at 1.125 GHz
+   * - ``route_r12``
+     - 2.0
      - 490.9
-     - ``test=workload``
-   * - at random among the 64 oldest outstanding lines
-     - about 424
-     - unit-level simulation, not kept
-   * - at random among all outstanding lines (about 190)
-     - 392
-     - as above
+     - 519.8
+   * - ``metal_r5``
+     - 2.1
+     - 490.9
+     - 519.8
 
-The specification's limit is at least 425. The rate is therefore specified for
-the first order, and the interface specification states it as an assumption on
-the flit layer. Aligned lines take two writes in any order.
+That is 57.8 bytes a cycle. The rate is specified for this response order only,
+and the interface specification states it as an assumption on the flit layer.
+Orders further from request order merge fewer lines and give less. Aligned
+lines take two writes in any order.
 
 Tags and credits
 ----------------
@@ -253,7 +258,8 @@ A tag stays taken from the cycle a context takes it until its line is read out o
 the landing buffer. Each context holds one tag for its next line, so with four
 contexts 252 tags are in flight, which cover 252 x 2.56 = 645 cycles at the
 port's rate. The engine's share is a few cycles, so the port's rate holds for a
-request-to-response time of the link up to about 640 cycles (600 ns).
+request-to-response time of the link up to about 640 cycles, which is 569 ns at
+888.9 ps (602 ns at release 2.x's 941.2 ps).
 
 A line credit is spent by the flit layer at beat 0 and returned when the line's
 slot is freed. At one line per 2.56 cycles, 64 credits cover a credit loop of
@@ -274,9 +280,17 @@ nominal clocks. Eight entries, the one in the output register included, let
 one event per cycle flow when the tile takes one per cycle.
 
 After a core reset the engine issues no request for a drain time
-(``DRAIN_CYCLES``, default 2048 cycles or 1.93 us). The default is a little over
-three times the longest request-to-response time that the tags sustain. The
-integrator must keep it above the link's real round trip.
+(``DRAIN_CYCLES``, default 2,048 cycles, which is 1.82 us at 888.9 ps and was
+1.93 us at 941.2 ps). The default is 3.2 times the 640 cycles that the tags
+sustain. The integrator must keep it above the link's real round trip.
+
+The drain time is counted in cycles, so it shrinks in ns with the clock, while
+the link's round trip may be fixed in ns. A round trip of 600 ns, which the
+tags covered at 941.2 ps, is 675 cycles at 888.9 ps. The default is still 3.0
+times that, so it holds. Such a link would, however, take more than the 640
+cycles that the tags cover, and the tags would then hold the engine about 5%
+under the port's rate (252 lines of 128 bytes in about 680 cycles, 47.4 bytes a
+cycle against 50).
 
 Beat trip
 ---------
@@ -365,11 +379,33 @@ they alternate when both wait. Lines land no faster than one per two cycles on
 average, so adds are delayed but not starved. A register read returns the value
 at its place in the loop's order.
 
-The macro read path has 941 - 30 (uncertainty) - 240 (macro clock-to-output,
-218 ps with the 10% derate) = 671 ps for the half and bypass select into the
-update stage. In run ``place_r2`` every endpoint outside the scratchpad input
-paths, the counter loop included, had more than 50 ps of slack. Both figures
-rest on the typical-only macro views and are estimates.
+The budgets at the slow corner are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Path
+     - Sum (ps)
+     - Budget (ps)
+   * - macro word through the half and bypass select into the read register
+     - 888.9 - 30 (uncertainty) - 240 (macro clock-to-output, 218 ps with the
+       10% derate) - 20 (setup)
+     - 599
+   * - write register through the adder and the three-way select back into
+       itself
+     - 888.9 - 30 - 50 (clock to output) - 20 (setup)
+     - 789
+   * - bypass select, add, zero detect and wire, taken from the macro's output
+       to its write input in one cycle
+     - 888.9 - 30 - 240 - 55 (macro write setup, 50 ps with the derate)
+     - 564
+
+The built loop has no path of the last kind, since the macro word is
+registered before the add and the macro's write port is fed from the write
+register. We keep 564 ps as the loop's figure all the same. It is the smallest
+of the three, so logic that meets it fits either stage. The macro figures rest
+on the typical-only macro views and are estimates.
 
 Completion events
 -----------------
@@ -392,8 +428,8 @@ what is left inside the block at the slow corner after the clock uncertainty and
 the register's time (about 20 ps of setup, about 50 ps from clock to
 output). It covers the buffers, the wire to the register at the edge, and the 5%
 derate. Each figure is the period less the uncertainty, the outside delay and
-the register's own time, for example 941.2 - 30 - 420 - 20 = 471 ps for the
-flit inputs and 941.2 - 30 - 500 - 50 = 361 ps for the scratchpad outputs.
+the register's own time, for example 888.9 - 30 - 420 - 20 = 419 ps for the
+flit inputs and 888.9 - 30 - 500 - 50 = 309 ps for the scratchpad outputs.
 The 30 ps allowed between a port register's clock and the mean is not taken out
 of these figures. A register clocked early on an input path, or late on an
 output path, loses up to 30 ps of its budget.
@@ -408,25 +444,25 @@ output path, loses up to 30 ps of its budget.
      - Outside (ps)
      - Inside (ps)
    * - ``flit_*`` inputs
-     - 941.2
+     - 888.9
      - 30
      - 420
-     - 471
+     - 419
    * - ``flit_*`` outputs
-     - 941.2
+     - 888.9
      - 30
      - 400
-     - 461
+     - 409
    * - ``spad_wr_*`` input
-     - 941.2
+     - 888.9
      - 30
      - 470
-     - 421
+     - 369
    * - ``spad_wr_*`` outputs
-     - 941.2
+     - 888.9
      - 30
      - 500
-     - 361
+     - 309
    * - ``tile_*`` inputs
      - 800
      - 24
@@ -438,22 +474,22 @@ output path, loses up to 30 ps of its budget.
      - 320
      - 406
    * - ``axil_*`` inputs
-     - 1882.4
-     - 56.5
+     - 1777.8
+     - 53.4
      - 750
-     - 1056
+     - 954
    * - ``axil_*`` outputs
-     - 1882.4
-     - 56.5
+     - 1777.8
+     - 53.4
      - 750
-     - 1026
+     - 924
 
 Each budget is met only with the port register beside its pins, so the flit
 input registers and credit logic sit at the west edge and the scratchpad write
 buffer at the east edge. ``spad_wr_ready`` ends at the read pointer, the
 occupancy and decrement flops and the aligner's registered stall, and at no
 entry load. The ``spad_wr_*`` outputs take the entry registers through a 2:1
-select whose control is the registered read pointer, so their 361 ps covers the
+select whose control is the registered read pointer, so their 309 ps covers the
 pointer's fan-out to 676 selects as well as the wire. The one port path that
 ends at a gate, and not at a register, is the landing wake path (see Clock tree
 and gating).
@@ -467,30 +503,41 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 70
+   :widths: 14 16 14 56
 
    * - Clock
      - Period
+     - Setup uncertainty
      - Relation
    * - ``core_clk``
-     - 941.176 ps
+     - 888.889 ps
+     - 30 ps
      - from the port, synchronous with the flit layer and the scratchpad port
    * - ``cfg_clk``
-     - 1882.353 ps
+     - 1777.778 ps
+     - 53.4 ps
      - divided from ``core_clk`` at the generator, separate port, same first
        edge, timed 2:1 to ``core_clk`` with no synchronizer
    * - ``tile_clk``
      - 800 ps or longer
+     - 24 ps
      - from the tile's DVFS source, asynchronous, crosses only through the two
        FIFOs
    * - ``scan_clk``
      - 10 ns
+     - 300 ps
      - shift mode only
 
-Setup uncertainty is 30 ps on ``core_clk`` and 3% of the period on the other
-clocks. Hold uncertainty is 8 ps. Only Gray pointers and the ``core_accept``
-level cross ``tile_clk``, each through a ``bge_sync`` of two flops, with a
-maximum delay of 0.8 ns that ignores clock latency.
+Setup uncertainty is 3% of the period on every clock but ``core_clk``, rounded
+up on ``cfg_clk``. Hold uncertainty is 8 ps. Only Gray pointers and the
+``core_accept`` level cross ``tile_clk``, each through a ``bge_sync`` of two
+flops, with a maximum delay of 0.8 ns that ignores clock latency.
+
+A path between ``cfg_clk`` and ``core_clk`` is captured, at the tightest, one
+core period after its launch edge. It has 888.9 - 30 = 859 ps into a
+``core_clk`` register and 888.9 - 53.4 = 835 ps into a ``cfg_clk`` register,
+for the launching register's clock to output, the logic, the wire and the
+capturing register's setup.
 
 Modes
 -----
@@ -623,16 +670,16 @@ margin, and the synchronizer's four-edge release adds more:
      - Minimum length
    * - ``core_rst_n``
      - ``core_clk``, ``tile_clk``
-     - 8 cycles of the slower clock (7.53 ns at the nominal clocks)
+     - 8 cycles of the slower clock (7.11 ns at the nominal clocks)
    * - ``tile_rst_n``
      - ``core_clk``, ``tile_clk``
-     - 8 cycles of the slower clock (7.53 ns at the nominal clocks)
+     - 8 cycles of the slower clock (7.11 ns at the nominal clocks)
    * - ``cfg_rst_n``
      - ``cfg_clk``, ``core_clk``
-     - 8 ``cfg_clk`` cycles (15.06 ns)
+     - 8 ``cfg_clk`` cycles (14.22 ns)
 
-When ``tile_clk`` runs slower than ``core_clk``, its period sets the first two
-lengths.
+At the nominal clocks ``core_clk`` is the slower of the two. When ``tile_clk``
+runs slower than ``core_clk``, its period sets the first two lengths.
 
 
 Clock tree and gating
@@ -673,8 +720,9 @@ plan. The built tree's insertion and skew are given in the run records.
    * - total
      - 315
 
-Gate enables are set up against the clock at the gate, which arrives earlier
-than the flops by the insertion below the gate. To keep that margin, the tree
+Gate enables are set up against the clock at the gate's clock pin, which
+arrives earlier than the flops by the gate's own delay and the tree below it
+(200 ps on the ``land`` branch in the table). To keep that margin, the tree
 below each gate is shallow. The ``land`` gate reaches farthest, from the west
 mouth of the landing channel to the clock pins of the east column, and sets the
 170 ps. The other gates sit nearer the middle of their regions, and their
@@ -696,13 +744,38 @@ was off by up to 43 ps on single zones. Its largest error, 15 to 17 ps on the
 ungated zones, came from trunks laid side by side at the default spacing,
 and the trunks now take the tree's double spacing too.
 
-Each zone is padded towards 315 ps, and each sink still predicted under the
-band of "Clock tree targets from the same run" gets pads of its own or on its
-leaf buffer. The tree is predicted again after timing repair at both corners,
-and the stage fails if a sink lies under that band or over 340 ps, or a
-domain's skew reaches 70 ps. The ECO keeps its clock floor as a guard: every sink under
-285 ps on the routed extraction gets pads, and each round reports how many
-sinks it padded.
+Tree targets
+------------
+
+The tree stage pads and checks the tree against that prediction:
+
+* Zones are padded towards 315 ps, and every sink predicted under 298 ps gets
+  pads of its own or on its leaf buffer, so that every ``core_clk`` and
+  ``cfg_clk`` sink is predicted at 295 to 335 ps. That is 15 ps inside the
+  window on each side, more than the prediction's error on route_r7 (3.3 ps
+  mean, 17.6 ps at one sink).
+* ``tile_clk`` is aimed at 315 ps as well, because shift-mode hold of the FIFO
+  synchronizers needs it near the other trees, and must be predicted under
+  335 ps.
+* Padding only adds delay. Timing repair after the tree can move long zone
+  nets to other layers, so the tree is predicted again after repair at both
+  corners, and a zone whose latest sink is then over 335 ps loses pads ahead
+  of its driver, as long as its earliest sink stays above 298 ps.
+* The stage fails if a ``core_clk`` or ``cfg_clk`` sink is still predicted
+  under 295 ps, or any sink over 340 ps, at the slow corner. The stop lies
+  10 ps under the window, since on route_r7's tree the routed arrival came
+  1.8 ps later than the prediction on average, with a standard deviation of
+  3.7 ps. It also fails when a domain's skew reaches 70 ps at either corner.
+  The fast corner is judged on skew only, which does not shrink with the
+  corner. A zone that fails the stage needs its tree rebuilt with a smaller
+  cluster, or its driver moved or sized, by a change to the stage with its
+  reason recorded.
+* The routed and extracted database, before any ECO round, must meet the
+  window at every ``core_clk`` and ``cfg_clk`` sink with skew under 80 ps per
+  domain, and ``tile_clk`` under 350 ps. The ECO rounds keep a clock floor as
+  a guard. Every sink under 285 ps on the routed extraction gets pads, each
+  round reports how many it padded, and all rounds together may pad at most
+  50.
 
 Gate enables
 ------------
@@ -731,7 +804,8 @@ table in those cycles.
      - core reset, descriptor FIFO read-side reset
    * - ``tag``
      - any term of the other three regions, counter loop busy, pending events,
-       register request or access in progress, reset sequencer
+       an event in the completion FIFO, register request or access in
+       progress, reset sequencer
      - core reset, completion FIFO write-side reset
    * - ``land``
      - ``flit_rsp_valid`` (unregistered) and the 2 cycles after a beat, landing
@@ -742,27 +816,58 @@ table in those cycles.
      - core reset
 
 The ``req`` region does not wake on register accesses, because it holds no
-register state. With nothing outstanding and no register access, all four gates
-are off. Only the ungated branch, the ``cfg_clk`` and ``tile_clk`` trees and
-leakage remain. The specification's limit for this idle power is 15% of full
-load, to be measured over the idle window at the end of ``test=workload``. In
-run route_r2 it was 9.02 mW against 85.10 mW, or 10.6%, at the typical corner
-(``make idle-power``). The macros' share rests on their typical-only views, so
-the figure is an estimate.
+register state. The ``tag`` region runs while the completion FIFO holds an
+event, so that the first cycle of a FIFO reset, which may set
+``ERROR.EVENT_LOST``, is always a ``tag`` edge. While the tile leaves events in
+the FIFO, the ``tag`` clock therefore keeps running.
+
+With nothing outstanding and no register access, all four gates are off. Only
+the ungated branch, the ``cfg_clk`` and ``tile_clk`` trees and leakage remain.
+The specification's limit for this idle power is 15% of full load, to be
+measured over the idle window at the end of ``test=workload``. In run route_r2
+(release 1.0, 1.0625 GHz) it was 9.02 mW against 85.10 mW, or 10.6%, at the
+typical corner (``make idle-power``). The macros' share rests on their
+typical-only views, so the figure is an estimate.
 
 Landing wake path
 -----------------
 
 ``flit_rsp_valid`` carries a 420 ps input delay and must reach the ``land``
-enable before the gate's clock edge. The ``land`` gate is placed in the west
-mouth of the landing channel, about 80 um of buffered route from the pin. At the
-slow corner:
+enable before the edge at the gate's clock pin. The ``land`` gate is placed in
+the west mouth of the landing channel, about 80 um of buffered route from the
+pin. At the slow corner:
 
-* The enable must arrive 941 - 420 (input delay) - 30 (uncertainty) - 51
-  (``ICGx2`` LVT enable setup) - 21 (5% derate) = about 420 ps after the mean
+* The enable must arrive 888.9 - 420 (input delay) - 30 (uncertainty) - 51
+  (``ICGx2`` LVT enable setup) - 21 (5% derate) = about 367 ps after the mean
   clock arrival.
-* The gate's clock arrives about 170 ps before the mean, which leaves about
-  250 ps for the input buffer, the OR with the registered enable, and the route.
+* The gate's clock pin sees the edge about 200 ps before the mean, which leaves
+  about 167 ps for the input buffer, the OR with the registered enable, and the
+  route.
+
+The same sum gave about 219 ps at 941.2 ps. On release 2.0's final layout the
+path met it with +36.4 ps (run metal_r5), so it used about 183 ps and would miss
+by about 16 ps at 888.9 ps. We keep the wake unregistered all the same. A
+registered response would need the 521 ``flit_rsp_*`` input flops (valid, tag
+and data) to capture a beat before the gate opens, so they would have to sit on
+the ungated branch, which holds only synchronizers and wake logic. Instead:
+
+* ``flit_rsp_valid`` is the last term ahead of the gate enable and of each wake
+  register, so that the other terms settle before it arrives.
+* The wake registers are placed beside ``u_icg_land``.
+* The net from the pin to the gate takes fast cells and upper layers.
+* Delay may move from the tree below the gate into the trunk, so that the gate's
+  clock pin sees a later edge, as long as every sink stays inside 280 to 350 ps.
+
+The wake registers (``enable_tag``, ``enable_land_q`` and ``beat_seen`` in
+``u_wake``) take ``flit_rsp_valid`` as an ordinary flit input, against 419 ps.
+On release 2.1's layout it reached ``enable_tag`` through two spare cells with
++11.9 ps (run metal_r5), which is about -40 ps at 888.9 ps.
+
+Placement times with ideal clocks, so it checks the gate enables against the
+mean arrival and not against the earlier edge at the gate's clock pin. The
+landing wake reads about 200 ps better there than after the tree, about +180 ps
+for a path that misses by 16 ps. Gate-enable paths are therefore judged after
+the tree is built, not at placement.
 
 If the sign-off port-register rule counts this gate, it is listed under
 ``[[timing.offset]]`` with this reason.
@@ -916,14 +1021,61 @@ eighth. The crossing therefore needs about 60% of the free M6 tracks over the
 macros, less what the channel carries. Run route_r2 routed it, and its only
 router markers sit east of the tag table's second bank.
 
+Spare cells
+-----------
+
+The block carries spare cells so that a later fix can be made as a metal-only
+ECO, which can use only gates already in the base layers. The placement stage
+adds them in clusters after global placement. They serve no function until an
+ECO takes them, and we accept their cost for that reason. In run route_r9 they
+were 867 cells, about 1.2% of the cells after the tree and repair, 1.1% of the
+cell area and 1% of the registers as clock sinks. Run route_r12 placed
+867 spares in 51 clusters as well.
+
+* A cluster holds 17 cells: two ``INVx1``, two ``BUFx2``, two ``NAND2x1``,
+  two ``NOR2x1``, one each of ``AOI21x1``, ``OAI21x1``, ``AO21x1`` and
+  ``XOR2x1``, an ``AO22x1`` as the 2-to-1 multiplexer (ASAP7 has no
+  multiplexer cell), a ``DFFHQNx1``, a ``DFFASRHQNx1``, and one ``TIELOx1``
+  and one ``TIEHIx1``. These are the smallest drives that the flow's dont-use
+  list leaves.
+* A register with reset is built from the ``DFFHQNx1`` and a spare gate on the
+  region's synchronized reset. The ``DFFASRHQNx1``, the library's only flop
+  with a reset, is there to repair a reset synchronizer.
+* The two flops are LVT like every functional flop, since a metal ECO cannot
+  change the threshold. The combinational spares and the tie cells are RVT.
+* Every standard-cell row position lies within 20 um of a legalized spare of
+  each kind. The stage covers the rows, sampled every 1 um on every second
+  row, to 18.0 um from the cluster points, which is 20 um less the cluster's
+  half diagonal (1.5 um) and 0.5 um for the sampling and for legalization. A
+  cluster takes four rows clear of the macros and their halos. A point in a
+  macro's pin channel is taken only for channel rows that no point outside
+  reaches, because the channels are kept for repair and hold buffers. After
+  detailed placement the spares are FIRM.
+* Every spare input is tied through a tie cell of its cluster (data inputs
+  low, a flop's set and reset high), and outputs are left open. The
+  combinational spares, the tie cells and the tie nets are dont_touch.
+* Before the tree is built, each cluster's flops take the clock net that
+  drives most of the 20 registers nearest its point: one of the four region
+  gates, or the ``core_clk`` (ungated), ``cfg_clk`` or ``tile_clk`` root mux.
+  An ECO then finds a flop on the clock of the logic it joins. The flops are
+  sinks of the tree and count in the clock report.
+* Spare flops are in no scan chain, since their data input is tied. An ECO
+  that uses one adds its logic untested by scan, and its record says so.
+* ``make spares-table`` writes ``doc/spares.csv`` from the final database.
+  ``make spare-check`` checks the counts by cell and cluster, the 20 um cover,
+  the ties, the open outputs, the dont_touch marks, and each flop's clock
+  through the tree to a root mux. ``make spare-check-fails`` requires it to
+  fail on a copy with one cluster taken out, one input untied, one flop clock
+  open and another tied low. CI runs both after placement.
+
 Placed results
 --------------
 
 Run ``place_r2`` (commit 2210050, ``CONTEXTS`` = 4) went through floorplan,
 power grid, scan-flop swap, placement and timing repair. Timing was taken at the
 slow corner with scan flops, the four clock gates, 5% OCV (10% on the SRAMs),
-the specification's uncertainty and ideal clocks. The SRAM views are typical
-only, so these figures are estimates.
+release 1.0's 941.2 ps period and uncertainty, and ideal clocks. The SRAM views
+are typical only, so these figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1190,9 +1342,13 @@ Bench
    * - ``test=core_reset``
      - ``core_rst_n`` alone in mid-traffic with tags outstanding and with
        writes stalled, stale responses as strays, credit restart, drain time
-   * - ``test=tile_reset``
+   * - ``test=tile_reset,event_lost``
      - ``tile_rst_n`` alone with counted descriptors waiting, and at idle with
-       the gates off and events left in the FIFO
+       the gates off and events left in the FIFO, then each kind of discarded
+       event and resets that discard nothing, writes of 1 and 0 to ``ERROR``
+       and a write against the set, a core reset, the first access after each
+       reset, and the tile reset swept against a zero, a core reset and a
+       write
    * - ``test=resets_alone``
      - each reset alone at its minimum length, at idle with events waiting and
        in mid-traffic with the ports stalled, a transfer on every port in the
@@ -1247,6 +1403,11 @@ the splitter's and the counter loop's. ``make busy-proof`` proves on the RTL
 that it and the pending-event term each set ``BUSY`` in every state, and
 ``make busy-proof-fails`` checks that dropping either term breaks its proof.
 
+The scratchpad gate's test enable stuck at 1 changes no port, so that mutant
+survives in the sign-off draw. The four-state check counts the edges of every
+regional gated clock in an idle window after the traffic and fails with the
+scratchpad gate held open (``make xcheck-fails``).
+
 Our scripts cover the scan shift simulation through all chains, a
 four-state simulation in which no control output is unknown after reset, the
 per-region clock report, idle power against the workload, the SLVT share, and
@@ -1256,390 +1417,167 @@ the floorplan and scan targets. ``signoff run`` is the sign-off.
 Release 2.0
 ===========
 
-Release 2.0 is a new implementation of ``huron_bge`` from the RTL up, on a
-full-layer spin. The level name, the locked limits, the clocks, the modes,
-the port names, the outline, the pin positions and pin order stay as in
-release 1.1, so that the chip takes 2.0 with no change at its top. The
-floorplan and the power grid stay as release 1.0 built them unless a run
-gives a reason to change them. The pin script does not: release 1.0's
-``place_pins`` orders each interface's pins by the netlist, and run
-route_r10 came out with 1,368 of 1,544 signal pins moved. Every signal pin
-is made from release 1.1's abstract instead (``flow/pins.csv``, written by
-``scripts/pin_table.py``). This section gives the changes.
-Once they are built, the sections above are brought in line and this section
-keeps only what is new in 2.0.
+Release 2.0 was a new implementation of ``huron_bge`` on a full-layer spin. It
+kept release 1.1's outline and pins, and at the ports and registers it behaved
+as release 1.1 (interface specification, section Changes in release 1.1).
+Besides the spare cells and the tree targets, 3.0 keeps what it added:
 
-Release 1.1 folded into the RTL
--------------------------------
-
-At the ports and registers 2.0 behaves as release 1.1 (interface
-specification, section Changes in release 1.1), and ``ID`` reads 0x42470003.
-
-* Completion FIFO. The read side is release 1.1's: ``read_ptr`` moves as
-  an entry is loaded into the output register, and ``read_gray``, the pointer
-  that crosses to the core side, moves only when the tile takes the event
-  (``tile_cpl_valid`` and ``tile_cpl_ready``). The load pointer is
-  ``{read_gray[3] ^ (out_valid & read_ptr == 0), read_ptr}``, and an entry is
-  stored while its Gray code differs from the synchronized write pointer. The
-  FIFO therefore holds 8 events, the one on ``tile_cpl_*`` included, and
-  ``wr_ready`` falls one event earlier than in release 1.0. The form is kept
-  as release 1.1 proved it. A restatement with a separate take pointer was
-  considered and gains nothing at this size.
-* ``STATUS.BUSY`` is the OR of the engine's busy terms (splitter, request
-  port, tags outstanding, landing, scratchpad port) and the four terms of
-  release 1.1: a descriptor in the descriptor FIFO (synchronized write
-  pointer against the read pointer on ``core_clk``), the counter loop or
-  its sweep, any pending-event bit or the held event, and an event that the
-  tile has not taken (completion FIFO write pointer against the synchronized
-  ``read_gray``).
-* The bench is release 1.1's patched bench, with the fixes listed under
-  Bench changes below.
-
-Aligner rotate select
----------------------
-
-On release 1.0 and 1.1 (runs route_r5 and route_r7, slow corner) the worst
-setup path runs from ``u_aligner.staged_shift`` through a buffer tree of
-80, 93 and 29 buffers to the six levels of the byte rotator and on to
-``out_data[413]``. Synthesis maps each 2-to-1 byte multiplexer bit to two
-gates, so one select bit reached 1,025 to 1,377 pins, and the tree cost
-about 340 ps of the 941 ps period. The path closed at +4.7 ps after routing,
-and it is the reason for this change after the RTL freeze of release 1.0.
-
-* The rotator is written out as its six levels. Level k moves bytes by
-  2^k and has 64 byte multiplexers, one for each output byte position.
-* ``staged_shift`` becomes 8 registered copies (``staged_shift_copy``), one
-  for each group of 8 output byte positions, and the multiplexers of output
-  bytes 8g to 8g+7 of every level take copy g. Each copy bit then reaches
-  about 130 pins instead of over 1,000.
-* The copies load together from ``line_shift[head]`` on ``stage_load``, so
-  they always hold one value. A ``keep`` on the signal alone does not stop
-  synthesis from merging them into 6 flops, because the attribute does not
-  reach the flops. It is set on each copy's process, and synthesis fails
-  unless the netlist holds all 48 copy flops (``scripts/count_flops.py``,
-  with a failing case in ``make check-select-copies-fails``).
-* No register stage is added, and the beat trip stays at 10 cycles (limit
-  11).
-
-The placed timing of route_r7 (7_repair, slow corner) and of run place_r3
-before this change had a second path of
-the same structure at its top: ``u_spad_port.read_ptr`` selected 676 bits
-of ``spad_wr_data``, ``spad_wr_strb`` and ``spad_wr_ecc`` through a buffer
-tree of about 150 ps, against the 411 ps that the scratchpad outputs leave,
-at +36.3 ps placed. The scratchpad port therefore gets 8 copies of its read
-pointer as well (``read_ptr_copy``), one for each group of 8 bytes of data,
-strobes and check bits, each reset and loaded with ``read_ptr``.
-
-Both changes were proved equal to the previous RTL by yosys induction over
-register pairs (each copy paired with the register it copies): 6,432 pairs
-for the aligner and 2,057 for the scratchpad port, and a planted fault in
-one copy was found in each. The placed timing of the new RTL (run place_r3,
-7_repair, slow corner, func) gave +47.9 ps worst slack with no failing endpoint,
-against +36.3 ps for route_r7. The worst rotate select path is at +171.5 ps
-and the worst read pointer path at +50.4 ps. The new worst path runs from
-``flit_req_ready`` (420 ps input delay) through a fanout of 30 to the request
-port's flop enables, at +47.9 ps against +71.8 ps in route_r7. It is a port
-budget path set by the input delay, and it is left as it is.
-
-Spare cells
------------
-
-2.0 is a full-layer spin, and later fixes to it are to be metal-only ECOs,
-which can use only gates already in the base layers. 2.0 therefore carries
-spare clusters, which the placement stage adds after global placement. They
-serve no function until an ECO takes them, against the rule that every cell
-serves the function, and we accept their cost for that reason: in run
-route_r9, 867 cells (1.4% of the 60,257 cells placed at that point, about
-1.2% of the cells after the tree and repair), about 100 um2 of cell area
-(1.1%) and 102 clock sinks (1% of the registers).
-
-* A cluster holds 17 cells: two ``INVx1``, two ``BUFx2``, two ``NAND2x1``,
-  two ``NOR2x1``, one each of ``AOI21x1``, ``OAI21x1``, ``AO21x1`` and
-  ``XOR2x1``, an ``AO22x1`` as the 2-to-1 multiplexer (ASAP7 has no
-  multiplexer cell), a ``DFFHQNx1``, a ``DFFASRHQNx1``, and one ``TIELOx1``
-  and one ``TIEHIx1``. These are the smallest drives that the flow's
-  dont-use list leaves (no ``xp`` or ``x1p`` cells).
-* The design's own registers reset synchronously, so a register with reset
-  is built from the ``DFFHQNx1`` and a spare ``NOR2x1`` or AND-type gate on
-  the region's synchronized reset. ``DFFASRHQNx1`` is the library's only flop
-  with a reset, and the spare one is there to repair a reset synchronizer,
-  whose first two stages are that cell.
-* The two flops are LVT (``_ASAP7_75t_L``), as are every functional flop and
-  clock buffer, so that a flop taken by an ECO has the timing of the
-  registers around it. The threshold is set by base layers and cannot change
-  in a metal ECO. The combinational spares and the tie cells are RVT, which
-  adds leakage at the lowest rate and no SLVT cells.
-* Every standard-cell row position lies within 20 um of a legalized spare of
-  each kind. The stage covers the row positions, sampled every 1 um on every
-  second row, to 18.0 um from the cluster points: 20 um less the cluster's
-  half diagonal (1.5 um) and 0.5 um for the sampling and for legalization.
-  A hexagonal lattice of points moved onto allowed points covers most of
-  them, and a greedy cover the rest. Clusters that the others make redundant
-  are dropped. A point is allowed where a cluster of four rows fits clear of
-  the macros and their halos.
-* The macros' pin channels are kept for repair and hold buffers, so a point
-  in them is taken only for channel rows that no point outside reaches.
-  Rows at the north ends of the channels lie up to 35 um from any cluster
-  outside them, so clusters sit there.
-* Each cluster is put down in four rows around its point and legalized with
-  the other cells by detailed placement, after which the spares are FIRM.
-  Later legalization had moved them by up to 4 um, out of the cover.
-* Every input of a spare gate is tied through a tie cell of its cluster:
-  data inputs low, a flop's set and reset high (inactive). Outputs are left
-  open. The combinational spares, the tie cells and the tie nets are
-  dont_touch, so that no repair resizes, buffers or removes them. The flow's
-  tie-fanout repair works on the LVT tie cells only and leaves the spares'
-  RVT ties alone.
-* Spare flops are clocked. Before the tree is built every register hangs on
-  one of seven clock nets: the outputs of the four region gates
-  (``u_icg_req``, ``u_icg_tag``, ``u_icg_land``, ``u_icg_spad``), and the
-  outputs of the ``core_clk`` (ungated), ``cfg_clk`` and ``tile_clk`` root
-  muxes. Each cluster's flops take the net that drives most of the 20
-  registers nearest its point, so that an ECO finds a flop on the clock of
-  the logic it joins, balanced with its neighbours, without a new clock wire.
-  Release 1.1's own ECO changed ``tile_clk`` and ``cfg_clk`` logic, which is
-  why flops near the FIFO tile halves and the register block are to be on
-  those clocks. The flops are connected before the tree is built, are sinks
-  of its tree, count in the clock report and are left free for the tree
-  builder, which cannot buffer a dont_touch flop.
-* Spare flops are not in a scan chain: their data input is tied and their
-  output open, so a chain through them would test only themselves. The
-  stitcher takes only scan flops, and the spares are plain flops, which the
-  floorplan check and the chain report count apart. An ECO that uses one
-  takes it out of no chain and adds its logic untested by scan, and the
-  ECO's record says so.
-* ``make spares-table`` writes ``doc/spares.csv`` from the final database:
-  every spare by name, cell, cluster and location, and a flop's clock net
-  and clock. ``make spare-check`` counts the spares by cell and cluster,
-  checks that every row position lies within 20 um of a legalized spare of
-  each kind, that every spare input is on a net driven only by its cluster's
-  tie cell, that no spare output drives anything, and the dont_touch marks.
-  It traces each spare flop's clock back through the tree's buffers, through
-  one region gate to the ``core_clk`` root mux or straight to one of the
-  three root muxes, fails a clock that is open or tied, and reports the
-  flops per clock. ``make spare-check-fails`` requires it to fail on a copy
-  with one cluster taken out, one input untied, one flop clock open and
-  another tied low. CI runs both after placement, and the full sign-off on
-  the final database.
-
-In run route_r9 the stage placed 51 clusters (867 cells), six of them in
-pin channels. Their flops take ``req`` in 9 clusters, ``tag`` 9, ``land``
-7, ``spad`` 24, ungated ``core_clk`` 1 and ``tile_clk`` 1. No cluster wins
-on ``cfg_clk``, whose 110 flops lie among ``core_clk`` flops. On route_r9's
-routed database the spare check passed, with the worst row position 19.1
-um from the nearest spare of a kind. In route_r12, with release 1.1's pins,
-the flops took ``req`` in 10 clusters, ``tag`` 7, ``land`` 8, ``spad`` 24
-and ``tile_clk`` 2, and again none took ``cfg_clk``.
-
-Clock tree targets from the same run
-------------------------------------
-
-Release 1.0's tree stage balanced on placement estimates corrected by
-per-zone offsets measured on run route_r3, and misjudged routed insertion by
-up to 13 ps at ``core_clk`` and 27.5 ps at ``cfg_clk`` (route_r7); the ECO's
-clock floor then padded 692 sinks (880 over two rounds). It also took the
-late arrival over 1.05 as the mid arrival, which reads 5 to 15 ps above the
-clock report's mid arrival. In 2.0 the tree stage takes its targets from the
-design in the same run (section Tree above).
-
-* After the tree is built, the stage routes the design globally and times
-  every clock sink on that route with the clock report's own script: mid
-  arrival at the slow corner, macro clock pins included.
-* The estimate takes per-layer clock wire capacitances fitted once to run
-  route_r7's extraction of its clock nets, a property of the layers and the
-  tree's spacing rather than of one layout. Zone offsets are no longer used.
-* Zones are padded towards 315 ps, and every sink predicted under 298 ps
-  gets pads, so that every ``core_clk`` and ``cfg_clk`` sink is predicted at
-  295 to 335 ps: 15 ps inside the 280 to 350 ps window on each side, more
-  than the prediction's error seen on route_r7 (3.3 ps mean, 17.6 ps at one
-  sink). ``tile_clk`` is aimed at 315 ps as well, because shift-mode hold
-  of the FIFO synchronizers needs it near the other trees, and must be
-  predicted under 335 ps.
-* Padding only adds delay. The timing repair after the tree moves the
-  global route of long zone nets to other layers (on route_r8's first tree
-  stage the land region's east macro zone came 12 ps later after repair), so
-  a zone whose latest sink is then predicted over 335 ps loses pads ahead of
-  its driver, as long as its earliest sink stays above 298 ps.
-* The stage stops if a sink is still predicted over 340 ps, 10 ps under the
-  window: on route_r7's tree the routed arrival came on average 1.8 ps later
-  than the prediction, with a standard deviation of 3.7 ps. A zone that
-  stops it needs its tree rebuilt with a smaller cluster, or its driver moved
-  or sized, by a change to the stage with its reason recorded.
-* The stage reports the predicted range per domain at both corners. The
-  fast corner is judged on skew only, which does not shrink with the corner
-  (route_r7: 43.1 ps fast against 45.1 ps slow), so the stage stops at 70 ps
-  of skew at either corner.
-* The routed and extracted database, before any ECO round, must meet the
-  window at every ``core_clk`` and ``cfg_clk`` sink with skew under 80 ps
-  per domain, and ``tile_clk`` under 350 ps. The ECO rounds' clock floor
-  stays as a guard, and each round reports how many sinks it padded. All
-  rounds together may pad at most 50. If more are needed, the figure stays
-  open with its cause.
-
-Bench changes
--------------
-
-* ``EVENT_COUNT`` counts the events written into the completion FIFO, and
-  a tile reset can drop up to 8 of them unseen at the ports. The bench,
-  which sees only the ports, expects the events delivered and, after each
-  tile reset, allows up to 8 more but no more than the zeros whose events
-  the tile had not taken. The next read of ``EVENT_COUNT`` settles the
-  count. ``test=resets_random`` passes at seeds 25, 78, 84, 138, 192, 314
-  and 325 with both tile periods, and 200 of 200 seeds with each period
-  (record bench_sweep_r2).
-* The scratchpad gate's test enable stuck at 1 changes no port, and the
-  sign-off bench may not look inside the design, so that mutant survives in
-  the sign-off draw. The four-state check counts the edges of every regional
-  gated clock in an idle window after the traffic and fails with the
-  scratchpad gate held open (``make xcheck-fails``).
-* ``test=gating`` ends in functional mode, with the clocks off
-  ``scan_clk`` and every reset applied, so that it can stand anywhere in a
-  test list.
-* The interface specification states that the landed line holding the tag
-  named by the previous line's entry goes next, also after that tag has been
-  reused, and the bench checks that outcome.
-* A pending-event bit holds ``BUSY`` alone during a long tile reset, which
-  ``test=quiesce`` shows. A descriptor in the descriptor FIFO cannot be seen
-  alone at the ports, because the splitter and the counter loop take it
-  within the read window, as the interface specification says. ``make
-  busy-proof`` proves on the RTL that each of the two terms sets ``BUSY``.
+* Every signal pin is made from release 1.1's abstract (``flow/pins.csv``,
+  written by ``scripts/pin_table.py``). Pins ordered by the netlist had moved
+  1,368 of 1,544 signal pins in run route_r10.
+* The completion FIFO's read side is release 1.1's. ``read_ptr`` moves as an
+  entry is loaded into the output register, and ``read_gray``, the pointer
+  that crosses to the core side, moves only when the tile takes the event.
+  The load pointer is ``{read_gray[3] ^ (out_valid & read_ptr == 0),
+  read_ptr}``, and an entry is stored while its Gray code differs from the
+  synchronized write pointer, so the FIFO holds 8 events, the one on
+  ``tile_cpl_*`` included.
+* The aligner's rotator is written out as its six levels, level k moving bytes
+  by 2^k. ``staged_shift`` has 8 registered copies (``staged_shift_copy``),
+  one for each group of 8 output byte positions, which load together, so a
+  select bit reaches about 130 pins instead of over 1,000. A ``keep`` on the
+  signal alone lets synthesis merge the copies, so it is set on each copy's
+  process, and synthesis fails unless the netlist holds all 48 copy flops
+  (``scripts/count_flops.py``, with a failing case in ``make
+  check-select-copies-fails``).
+* The scratchpad port has 8 copies of its read pointer (``read_ptr_copy``),
+  one for each group of 8 bytes of data, strobes and check bits, each reset
+  and loaded with ``read_ptr``.
 
 
 Release 2.1
 ===========
 
-Release 2.1 adds ``ERROR.EVENT_LOST`` and sets ``ID`` to 0x42470004
-(interface specification, section Changes in release 2.1). It is built in the
-metal layers of release 2.0's final layout from the placed spare cells. No
-cell is added, removed, moved or resized, the fill included, and every metal
-layer from M5 up and every via layer from V4 up stays as release 2.0 has it.
-Release 2.0's RTL, bench, scripts and constraints stay as they are, and
-``eco/`` holds the RTL, bench and document changes as patches on a copy.
+Release 2.1 added ``ERROR.EVENT_LOST`` and set ``ID`` to 0x42470004
+(interface specification, section Changes in release 2.1). It was built in
+the metal layers of release 2.0's layout from 22 spare cells (run metal_r5).
+In 3.0 the function is ordinary RTL:
 
-RTL change
-----------
-
-* ``bge_csr_core`` gets a fourth ``ERROR`` flag with the same set, clear and
-  reset rules as the other three. It stays on the tag region's clock.
+* ``bge_csr_core`` holds a fourth ``ERROR`` flag with the same set, clear and
+  reset rules as the other three, on the tag region's clock. It is an
+  ordinary register in the scan chains.
 * The flag is set by the OR of three terms, each on ``core_clk``:
 
-  - the first cycle of the core side's FIFO reset (``fifo_reset_start``, from
-    ``bge_wake``'s existing ``fifo_after`` register) while the completion FIFO
-    holds an event (``cpl_not_empty``);
-  - ``sweep_start`` while ``pending_any`` is set;
+  - the first cycle of the core side's FIFO reset (``fifo_reset_start`` from
+    ``bge_wake``) while the completion FIFO holds an event
+    (``cpl_not_empty``)
+  - ``sweep_start`` while ``pending_any`` is set
   - a zero in the counter loop's write stage while ``events_enable`` is clear
-    (``zero_discarded`` from ``bge_counters``).
+    (``zero_discarded`` from ``bge_counters``)
 
-* The tag gate's enable also takes ``cpl_not_empty``. Without it the tag
-  clock can be stopped in the first cycle of the FIFO reset, when an event
-  waits for an idle tile, and the flag would miss that cycle. The term adds
-  nothing to idle power, since the FIFO is empty when nothing is
-  outstanding. While the tile leaves events in the FIFO (``tile_cpl_ready``
-  low or ``tile_clk`` stopped), the tag region's clock now runs where
-  release 2.0 stopped it.
+* The tag gate's enable also takes ``cpl_not_empty`` (see Gate enables).
 * ``ID`` is a constant in ``bge_csr``.
 
 A FIFO reset that a core reset starts sets the flag in the cycle in which the
 core reset clears it, and the clear wins. If the two reset synchronizers
 resolve one edge apart, the flag is set for one cycle before the clear.
 
-Spare mapping
--------------
 
-The logic is mapped by hand onto the spares nearest its sources (clusters 9
-to 12 of ``doc/spares.csv``, in the north strip between x = 110 and 170 um).
-Release 2.0's netlist already holds each input as a net of one polarity or
-the other, and ``eco/metal.tcl`` names each net that it taps. A tapped net
-must be routed below M5 in release 2.0, since every wire of a changed net is
-routed again under the held layers. Where the nearest copy of a signal runs
-on M5 (the inverted ``START`` and ``RUN`` states, ``write_valid`` and the cfg
-reset term of the read data), the flop's own output net or the bit's data
-input is taken instead. The mapping takes all eight NOR2 of the four
-clusters.
+Release 3.0
+===========
+
+Release 3.0 is a new implementation of ``huron_bge`` for the 112G port, whose
+lanes run at 112.5 Gb/s. The flit clock, a hundredth of the lane rate, becomes
+1.125 GHz, and ``core_clk`` with it. Release 2.1's function is part of the RTL
+and the bench, and ``ID`` reads 0x42470004. The outline, the pins and the
+supply pins are release 2.x's, so the parent's abstract does not change.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 40 26
+   :widths: 16 42 42
 
-   * - Function
-     - Spare cells
-     - Cluster
-   * - FIFO term
-     - NAND2 of the FIFO reset and ``fifo_after[0]`` (both inverted), NOR2
-       with the FIFO's empty net
-     - 9
-   * - sweep term
-     - NOR2 of the inverted ``START`` state and the inverted pending summary
-     - 9
-   * - tag gate enable
-     - INV of the existing ``tag_term``, NAND2 with the empty net, into the
-       ``enable_tag`` register
-     - 9
-   * - zero term
-     - NAND2 of ``write_zero`` and the inverted ``RUN`` state, NOR2 with the
-       inverted ``write_valid``
-     - 12
-   * - flag register
-     - ``DFFHQNx1`` on a ``clk_tag`` leaf, no scan
-     - 11
-   * - clear, hold and reset
-     - NOR2 of the inverted ``ERROR`` write select and inverted
-       ``core_req_wdata[3]``, NOR2 with the flag's QN, two NOR2 that merge
-       the terms, AOI21 with the inverted core reset (INV)
-     - 10, 11, 12
-   * - read
-     - NOR2 for the ``ERROR`` read select, INV of QN, AO21 in front of
-       ``rsp_rdata[3]``
-     - 10, 11, 12
-   * - ``ID`` load term
-     - OAI21 with a tie, the NOR of two nets of release 2.0's read decode,
-       which holds the decode state, the alignment, the strobe rule, an
-       address of 0 and the cfg reset
-     - 11
-   * - ``ID`` bits 1:0
-     - AO21 (bit 0), and OAI21 with INV (bit 1), that OR the load term into
-       the data input of each bit's final NOR2
-     - 10
-   * - ``ID`` bit 2
-     - AO21 that ORs the load term into the bit's D input
-     - 11
+   * - Clock
+     - Release 2.x
+     - Release 3.0
+   * - ``core_clk``
+     - 941.176 ps, setup uncertainty 30 ps
+     - 888.889 ps, 30 ps
+   * - ``cfg_clk``
+     - 1882.353 ps, 56.5 ps
+     - 1777.778 ps, 53.4 ps
+   * - ``tile_clk``, ``scan_clk``
+     - 800 ps, 10 ns
+     - unchanged
 
-22 spare cells are used, and 48 nets are added or routed again: the new
-nets, the nets that gain or lose a load, and the tie nets of the four
-clusters. The ``ID`` load term is taken from the read decode as release 2.0's
-netlist builds it for the bits that already read 1, because the register
-proof compares next states over every register value, the decode state's
-unused codes included, and a term built from the plainer decode net differs
-from the patched netlist in some of those codes. The flag register is left off the scan chains, because a chain
-through it needs a scan multiplexer from a spare AO22 and a new chain length
-in ``make scan-sim``, and is listed as untested by scan.
+The neighbors keep their delays, so every port budget stays the same in ps:
+flit layer 420 in and 400 out, scratchpad 470 and 500, tile 320, AXI4-Lite 750.
+The hold uncertainty stays 8 ps, the insertion window 280 to 350 ps and the
+skew limit 80 ps. The port still carries 50 bytes a cycle, the beat trip stays
+at most 11 cycles, and the counter update stays one cycle. The spare cells stay
+at about 1%, in clusters, for the next metal change. ``DRAIN_CYCLES`` keeps
+its default, which section Tags and credits checks against the link's round
+trip at the new clock.
 
-Bench
------
+A block signed off at 3.0's limits also meets the 1.0625 GHz port's, because
+every clock's usable time shrinks and no budget grows.
 
-The patched bench adds ``test=event_lost``, which runs with
-``test=tile_reset``, since the limits allow 12 bench runs. It covers each
-kind of discarded event, resets that discard nothing, writes of 1 and 0 to
-``ERROR``, a write against the set, a core reset, the first access after
-each reset, takes around the fall, and sweeps of the tile reset against a
-zero, a core reset and a write. ``check_error_flags`` expects bit 3 where a
-tile reset must lose an event and allows it where one may be lost. The run
-fails on release 2.0's RTL (``make metal-event-lost-release``).
+The budgets inside the block, each derived in its own section:
 
-Timing and hold
----------------
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
 
-The flag's inputs come from ``core_clk_free`` registers (sequencer, wake) and
-``clk_tag`` registers (counters, completion FIFO, core-side register target),
-and its path has three to five gates. A metal-only change cannot add hold
-buffers, so a hold miss on a new path is fixed by routing (a longer wire) or
-by a spare buffer in the path. The nets that gain loads are checked first:
-the core reset, the write data bit, the read multiplexer of ``rsp_rdata[3]``,
-the pending summary and the ``tag_term`` enable.
+   * - Path
+     - 2.x (ps)
+     - 3.0 (ps)
+   * - counter loop figure (Counter loop)
+     - 616
+     - 564
+   * - ``flit_*`` inputs, the wake registers among them
+     - 471
+     - 419
+   * - ``flit_*`` outputs
+     - 461
+     - 409
+   * - ``spad_wr_*`` input
+     - 421
+     - 369
+   * - ``spad_wr_*`` outputs
+     - 361
+     - 309
+   * - ``axil_*`` inputs
+     - 1,056
+     - 954
+   * - ``cfg_clk`` and ``core_clk`` paths into ``core_clk``
+     - 911
+     - 859
+   * - landing wake, pin to ``land`` gate enable
+     - about 219
+     - about 167
 
-Routing under held layers
--------------------------
+Timed at 888.9 ps, every ``core_clk`` path of release 2.x's layouts loses the
+52.3 ps by which the period shrinks. The closest classes then have this slack:
 
-The changed nets route on M1 to M4 only. Every other net's wiring is held,
-and release 2.0's M5 and higher shapes, the power straps among them, are
-compared shape by shape with the final database.
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 16 16
+
+   * - Path
+     - Run
+     - At 941.2 ps (ps)
+     - At 888.9 ps (ps)
+   * - ``flit_rsp_valid`` to the ``land`` gate enable (2.0)
+     - metal_r5
+     - +36.4
+     - -15.9
+   * - ``flit_rsp_valid`` to ``u_wake.enable_tag`` through two spares (2.1)
+     - metal_r5
+     - +11.9
+     - -40.4
+   * - ``spad_wr_ready`` to ``u_aligner.beat_select``
+     - route_r10
+     - +15.5
+     - -36.8
+   * - ``u_spad_port.read_ptr_copy`` to ``spad_wr_data``
+     - route_r10
+     - +7.0
+     - -45.3
+   * - worst ``core_clk`` register path at placement
+     - route_r12
+     - +66.7
+     - +14.4
+
+Release 2.0 went from +56.1 ps at placement to +3.5 ps at sign-off (run
+route_r12), so about 50 ps are lost between placement and sign-off. A 3.0
+register path must therefore reach at least +50 ps at placement. Gate-enable
+paths are judged after the tree (see Landing wake path).
