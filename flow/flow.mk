@@ -38,12 +38,15 @@ TIMED_TCL := $(OPEN_TCL) $(FLOW_ROOT)/constraints/func.sdc
 
 # SYNTHESIS
 # The aligner's rotate select has 8 copies of 6 bits that always hold one value,
-# and the scratchpad port's read pointer 8 copies. Synthesis merges such flops
-# unless they carry keep, so the netlist is checked for all of them.
+# and the read pointers of the scratchpad and request ports 8 copies each.
+# Synthesis merges such flops unless they carry keep, so the netlist is checked
+# for all of them.
 SELECT_COPIES := u_aligner.staged_shift_copy
 SELECT_COPY_FLOPS := 48
 POINTER_COPIES := u_spad_port.read_ptr_copy
 POINTER_COPY_FLOPS := 8
+HEADER_COPIES := u_req_port.read_ptr_copy
+HEADER_COPY_FLOPS := 8
 
 synth: $(RESULTS)/1_synth.odb
 
@@ -57,6 +60,7 @@ $(RESULTS)/1_synth.odb: $(RTL_FILES) $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/fl
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
 	$(PYTHON_EXE) $(FLOW_ROOT)/scripts/count_flops.py $(RESULTS)/1_synth.v $(SELECT_COPIES) $(SELECT_COPY_FLOPS)
 	$(PYTHON_EXE) $(FLOW_ROOT)/scripts/count_flops.py $(RESULTS)/1_synth.v $(POINTER_COPIES) $(POINTER_COPY_FLOPS)
+	$(PYTHON_EXE) $(FLOW_ROOT)/scripts/count_flops.py $(RESULTS)/1_synth.v $(HEADER_COPIES) $(HEADER_COPY_FLOPS)
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 
 # The check must fail on a copy of the netlist with one select flop taken out.

@@ -171,7 +171,7 @@ module bge_tag_pool (
   logic [255:0] take_bits;
   logic [255:0] clear_bits;
   logic [255:0] return_bits;
-  logic [255:0] issue_bits;
+  logic [255:0] issued_bits;
   logic [255:0] arrive_bits;
 
   always_ff @(posedge clk) begin
@@ -186,13 +186,33 @@ module bge_tag_pool (
       free_tag_q <= free_tag;
   end
 
+  // ISSUE
+  // A header's handshake reaches the requested map one cycle late, so that
+  // flit_req_ready drives one flop and not the 256 map bits. The query below also
+  // reads the held handshake, so a beat 0 sampled at the edge of its header's
+  // handshake is still taken as that line.
+
+  logic       issued;                // handshake at the last edge, not yet in the map
+  logic [7:0] issued_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      issued <= 1'b0;
+    else
+      issued <= issue_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    issued_tag <= issue_tag;
+  end
+
   // MAPS
 
   assign claim_bits = decode(claim_tag) & {256{claim}};
   assign take_bits = decode(alloc_tag) & {256{take}};
   assign clear_bits = decode(free_tag) & {256{free_valid}};
   assign return_bits = decode(free_tag_q) & {256{free_ok}};
-  assign issue_bits = decode(issue_tag) & {256{issue_valid}};
+  assign issued_bits = decode(issued_tag) & {256{issued}};
   assign arrive_bits = decode(query_tag) & {256{query_valid}};
 
   always_ff @(posedge clk) begin
@@ -204,7 +224,7 @@ module bge_tag_pool (
     end else begin
       free_map <= (free_map & ~claim_bits) | return_bits;
       outstanding_map <= (outstanding_map & ~clear_bits) | take_bits;
-      requested_map <= (requested_map & ~clear_bits & ~arrive_bits) | issue_bits;
+      requested_map <= (requested_map | issued_bits) & ~clear_bits & ~arrive_bits;
       outstanding <= (|outstanding_map) | take;
     end
   end
@@ -215,6 +235,6 @@ module bge_tag_pool (
   // that a context already holds, or a second line on a tag that has landed but
   // not been read out, is a stray.
 
-  assign query_outstanding = requested_map[query_tag];
+  assign query_outstanding = requested_map[query_tag] | (issued & issued_tag == query_tag);
 
 endmodule
