@@ -84,6 +84,15 @@ module bge_counters (
     return ~((16'd2 << index) - 16'd1);
   endfunction
 
+  // Every bit at or above the lowest set bit, in four levels.
+  function automatic logic [15:0] fill_up_16(input logic [15:0] bits);
+    logic [15:0] result;
+    result = bits;
+    for (int step = 1; step < 16; step = step * 2)
+      result = result | (result << step);
+    return result;
+  endfunction
+
   // ISSUE
 
   logic        dec_take;
@@ -340,7 +349,6 @@ module bge_counters (
   logic         held_valid;             // event waiting for the completion FIFO
   logic [7:0]   held_counter;           // also the last counter served
   logic         move;
-  logic [7:0]   next_counter;
   logic         event_fire;
 
   assign pending_set = (256'd1 << write_counter) & {256{write_valid & write_zero & events_enable}};
@@ -358,7 +366,10 @@ module bge_counters (
   // and each group's summary is registered from the next map, so the search starts
   // from flops on both sides. Only the base group is searched live. Position 1 is
   // above the base exactly when the base is position 0, so the above masks take that
-  // bit from the hot vectors, and position 0 is never above.
+  // bit from the hot vectors, and position 0 is never above. A match in the base group
+  // gives the new base bit and masks straight from a fill of the match bits, and a
+  // match in another group is decoded from the registered summaries, so the live search
+  // only selects among finished results.
   logic [255:0] pending_next;
   logic [15:0]  group_any;
   logic [3:0]   group_first [16];
@@ -368,8 +379,6 @@ module bge_counters (
   logic [15:0]  base_bits_below;
   logic [15:2]  base_groups_above;
   logic [15:0]  base_groups_below;
-  logic [15:0]  next_bits_above;
-  logic [15:0]  next_groups_above;
   logic [15:0]  base_group_bits;
   logic [15:0]  bits_above;
   logic [15:0]  bits_below;
@@ -392,23 +401,31 @@ module bge_counters (
   assign groups_below = group_any & base_groups_below;
   assign base_again = ~held_valid & (|(base_group_bits & base_bit_hot));
 
-  always_comb begin
-    if (|bits_above)
-      next_counter = {held_counter[7:4], lowest_of_16(bits_above)};
-    else if (|groups_above)
-      next_counter = {lowest_of_16(groups_above), group_first[lowest_of_16(groups_above)]};
-    else if (|groups_below)
-      next_counter = {lowest_of_16(groups_below), group_first[lowest_of_16(groups_below)]};
-    else if (|bits_below)
-      next_counter = {held_counter[7:4], lowest_of_16(bits_below)};
-    else
-      next_counter = held_counter;
-  end
+  // Match in the base group
+  logic [15:0] above_fill;              // from the lowest match above the base upward
+  logic [15:0] below_fill;
+  logic        found_above;
+  logic        found_below;
 
-  assign next_bits_above = above_of_16(next_counter[3:0]);
-  assign next_groups_above = above_of_16(next_counter[7:4]);
+  assign above_fill = fill_up_16(bits_above);
+  assign below_fill = fill_up_16(bits_below);
+  assign found_above = above_fill[15];
+  assign found_below = below_fill[15];
 
-  assign move = ((|bits_above) | (|groups_above) | (|groups_below) | (|bits_below) | base_again)
+  // Match in another group
+  logic        found_far;
+  logic [3:0]  far_group;
+  logic [3:0]  far_bit;
+  logic [15:0] far_groups_above;
+  logic [15:0] far_bits_above;
+
+  assign found_far = (|groups_above) | (|groups_below);
+  assign far_group = (|groups_above) ? lowest_of_16(groups_above) : lowest_of_16(groups_below);
+  assign far_bit = group_first[far_group];
+  assign far_groups_above = above_of_16(far_group);
+  assign far_bits_above = above_of_16(far_bit);
+
+  assign move = (found_above | found_far | found_below | base_again)
               & events_enable & (~held_valid | event_fire);
 
   // A zero in the cycle its event leaves sets the bit again, so that completion is not lost.
@@ -435,14 +452,25 @@ module bge_counters (
       else if (event_fire)
         held_valid <= 1'b0;
 
-      if (move) begin
-        held_counter <= next_counter;
-        base_group_hot <= 16'd1 << next_counter[7:4];
-        base_bit_hot <= 16'd1 << next_counter[3:0];
-        base_bits_above <= next_bits_above[15:2];
-        base_bits_below <= ~next_bits_above & ~(16'd1 << next_counter[3:0]);
-        base_groups_above <= next_groups_above[15:2];
-        base_groups_below <= ~next_groups_above & ~(16'd1 << next_counter[7:4]);
+      // A move on base_again alone keeps the base.
+      if (move & found_above) begin
+        held_counter[3:0] <= lowest_of_16(bits_above);
+        base_bit_hot <= above_fill & ~(above_fill << 1);
+        base_bits_above <= above_fill[14:1];
+        base_bits_below <= ~above_fill;
+      end else if (move & found_far) begin
+        held_counter <= {far_group, far_bit};
+        base_group_hot <= 16'd1 << far_group;
+        base_bit_hot <= 16'd1 << far_bit;
+        base_bits_above <= far_bits_above[15:2];
+        base_bits_below <= ~far_bits_above & ~(16'd1 << far_bit);
+        base_groups_above <= far_groups_above[15:2];
+        base_groups_below <= ~far_groups_above & ~(16'd1 << far_group);
+      end else if (move & found_below) begin
+        held_counter[3:0] <= lowest_of_16(bits_below);
+        base_bit_hot <= below_fill & ~(below_fill << 1);
+        base_bits_above <= below_fill[14:1];
+        base_bits_below <= ~below_fill;
       end
     end
   end

@@ -97,7 +97,7 @@ module bge_csr (
       cfg_read_value = {31'd0, control_enable};
 
     if (at_status)
-      cfg_read_value = {28'd0, busy, recovering, draining, core_ready};
+      cfg_read_value = {29'd0, recovering, draining, core_ready};
 
     if (at_drain)
       cfg_read_value = {16'd0, drain_cycles};
@@ -222,13 +222,24 @@ module bge_csr (
     end
   end
 
+  // STATUS.BUSY is an OR of terms from across the core side and arrives late, so it
+  // enters its read data flop through the last gate, after the read multiplexer.
+  (* keep *) logic status_read;
+
+  assign status_read = (state == DECODE) & !(is_write & !full_strobe) & aligned & at_status;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response <= OKAY;
       read_value <= '0;
-    end else if (finish) begin
-      response <= finish_response;
-      read_value <= finish_value;
+    end else begin
+      if (finish) begin
+        response <= finish_response;
+        read_value <= finish_value;
+      end
+
+      if (status_read)
+        read_value[3] <= busy;
     end
   end
 

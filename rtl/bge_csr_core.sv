@@ -58,6 +58,20 @@ module bge_csr_core (
   logic [31:0] write_count;
   logic [31:0] event_count;
 
+  // The increments are kept as nets, so that each pulse, which comes from a distant
+  // unit, selects the sum at the end instead of entering its carry chain.
+  (* keep *) logic [31:0] desc_count_next;
+  (* keep *) logic [31:0] request_count_next;
+  (* keep *) logic [31:0] response_count_next;
+  (* keep *) logic [31:0] write_count_next;
+  (* keep *) logic [31:0] event_count_next;
+
+  assign desc_count_next = desc_count + 32'd1;
+  assign request_count_next = request_count + 32'd1;
+  assign response_count_next = response_count + 32'd1;
+  assign write_count_next = write_count + 32'd1;
+  assign event_count_next = event_count + 32'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_count <= '0;
@@ -66,11 +80,16 @@ module bge_csr_core (
       write_count <= '0;
       event_count <= '0;
     end else begin
-      desc_count <= desc_count + {31'd0, desc_taken};
-      request_count <= request_count + {31'd0, line_issued};
-      response_count <= response_count + {31'd0, line_landed};
-      write_count <= write_count + {31'd0, write_done};
-      event_count <= event_count + {31'd0, event_sent};
+      if (desc_taken)
+        desc_count <= desc_count_next;
+      if (line_issued)
+        request_count <= request_count_next;
+      if (line_landed)
+        response_count <= response_count_next;
+      if (write_done)
+        write_count <= write_count_next;
+      if (event_sent)
+        event_count <= event_count_next;
     end
   end
 

@@ -222,16 +222,19 @@ module bge_landing (
   logic [7:0]       queue_tag_next [SLOTS];
   logic [SLOTS-1:0] successor_hit_next;
   logic [SLOTS-1:0] append_at;
-  logic [SLOTS-1:0] recompare_valid;
-  logic [7:0]       recompare_tag [SLOTS];
+  logic [SLOTS-1:0] queue_match;
+  logic             line_match;
 
   // The recompare cycle never removes an entry, so it sees the queue without the pick.
-  assign append_at       = ~queue_valid & {queue_valid[SLOTS-2:0], 1'b1};
-  assign recompare_valid = queue_valid | (append_at & {SLOTS{incoming}});
+  // Each entry and the line in progress are compared with the read entry on their own,
+  // and the incoming line selects between them only after the compares, which keeps
+  // the beat decode off the compare inputs.
+  assign append_at  = ~queue_valid & {queue_valid[SLOTS-2:0], 1'b1};
+  assign line_match = !rd_entry[62] && line_tag == rd_entry[61:54];
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      recompare_tag[i] = (incoming && append_at[i]) ? line_tag : queue_tag[i];
+      queue_match[i] = queue_valid[i] && !rd_entry[62] && queue_tag[i] == rd_entry[61:54];
     end
   end
 
@@ -247,7 +250,7 @@ module bge_landing (
       end
 
       if (line_read_valid) begin
-        successor_hit_next[i] = recompare_valid[i] && !rd_entry[62] && recompare_tag[i] == rd_entry[61:54];
+        successor_hit_next[i] = (incoming && append_at[i]) ? line_match : queue_match[i];
       end else if (insert && insert_at[i]) begin
         successor_hit_next[i] = successor_incoming;
       end else if (shift[i]) begin
@@ -457,9 +460,15 @@ module bge_landing (
   logic [6:0] credit_count;       // credits owed to the flit layer
   logic [6:0] credit_add;
 
+  // The count is formed from flops with and without a stray line's credit, and the
+  // stray, which follows the beat decode, only selects between the two.
+  (* keep *) logic [6:0] credit_next;
+  (* keep *) logic [6:0] credit_next_stray;
+
   assign credit_add = (credit_start && !credit_started ? 7'd64 : 7'd0)
-                    + {6'd0, second_read}
-                    + {6'd0, stray_free};
+                    + {6'd0, second_read};
+  assign credit_next = credit_count + credit_add - {6'd0, credit_count != '0};
+  assign credit_next_stray = credit_next + 7'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -469,7 +478,7 @@ module bge_landing (
     end else begin
       credit_started  <= credit_started || credit_start;
       flit_rsp_credit <= credit_count != '0;
-      credit_count    <= credit_count + credit_add - {6'd0, credit_count != '0};
+      credit_count    <= stray_free ? credit_next_stray : credit_next;
     end
   end
 

@@ -17,6 +17,7 @@ module bge_sequencer (
   output logic        core_ready,
   output logic        events_enable,
   output logic        stop_contexts,
+  output logic        stop_wake,            // copy of stop_contexts for the gate enables
   output logic        credit_start,
   output logic        credit_wake,
   output logic        issue_enable,
@@ -73,12 +74,25 @@ module bge_sequencer (
   assign tag_wake = (state == WAKE) | (state == START);
   assign core_accept = state == RUN;
   assign core_ready = state == RUN;
-  assign events_enable = state == RUN;
-  assign stop_contexts = state == RECOVER;
 
   // INITIAL CREDITS AND DRAIN TIME
   // Only a core reset restarts them. The drain counts from the cycle of the first
   // returned credit, so it holds whatever the flit layer still had in flight.
+
+  logic drain_load;
+  logic drain_step;
+  logic drain_done_next;
+
+  assign drain_load = credit_start & flit_rsp_credit & !credit_seen;
+  assign drain_step = credit_seen & !drain_done;
+
+  always_comb begin
+    drain_done_next = drain_done;
+    if (drain_load)
+      drain_done_next = drain_cycles == 16'd0;
+    else if (drain_step)
+      drain_done_next = drain_left == 16'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -90,21 +104,55 @@ module bge_sequencer (
       if ((state == SWEEP) & !sweep_active)
         credit_start <= 1'b1;
 
-      if (credit_start & flit_rsp_credit & !credit_seen) begin
+      if (drain_load) begin
         credit_seen <= 1'b1;
         drain_left <= drain_cycles;
-        drain_done <= drain_cycles == 16'd0;
-      end else if (credit_seen & !drain_done) begin
+      end else if (drain_step) begin
         drain_left <= drain_left - 16'd1;
-        drain_done <= drain_left == 16'd1;
       end
+
+      drain_done <= drain_done_next;
     end
   end
 
   // The land region keeps its own clock once it owes credits, so it only needs waking
   // until the first one appears.
   assign credit_wake = credit_start & !credit_seen;
-  assign issue_enable = (state == RUN) & drain_done;
   assign draining = credit_start & !drain_done;
+
+  // REGISTERED CONTROLS
+  // The controls that reach the splitter and the counters are decoded from the next
+  // state into flops of their own, so that the state decode and the drain compare stay
+  // out of the issue and event paths. Each matches the decode of the current state in
+  // every cycle.
+
+  logic run_next;
+  logic recover_next;
+
+  assign run_next = tile_rst_n & ((state == RUN) | ((state == SWEEP) & !sweep_active));
+  assign recover_next = !tile_rst_n | ((state == RECOVER) & outstanding);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      events_enable <= 1'b0;
+      issue_enable <= 1'b0;
+    end else begin
+      events_enable <= run_next;
+      issue_enable <= run_next & drain_done_next;
+    end
+  end
+
+  // The wake takes its own copy of stop_contexts, so that the splitter's copy can sit
+  // by the splitter. Keep on the process stops synthesis from merging the two flops.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stop_contexts <= 1'b0;
+      stop_wake <= 1'b0;
+    end else begin
+      stop_contexts <= recover_next;
+      stop_wake <= recover_next;
+    end
+  end
 
 endmodule

@@ -206,15 +206,22 @@ module bge_splitter #(
     logic        load_here;
     logic        first_here;
     logic        issue_here;
-    logic [32:0] low_next;
-    logic [31:0] spad_next;
 
     assign load_here = load_fire & load_select[c];
     assign first_here = first_grant & first_select[c];
     assign issue_here = issue_fire & chosen[c];
 
     // Next line
+    // The sums are kept as nets, because synthesis otherwise folds the late issue
+    // select into the carry chains of the increments.
+    (* keep *) logic [32:0] low_next;
+    (* keep *) logic [24:0] high_next;
+    (* keep *) logic [17:0] lines_next;
+    (* keep *) logic [31:0] spad_next;
+
     assign low_next = {1'b0, line_low[c]} + 33'd1;
+    assign high_next = line_high[c] + 25'd1;
+    assign lines_next = lines_after[c] - 18'd1;
     assign spad_next = spad_address[c] + {24'd0, 8'd128 - {1'b0, first_byte[c]}};
 
     always_ff @(posedge clk) begin
@@ -258,11 +265,11 @@ module bge_splitter #(
         counter[c] <= desc_data[127:120];
       end else if (issue_here) begin
         line_low[c] <= low_next[31:0];
-        lines_after[c] <= lines_after[c] - 18'd1;
+        lines_after[c] <= lines_next;
         spad_address[c] <= spad_next;
         first_byte[c] <= 7'd0;
       end else if (carry[c]) begin
-        line_high[c] <= line_high[c] + 25'd1;
+        line_high[c] <= high_next;
       end
 
       if (first_here | issue_here)

@@ -38,7 +38,8 @@ module bge_tag_table (
 
   logic [63:0] bank0_data;
   logic [63:0] bank1_data;
-  logic        read_bank;
+  logic        read_bank0;
+  logic        read_bank1;
 
   bge_ram_1r1w_128x64 u_bank0 (
     .wclk  (clk),
@@ -65,12 +66,16 @@ module bge_tag_table (
   );
 
   // READ SELECT
+  // The bank is held in two complementary flops, so that the select is a single
+  // AND-OR level between the macros and the landing's tag compares.
 
   always_ff @(posedge clk) begin
-    if (rd_valid)
-      read_bank <= rd_tag[7];
+    if (rd_valid) begin
+      read_bank0 <= ~rd_tag[7];
+      read_bank1 <= rd_tag[7];
+    end
   end
 
-  assign rd_entry = read_bank ? bank1_data : bank0_data;
+  assign rd_entry = ({64{read_bank0}} & bank0_data) | ({64{read_bank1}} & bank1_data);
 
 endmodule

@@ -63,14 +63,18 @@ module bge_wake (
 
   logic beat_seen;
   logic req_term;
-  logic land_term;
   logic spad_term;
-  logic tag_term;
+
+  // flit_rsp_valid arrives with its input delay spent, so every other term is
+  // gathered first on a kept net and the port meets a single OR ahead of each
+  // wake register and the land gate.
+  (* keep *) logic land_rest;
+  (* keep *) logic tag_rest;
 
   assign req_term = core_reset | fifo_reset | stop_contexts | desc_not_empty | splitter_busy | request_held;
-  assign land_term = core_reset | flit_rsp_valid | beat_seen | land_busy | spad_busy | credit_wake;
   assign spad_term = core_reset | spad_busy | land_wake_spad;
-  assign tag_term = req_term | land_term | spad_term | fifo_reset | counters_busy | pending_any
+  assign land_rest = core_reset | beat_seen | land_busy | spad_busy | credit_wake;
+  assign tag_rest = req_term | land_rest | spad_term | fifo_reset | counters_busy | pending_any
                   | csr_request | csr_busy | sequence_wake | events_waiting;
 
   logic enable_land_q;
@@ -78,13 +82,12 @@ module bge_wake (
   always_ff @(posedge clk) begin
     beat_seen <= flit_rsp_valid;
     enable_req <= req_term;
-    enable_tag <= tag_term;
-    enable_land_q <= land_term;
+    enable_tag <= tag_rest | flit_rsp_valid;
+    enable_land_q <= land_rest | flit_rsp_valid;
     enable_spad <= spad_term;
   end
 
-  // A response beat opens the land gate in its own cycle. This path from the port is
-  // the landing wake budget and must stay a single gate.
+  // A response beat opens the land gate in its own cycle, through this one gate.
   assign enable_land = enable_land_q | flit_rsp_valid;
 
 endmodule

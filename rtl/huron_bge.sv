@@ -194,6 +194,7 @@ module huron_bge #(
   logic core_ready;
   logic events_enable;
   logic stop_contexts;
+  logic stop_wake;
   logic credit_start;
   logic credit_wake;
   logic issue_ready;
@@ -613,6 +614,7 @@ module huron_bge #(
     .core_ready      (core_ready),
     .events_enable   (events_enable),
     .stop_contexts   (stop_contexts),
+    .stop_wake       (stop_wake),
     .credit_start    (credit_start),
     .credit_wake     (credit_wake),
     .issue_enable    (issue_ready),
@@ -629,7 +631,7 @@ module huron_bge #(
     .desc_not_empty  (desc_not_empty),
     .splitter_busy   (splitter_busy),
     .request_held    (flit_req_valid),
-    .stop_contexts   (stop_contexts),
+    .stop_contexts   (stop_wake),
     .counters_busy   (counters_busy),
     .pending_any     (pending_any),
     .csr_request     (core_req),
