@@ -125,10 +125,40 @@ proc zone {iterm} {
   return channel
 }
 
+# A zone of more than 1,000 sinks is halved across its longer side, and each
+# half again, so that no driver's tree goes deeper than the others'. In the
+# first 888.9 ps trial the land region's south-west zone (1,403 sinks) came
+# out at 318 to 342 ps before any pad, above the window and ahead of the
+# other land zones by 40 to 100 ps.
+set zone_limit 1000
+
+proc split_zone {name members} {
+  if {[llength $members] <= $::zone_limit} {
+    return [list $name $members]
+  }
+  set points [lmap iterm $members {
+    lassign [$iterm getAvgXY] found x y
+    list $iterm $x $y
+  }]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [list {*}[split_zone ${name}a [lrange $sorted 0 [expr {$half - 1}]]] \
+    {*}[split_zone ${name}b [lrange $sorted $half end]]]
+}
+
 proc zone_drivers {net sinks point prefix} {
-  set groups {}
+  set zones {}
   foreach iterm $sinks {
-    dict lappend groups [zone $iterm] $iterm
+    dict lappend zones [zone $iterm] $iterm
+  }
+  set groups {}
+  dict for {zone members} $zones {
+    set groups [dict merge $groups [split_zone $zone $members]]
   }
   set nets {}
   dict for {zone members} $groups {
@@ -487,6 +517,53 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 append balance_log \n [zone_table "after balance"]
 
+# LAND GATE TRUNK
+# The landing wake closes at the land gate's clock pin, which sees the edge
+# about 200 ps before the region's sinks. The pads that every land zone
+# carries ahead of its driver move ahead of the gate instead, which leaves
+# each sink's arrival as it was and clocks the gate later by as much.
+proc zone_pads {driver} {
+  set pads {}
+  set net [input_net $driver]
+  while {1} {
+    set pad [[$net getFirstOutput] getInst]
+    if {![string match clock_pad* [$pad getName]] || [llength [loads $net]] != 1} {
+      return $pads
+    }
+    lappend pads $pad
+    set net [input_net $pad]
+  }
+}
+
+set land_drivers [lmap net [dict keys $zone_clock] {
+  expr {[string match clk_land_zone_* $net] ? [[[$block findNet $net] getFirstOutput] getInst] : [continue]}
+}]
+set hoisted [tcl::mathfunc::min {*}[lmap driver $land_drivers {llength [zone_pads $driver]}]]
+if {$hoisted > 0} {
+  foreach driver $land_drivers {
+    foreach pad [lrange [zone_pads $driver] 0 [expr {$hoisted - 1}]] {
+      set pad_net [output_net $pad]
+      set upstream [input_net $pad]
+      foreach iterm [loads $pad_net] {
+        $iterm disconnect
+        $iterm connect $upstream
+      }
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $pad_net
+    }
+  }
+  estimate_parasitics -placement
+  set gate_clock [[$gate(land) findITerm CLK] getNet]
+  for {set i 0} {$i < $hoisted} {incr i} {
+    buffer $gate_clock [list [$gate(land) findITerm CLK]] BUFx4_ASAP7_75t_L [location $gate(land)] clock_land_trunk
+    set gate_clock [[$gate(land) findITerm CLK] getNet]
+  }
+  detailed_placement
+  predict slow
+  append balance_log \n [zone_table "after land hoist"]
+}
+puts "land gate trunk: $hoisted pads moved ahead of the gate"
+
 # FLOOR
 # The tree builder hangs a few sinks on buffers high in their tree, and those
 # arrive well ahead of their zone. Each core_clk or cfg_clk sink, macros
@@ -647,6 +724,45 @@ proc trim_pass {} {
 predict slow
 set trimmed [trim_pass]
 
+# MACRO LIFT
+# A macro's clock pin loads its buffer with 25 fF, and in the second trial
+# at 888.9 ps the landing macro u_bank1_lo, fed one stage below the hoisted
+# land gate, was predicted at 343 ps, 18 ps after its zone's mean. A macro
+# predicted over the band takes its buffer's input from one stage higher
+# in its zone's tree. That stage saved 69 ps in the third trial, so a floor
+# pass follows and pads the macro back into the band.
+proc macro_lift {} {
+  set lifted 0
+  foreach {iterm feed point} $::macro_feeds {
+    if {[predicted $iterm] <= $::band_high} {
+      continue
+    }
+    set macro_buffer [[[$iterm getNet] getFirstOutput] getInst]
+    set input [input_net $macro_buffer]
+    set driver [[$input getFirstOutput] getInst]
+    if {[dict exists $::zone_point [$input getName]] || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    [$macro_buffer findITerm A] disconnect
+    [$macro_buffer findITerm A] connect [input_net $driver]
+    incr lifted
+  }
+  puts "macro lift: $lifted macro clock buffers fed one stage higher"
+  return $lifted
+}
+
+set lifted [macro_lift]
+if {$lifted} {
+  estimate_parasitics -placement
+  predict slow
+  if {[floor_pass]} {
+    detailed_placement
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin 5
+    detailed_placement
+  }
+}
+
 # PREDICTED WINDOW
 # The repaired tree is predicted once more, at both corners. The stage fails
 # if a core_clk or cfg_clk sink lies under 295 ps or over 340 ps at the slow
@@ -658,6 +774,19 @@ set trimmed [trim_pass]
 # between global routes, as above.
 set stop_high 340.0
 predict {slow fast}
+
+# Each global route of the tree moves single zones by up to 12 ps, and in
+# the third trial at 888.9 ps this last prediction put 39 landing input
+# registers at 287 to 290 ps, which the one before it had inside the band.
+# A floor pass follows the last prediction, twice at most, each with its
+# hold repair and a prediction of its own.
+for {set pass 1} {$pass <= 2 && [floor_pass]} {incr pass} {
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin 5
+  detailed_placement
+  predict {slow fast}
+}
 set skew_limit 70.0
 set misses {}
 set clock_lines [list [format "%-6s %-9s %6s %8s %8s %8s %8s %8s" corner clock sinks min mean max skew outside]]
@@ -690,7 +819,7 @@ foreach corner {slow fast} {
       $corner $clock [llength $times] $low $mean $high $skew $outside]
   }
 }
-lappend clock_lines "zone pads $zone_pads, $trimmed removed by the trim, floor pads $floor_pads at $floor_sinks sinks, prediction time $predict_seconds s"
+lappend clock_lines "zone pads $zone_pads, $trimmed removed by the trim, $hoisted ahead of the land gate, $lifted macros lifted, floor pads $floor_pads at $floor_sinks sinks, prediction time $predict_seconds s"
 foreach miss $misses {
   lappend clock_lines "MISS $miss"
 }

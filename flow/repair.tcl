@@ -30,6 +30,16 @@ foreach port {test_mode scan_en} {
 # keeps a quarter of the limit in hand.
 repair_design -slew_margin 25 -cap_margin 10
 
+# LANDING WAKE
+# Placement times the clocks as ideal, so the land gate's enable shows about
+# +180 ps and would get no repair, although it closes at the gate's early
+# clock pin after the tree. Here the path from flit_rsp_valid to the gate is
+# held to 118 ps after its 420 ps input delay, with the uncertainty (30 ps)
+# and the gate's setup (about 52 ps) on top, which is about 50 ps inside what
+# the tree leaves it. The bound lives only in this stage and in no sign-off
+# constraint.
+set_max_delay 620 -from [get_ports flit_rsp_valid] -to [get_pins u_icg_land.u_cell/ENA]
+
 # SETUP
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
