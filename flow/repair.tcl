@@ -34,21 +34,24 @@ repair_design -slew_margin 25 -cap_margin 10
 # Placement times the clocks as ideal, so the land gate's enable shows about
 # +180 ps and would get no repair, although it closes at the gate's early
 # clock pin after the tree. Here the path from flit_rsp_valid to the gate is
-# held to 118 ps after its 420 ps input delay, with the uncertainty (30 ps)
-# and the gate's setup (about 52 ps) on top, which is about 50 ps inside what
-# the tree leaves it. The bound lives only in this stage and in no sign-off
-# constraint.
-set_max_delay 620 -from [get_ports flit_rsp_valid] -to [get_pins u_icg_land.u_cell/ENA]
+# held to 118 ps after its 420 ps input delay, with the uncertainty (30 ps),
+# the gate's setup (about 52 ps) and the repair's 50 ps margin on top, which
+# is about 50 ps inside what the tree leaves it. The bound lives only in this
+# stage and in no sign-off constraint.
+set_max_delay 670 -from [get_ports flit_rsp_valid] -to [get_pins u_icg_land.u_cell/ENA]
 
 # SETUP
+# Release 2.0 lost about 50 ps between this stage and sign-off, and paths
+# that the repair leaves alone move by 40 to 50 ps between placements, so
+# every path is repaired to a 50 ps margin here.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 50 -repair_tns 100
 detailed_placement
 
 # Legalizing the repair moves cells by up to a few microns, which the worst
 # paths feel, so a second round follows on legal positions.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 50 -repair_tns 100
 detailed_placement
 
 check_placement -verbose
