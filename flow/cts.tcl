@@ -775,12 +775,62 @@ if {$lifted} {
 set stop_high 340.0
 predict {slow fast}
 
-# Each global route of the tree moves single zones by up to 12 ps, and in
-# the third trial at 888.9 ps this last prediction put 39 landing input
-# registers at 287 to 290 ps, which the one before it had inside the band.
-# A floor pass follows the last prediction, twice at most, each with its
-# hold repair and a prediction of its own.
-for {set pass 1} {$pass <= 2 && [floor_pass]} {incr pass} {
+# SETTLE
+# Each global route of the tree moves single zones by up to 12 ps, and the
+# landing input registers by more. In the third trial at 888.9 ps this last
+# prediction put 39 of them at 287 to 290 ps, which the one before had inside
+# the band, and in sg_place_r2 a floor pass on them put 12 at 345 ps on the
+# next prediction. After the last prediction, a floor pass pads the sinks
+# under the floor, and a ceiling pass takes a floor pad off each net whose
+# sinks are predicted over 337 ps, as long as its earliest sink stays a
+# pad's delay above the floor. Three passes at most, each with its hold
+# repair and a prediction of its own.
+proc ceiling_pass {} {
+  set high_nets {}
+  dict for {net clock} $::zone_clock {
+    foreach iterm [sinks_below [$::block findNet $net]] {
+      if {[predicted $iterm] > $::stop_high - 3.0} {
+        dict lappend high_nets [[$iterm getNet] getName] $iterm
+      }
+    }
+  }
+  set removed 0
+  dict for {name iterms} $high_nets {
+    set net [$::block findNet $name]
+    set times [lmap iterm [loads $net] {
+      expr {[dict exists $::arrival(slow) [sta_name $iterm]] ? [predicted $iterm] : [continue]}
+    }]
+    if {[tcl::mathfunc::min {*}$times] - $::pad_delay < $::floor} {
+      continue
+    }
+    set pad [[$net getFirstOutput] getInst]
+    if {![string match clock_floor* [$pad getName]]} {
+      set upper [input_net $pad]
+      set pad [[$upper getFirstOutput] getInst]
+      if {![string match clock_floor* [$pad getName]] || [llength [loads $upper]] != 1} {
+        continue
+      }
+    }
+    set pad_net [output_net $pad]
+    set upstream [input_net $pad]
+    foreach iterm [loads $pad_net] {
+      $iterm disconnect
+      $iterm connect $upstream
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $pad_net
+    incr removed
+  }
+  incr ::floor_pads -$removed
+  puts "ceiling: [dict size $high_nets] nets with sinks over [expr {$::stop_high - 3.0}] ps, $removed floor pads removed"
+  return $removed
+}
+
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set changed [expr {[floor_pass] + [ceiling_pass]}]
+  if {!$changed} {
+    break
+  }
   detailed_placement
   estimate_parasitics -placement
   repair_timing -hold -hold_margin 5
