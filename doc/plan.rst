@@ -46,19 +46,32 @@ issues a line that is not its descriptor's last, it takes a new tag from the
 pool for the next line and writes the issued line's tag entry with that next
 tag. A new descriptor's first tag yields to a line that needs one, but wins in
 the following cycle, so neither can starve. Headers leave through a two-entry
-skid buffer on ``flit_req_*``. A tag entry holds the line's scratchpad byte
-address, its first and last valid byte, the counter ID, the tag of the
-descriptor's next line and a last-line flag.
+queue on ``flit_req_*``. An entry is loaded under a write pointer, and the
+header is driven from the entry under the read pointer through a 2:1 select.
+The read pointer has eight copies, one for each group of 9 header bits.
+``flit_req_ready`` moves only the queue's head-valid and full flops, the
+pointer copies and the tag pool's handshake register, so it reaches no header
+register and no map bit. ``flit_req_valid`` is the head-valid flop itself. A
+tag entry holds the line's scratchpad byte address, its first and last valid
+byte, the counter ID, the tag of the descriptor's next line and a last-line
+flag.
 
 Besides its free map, the tag pool keeps two maps:
 
 * Taken, from the cycle a context takes the tag until the line has been read out
   of the landing buffer. Idle detection and tile-reset recovery use this map.
-* Requested, from the cycle the header is accepted on ``flit_req_*`` until beat 0
-  of the line arrives. Only a requested tag takes a response, and any other
-  line is a stray.
+* Requested, from the edge at which the header is accepted on ``flit_req_*``
+  until beat 0 of the line arrives. Only a requested tag takes a response, and
+  any other line is a stray.
 
 A free of a tag that is not taken does nothing.
+
+The header handshake is held in a register (``issued``, ``issued_tag``) and
+enters the requested map one cycle later, so ``flit_req_ready`` drives one flop
+and not the 256 map bits. The landing's query compares its tag with the held
+handshake as well as reading the map. A beat 0 sampled at the edge at which its
+header is accepted is therefore still taken as that line (interface
+specification, Response at the edge of its request).
 
 Response beats arrive on ``flit_rsp_*`` without backpressure, paced by line
 credits. The landing buffer registers each beat and writes beat 0 into bank 0
@@ -116,13 +129,17 @@ therefore does not wait on the tile.
        issue
    * - ``bge_req_port``
      - ``req``
-     - two-entry skid buffer, so ``flit_req_ready`` enters flops only
+     - two-entry header queue with a write pointer and eight copies of the
+       read pointer, so ``flit_req_ready`` reaches occupancy and pointer flops
+       only
    * - ``bge_tag_pool``
      - ``tag``
-     - free, taken and requested maps, two free tags claimed ahead
+     - free, taken and requested maps, held header handshake, two free tags
+       claimed ahead
    * - ``bge_tag_table``
      - ``tag``
-     - two ``fakeregfile_128x64`` banked by tag bit 7
+     - two ``fakeregfile_128x64`` banked by tag bit 7, read bank held in two
+       complementary flops
    * - ``bge_landing``
      - ``land``
      - input register, 64 slots on four ``fakeram7_64x256`` (bank 0 holds
@@ -157,7 +174,8 @@ therefore does not wait on the tile.
      - core-side register target, error flags, activity counters
    * - ``bge_sequencer``
      - ungated
-     - sweep after a reset, tile-reset recovery, initial credits, drain time
+     - sweep after a reset, tile-reset recovery, initial credits, drain time,
+       registered issue, event and stop controls
    * - ``bge_wake``
      - ungated
      - registered enables of the four regional gates
@@ -419,6 +437,12 @@ in this order:
 * else the lowest pending counter below it
 * else the same counter again, once its event has left
 
+The search works from flops. The last counter served is held decoded, and each
+group of 16 counters has a summary registered from the next map. A match in the
+last counter's own group is found from that group's pending bits, and a match in
+another group from the summaries, so the live logic only selects among finished
+results.
+
 Port budgets
 ------------
 
@@ -485,14 +509,23 @@ output path, loses up to 30 ps of its budget.
      - 924
 
 Each budget is met only with the port register beside its pins, so the flit
-input registers and credit logic sit at the west edge and the scratchpad write
-buffer at the east edge. ``spad_wr_ready`` ends at the read pointer, the
-occupancy and decrement flops and the aligner's registered stall, and at no
-entry load. The ``spad_wr_*`` outputs take the entry registers through a 2:1
-select whose control is the registered read pointer, so their 309 ps covers the
-pointer's fan-out to 676 selects as well as the wire. The one port path that
-ends at a gate, and not at a register, is the landing wake path (see Clock tree
-and gating).
+input registers, the request queue and the credit logic sit at the west edge and
+the scratchpad write buffer at the east edge. ``spad_wr_ready`` ends at the read
+pointer, the occupancy and decrement flops and the aligner's registered stall,
+and at no entry load. The ``spad_wr_*`` outputs take the entry registers through
+a 2:1 select whose control is the registered read pointer, so their 309 ps
+covers the pointer's fan-out to 676 selects as well as the wire.
+
+The request queue is built the same way (see Data flow). ``flit_req_ready``
+ends at 11 flops and at no header register, and each of the eight pointer
+copies drives the ``flit_req_*`` selects of 9 header bits. ``flit_req_valid``
+comes straight from its flop and not through the synchronized reset. The
+``req`` gate is open while a header is held, so in a core reset
+``flit_req_valid`` falls at the third edge, inside the three edges that the
+interface specification allows.
+
+The one port path that ends at a gate, and not at a register, is the landing
+wake path (see Clock tree and gating).
 
 
 Clocks, modes and resets
@@ -731,6 +764,24 @@ land near 315 ps. The ungated branch and the ``cfg_clk`` tree are short and are
 padded into the window. The per-region clock report gives insertion and skew for
 each region after the tree is built.
 
+Below each gate the sinks are grouped into zones by their side of the landing
+block, with the columns west and east of it split at its middle, and each zone
+has a driver and a tree of its own. A zone of more than 1,000 sinks is halved
+across its longer side, and each half again, so that no driver's tree is deeper
+than the others'. In run sg_place_r1 the ``land`` region's south-west zone held
+1,403 sinks and came out at 318.3 to 342.5 ps before any pad, above the window.
+Halved into zones of 701 and 703 sinks it came out at 310.7 to 322.2 and 299.9
+to 325.8 ps (run sg_cts_t1).
+
+After balance, the pads that every ``land`` zone carries ahead of its driver
+are moved ahead of the ``land`` gate. Each zone loses as many pads as the
+fewest that any ``land`` zone has, and the gate's clock input gains as many.
+The gate is then clocked later by the pads' delay, which the landing wake gains
+(see Landing wake path), while the sinks stay near their arrival. In run
+sg_cts_t1 one pad moved, and the ``land`` zones came out about 10 ps later,
+because the pad ahead of the gate drives the gate's clock pin where the pads
+that it replaced drove a zone driver.
+
 The tree is balanced on a prediction of its routed arrival made in the
 same run. Once the tree is built, the stage routes the design globally with
 the route stage's settings and times every clock sink on that route as the
@@ -761,15 +812,30 @@ The tree stage pads and checks the tree against that prediction:
   nets to other layers, so the tree is predicted again after repair at both
   corners, and a zone whose latest sink is then over 335 ps loses pads ahead
   of its driver, as long as its earliest sink stays above 298 ps.
-* The stage fails if a ``core_clk`` or ``cfg_clk`` sink is still predicted
-  under 295 ps, or any sink over 340 ps, at the slow corner. The stop lies
-  10 ps under the window, since on route_r7's tree the routed arrival came
+* A macro still predicted over 335 ps takes its clock buffer's input from one
+  stage higher in its zone's tree, and a floor pass then pads it back into the
+  band. A macro clock pin loads its buffer with 25 fF. In run sg_cts_t1 the
+  landing macro ``u_bank1_lo`` came out at 343.0 ps once the pad had moved
+  ahead of the ``land`` gate, the stage higher saved it 69 ps, and the floor
+  pass brought it to 299.0 ps.
+* A global route of the tree moves single zones by up to 12 ps, and the landing
+  input registers by more. After the last prediction, a floor pass pads the
+  sinks under 298 ps, and a ceiling pass takes a floor pad off each net whose
+  sinks are predicted over 337 ps, as long as its earliest sink stays a pad's
+  delay above the floor. Each pass repairs hold and predicts both corners again.
+  The stage runs up to three such passes and stops at the first that changes
+  nothing. In sg_cts_t1 the last prediction of trial t3 put 39 landing input
+  registers at 287 to 290 ps, which the prediction before had inside the band.
+  With floor passes after it (trial t4), the stage passed with ``core_clk``
+  sinks at 298.2 to 338.9 ps and 40.6 ps of skew.
+* The stage fails if, on its last prediction, a ``core_clk`` or ``cfg_clk`` sink
+  is still under 295 ps, or any sink over 340 ps, at the slow corner. The stop
+  lies 10 ps under the window, since on route_r7's tree the routed arrival came
   1.8 ps later than the prediction on average, with a standard deviation of
-  3.7 ps. It also fails when a domain's skew reaches 70 ps at either corner.
-  The fast corner is judged on skew only, which does not shrink with the
-  corner. A zone that fails the stage needs its tree rebuilt with a smaller
-  cluster, or its driver moved or sized, by a change to the stage with its
-  reason recorded.
+  3.7 ps. It also fails when a domain's skew reaches 70 ps at either corner. The
+  fast corner is judged on skew only, which does not shrink with the corner. A
+  zone that fails the stage needs its tree rebuilt with a smaller cluster, or
+  its driver moved or sized, by a change to the stage with its reason recorded.
 * The routed and extracted database, before any ECO round, must meet the
   window at every ``core_clk`` and ``cfg_clk`` sink with skew under 80 ps per
   domain, and ``tile_clk`` under 350 ps. The ECO rounds keep a clock floor as
@@ -785,10 +851,12 @@ region's busy signal, the held wake requests of its sources, and any reset,
 recovery or sweep that reaches it. A unit that will drive a region in the next
 cycle raises its wake request one cycle ahead and holds it until it is served.
 The ``land`` enable also takes ``flit_rsp_valid`` from the port without a
-register, because a beat arrives with no warning. A beat then keeps the ``land``
-and ``tag`` regions clocked for the 2 cycles after it is registered, until the
-landing's busy signal reaches the enables, because the landing may read the tag
-table in those cycles.
+register, because a beat arrives with no warning. The other terms of the
+``land`` and ``tag`` enables are ORed first, so the port meets one gate ahead
+of each (see Landing wake path). A beat then keeps the ``land`` and ``tag``
+regions clocked for the 2 cycles after it is registered, until the landing's
+busy signal reaches the enables, because the landing may read the tag table in
+those cycles.
 
 .. list-table:: Wake sources
    :header-rows: 1
@@ -816,10 +884,12 @@ table in those cycles.
      - core reset
 
 The ``req`` region does not wake on register accesses, because it holds no
-register state. The ``tag`` region runs while the completion FIFO holds an
-event, so that the first cycle of a FIFO reset, which may set
-``ERROR.EVENT_LOST``, is always a ``tag`` edge. While the tile leaves events in
-the FIFO, the ``tag`` clock therefore keeps running.
+register state. Its stop term is ``stop_wake``, a registered copy of the
+sequencer's ``stop_contexts`` that is kept apart from the splitter's copy, so
+that each flop can sit by its loads. The ``tag`` region runs while the
+completion FIFO holds an event, so that the first cycle of a FIFO reset, which
+may set ``ERROR.EVENT_LOST``, is always a ``tag`` edge. While the tile leaves
+events in the FIFO, the ``tag`` clock therefore keeps running.
 
 With nothing outstanding and no register access, all four gates are off. Only
 the ungated branch, the ``cfg_clk`` and ``tile_clk`` trees and leakage remain.
@@ -845,29 +915,46 @@ pin. At the slow corner:
   route.
 
 The same sum gave about 219 ps at 941.2 ps. On release 2.0's final layout the
-path met it with +36.4 ps (run metal_r5), so it used about 183 ps and would miss
-by about 16 ps at 888.9 ps. We keep the wake unregistered all the same. A
-registered response would need the 521 ``flit_rsp_*`` input flops (valid, tag
-and data) to capture a beat before the gate opens, so they would have to sit on
-the ungated branch, which holds only synchronizers and wake logic. Instead:
+path met it with +36.4 ps (run metal_r5), so it used about 183 ps. Timed at
+888.9 ps with sign-off's parasitics, that layout misses by 15.9 ps (run
+sg_existing). We keep the wake unregistered all the same. A registered response
+would need the 521 ``flit_rsp_*`` input flops (valid, tag and data) to capture a
+beat before the gate opens, so they would have to sit on the ungated branch,
+which holds only synchronizers and wake logic. Instead:
 
-* ``flit_rsp_valid`` is the last term ahead of the gate enable and of each wake
-  register, so that the other terms settle before it arrives.
-* The wake registers are placed beside ``u_icg_land``.
-* The net from the pin to the gate takes fast cells and upper layers.
-* Delay may move from the tree below the gate into the trunk, so that the gate's
-  clock pin sees a later edge, as long as every sink stays inside 280 to 350 ps.
+* Every term of the ``land`` and ``tag`` enables but ``flit_rsp_valid`` is ORed
+  first, on the kept nets ``land_rest`` and ``tag_rest`` in ``u_wake``. The port
+  then meets one OR ahead of the wake registers ``enable_land_q`` and
+  ``enable_tag``, and one OR with ``enable_land_q`` ahead of the gate enable.
+  ``beat_seen`` takes it directly.
+* The pads that every ``land`` zone carries sit ahead of the gate (see Tree),
+  so the gate's clock pin sees a later edge while every sink stays inside 280
+  to 350 ps.
+* The repair stage bounds the path from the pin to the gate, as below.
 
-The wake registers (``enable_tag``, ``enable_land_q`` and ``beat_seen`` in
-``u_wake``) take ``flit_rsp_valid`` as an ordinary flit input, against 419 ps.
-On release 2.1's layout it reached ``enable_tag`` through two spare cells with
-+11.9 ps (run metal_r5), which is about -40 ps at 888.9 ps.
+The wake registers (``enable_tag``, ``enable_land_q`` and ``beat_seen``) take
+``flit_rsp_valid`` as an ordinary flit input, against 419 ps. On release 2.1's
+layout it reached ``enable_tag`` through two spare cells with +11.9 ps (run
+metal_r5), and with -40.4 ps at 888.9 ps (run sg_existing).
+
+Run sg_cts_t1 judged the tree changes on a design that still had release 2.x's
+wake logic. With the large zone halved and one pad moved ahead of the gate, the
+wake into the gate went from -51.1 ps on sg_place_r1's tree to -17.2 ps, both
+on the tree stage's database before its repair. After the tree repair, trial
+t4 read +6.2 ps where route_r12's tree reads -40.9 ps, both timed at 888.9 ps
+with propagated clocks and the placement estimate.
 
 Placement times with ideal clocks, so it checks the gate enables against the
 mean arrival and not against the earlier edge at the gate's clock pin. The
-landing wake reads about 200 ps better there than after the tree, about +180 ps
-for a path that misses by 16 ps. Gate-enable paths are therefore judged after
-the tree is built, not at placement.
+landing wake reads about 200 ps better there than after the tree, about +180 ps,
+and the repair would leave it alone. Gate-enable paths are therefore judged
+after the tree is built, not at placement. To give placement a target on this
+path, the repair stage sets a maximum delay of 670 ps from ``flit_rsp_valid``
+to the enable of ``u_icg_land``. Less the 420 ps input delay, the 30 ps
+uncertainty, the gate's setup (about 52 ps) and the repair's 50 ps margin, that
+holds the path to 118 ps, about 50 ps inside the 167 ps that the tree leaves
+it. The bound lives only in the repair stage. No sign-off constraint carries
+it, because sign-off times the path against the gate's propagated clock.
 
 If the sign-off port-register rule counts this gate, it is listed under
 ``[[timing.offset]]`` with this reason.
@@ -1279,6 +1366,9 @@ that every zero leaves as an event, and that no tag is lost. It leaves out:
 * register writes of values other than zero
 * the sweep and ``events_enable``
 * the tag table, whose write and read are at least five cycles apart
+* the tag pool's held handshake. The model sets the requested bit at the
+  handshake edge, as the landing's query sees it through the compare with the
+  held handshake.
 
 Counterexamples from the models settled these rules, and each became a bench
 test:
@@ -1298,8 +1388,8 @@ test:
        reserved during the drain.
      - A tag takes a response only from its header's handshake until beat 0.
      - ``test=core_reset``
-   * - A stray carried a tag whose header was still in the request skid
-       buffer, or a tag whose line had landed but not been read out.
+   * - A stray carried a tag whose header was still in the request port, or a
+       tag whose line had landed but not been read out.
      - As above. Both are strays.
      - ``test=strays``
    * - An event set before a tile reset reached the tile between the reset and
@@ -1577,7 +1667,51 @@ Timed at 888.9 ps, every ``core_clk`` path of release 2.x's layouts loses the
      - +66.7
      - +14.4
 
+Run sg_existing timed release 2.0's and 2.1's final databases at 888.9 ps with
+sign-off's parasitics. They fail on 153 and 156 endpoints in 13 classes, the
+worst being the scratchpad data outputs (-45.3 ps), ``flit_rsp_valid`` into
+``u_wake.enable_tag`` (-40.4 ps) and ``flit_req_ready`` into the request port
+(-41.3 ps).
+
 Release 2.0 went from +56.1 ps at placement to +3.5 ps at sign-off (run
 route_r12), so about 50 ps are lost between placement and sign-off. A 3.0
-register path must therefore reach at least +50 ps at placement. Gate-enable
-paths are judged after the tree (see Landing wake path).
+register path must therefore reach at least +50 ps at placement, and the repair
+stage repairs every path to a 50 ps setup margin. Gate-enable paths are judged
+after the tree, with the repair stage's own bound on the landing wake (see
+Landing wake path).
+
+The 3.0 RTL restages these classes and those near the margin at placement in
+run sg_place_r1. The beat trip is 10 cycles and the counter update one cycle.
+At the ports only the fall of ``flit_req_valid`` in a core reset moves, to the
+third edge (Port budgets):
+
+* The request port is a two-entry header queue, and the tag pool writes the
+  requested map from the held handshake (Data flow). Synthesis fails unless
+  the netlist holds all eight ``u_req_port.read_ptr_copy`` flops
+  (``scripts/count_flops.py``), since a ``keep`` on the signal alone lets
+  synthesis merge them.
+* The wake ORs every term but ``flit_rsp_valid`` first (Landing wake path).
+* The sequencer loads ``events_enable``, ``issue_enable`` and
+  ``stop_contexts`` into flops from the next state, and ``issue_enable`` also
+  from the next drain state, so each equals the decode of the current state in
+  every cycle. The state decode and the drain compare are then off the issue
+  and event paths. ``stop_wake`` is a kept copy of ``stop_contexts`` for the
+  ``req`` gate's enable. The state register and its encoding stay as they are.
+* The splitter's line address, lines-left and scratchpad sums are kept nets,
+  so the issue select (``issue_enable``, ``CONTROL.ENABLE`` and the port's
+  ready) picks a finished sum instead of entering the carry chains. The
+  activity counters in ``bge_csr_core`` keep their increments the same way,
+  since each count pulse comes from a distant unit.
+* The landing's successor recompare compares each queue entry and the line in
+  progress with the read tag entry on their own, and the incoming line selects
+  among the results after the compares, which keeps the beat decode off the
+  compare inputs. The credit count forms its next value from flops both with
+  and without a stray line's credit, and the stray, which follows the beat
+  decode, only selects between them.
+* The tag table holds the read bank in two complementary flops
+  (``read_bank0``, ``read_bank1``), so the select between the macros and the
+  landing's tag compares is one AND-OR level.
+* The counters' event search selects among results that are formed from flops
+  (Completion events).
+* ``STATUS.BUSY``, an OR of terms from across the core side, enters its read
+  data flop after the read multiplexer.
