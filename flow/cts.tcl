@@ -519,9 +519,12 @@ append balance_log \n [zone_table "after balance"]
 
 # LAND GATE TRUNK
 # The landing wake closes at the land gate's clock pin, which sees the edge
-# about 200 ps before the region's sinks. The pads that every land zone
-# carries ahead of its driver move ahead of the gate instead, which leaves
-# each sink's arrival as it was and clocks the gate later by as much.
+# about 200 ps before the region's sinks. A pad that every land zone carries
+# ahead of its driver moves ahead of the gate instead, which clocks the gate
+# later. The gate then drives the zone drivers without their pads, which
+# brought the land zones 5 to 26 ps later in the trials, so one pad moves at
+# a time, and a move that puts a land zone's latest sink over the band is
+# taken back.
 proc zone_pads {driver} {
   set pads {}
   set net [input_net $driver]
@@ -535,33 +538,53 @@ proc zone_pads {driver} {
   }
 }
 
+proc remove_pad {pad} {
+  set pad_net [output_net $pad]
+  set upstream [input_net $pad]
+  foreach iterm [loads $pad_net] {
+    $iterm disconnect
+    $iterm connect $upstream
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $pad_net
+}
+
+proc land_late {} {
+  set late 0
+  foreach net [dict keys $::zone_clock] {
+    if {[string match clk_land_zone_* $net] && [lindex [zone_spread $net] 2] > $::band_high} {
+      incr late
+    }
+  }
+  return $late
+}
+
 set land_drivers [lmap net [dict keys $zone_clock] {
   expr {[string match clk_land_zone_* $net] ? [[[$block findNet $net] getFirstOutput] getInst] : [continue]}
 }]
-set hoisted [tcl::mathfunc::min {*}[lmap driver $land_drivers {llength [zone_pads $driver]}]]
-if {$hoisted > 0} {
+set hoisted 0
+while {[tcl::mathfunc::min {*}[lmap driver $land_drivers {llength [zone_pads $driver]}]] > 0} {
   foreach driver $land_drivers {
-    foreach pad [lrange [zone_pads $driver] 0 [expr {$hoisted - 1}]] {
-      set pad_net [output_net $pad]
-      set upstream [input_net $pad]
-      foreach iterm [loads $pad_net] {
-        $iterm disconnect
-        $iterm connect $upstream
-      }
-      odb::dbInst_destroy $pad
-      odb::dbNet_destroy $pad_net
-    }
+    remove_pad [lindex [zone_pads $driver] 0]
   }
   estimate_parasitics -placement
-  set gate_clock [[$gate(land) findITerm CLK] getNet]
-  for {set i 0} {$i < $hoisted} {incr i} {
-    buffer $gate_clock [list [$gate(land) findITerm CLK]] BUFx4_ASAP7_75t_L [location $gate(land)] clock_land_trunk
-    set gate_clock [[$gate(land) findITerm CLK] getNet]
-  }
+  set trunk_pad [buffer [[$gate(land) findITerm CLK] getNet] [list [$gate(land) findITerm CLK]] \
+    BUFx4_ASAP7_75t_L [location $gate(land)] clock_land_trunk]
   detailed_placement
   predict slow
-  append balance_log \n [zone_table "after land hoist"]
+  if {[land_late]} {
+    remove_pad $trunk_pad
+    estimate_parasitics -placement
+    foreach driver $land_drivers {
+      buffer [input_net $driver] [list [$driver findITerm A]] BUFx4_ASAP7_75t_L [location $driver] clock_pad
+    }
+    detailed_placement
+    predict slow
+    break
+  }
+  incr hoisted
 }
+append balance_log \n [zone_table "after land hoist"]
 puts "land gate trunk: $hoisted pads moved ahead of the gate"
 
 # FLOOR

@@ -37,14 +37,18 @@ TIMED_TCL := $(OPEN_TCL) $(FLOW_ROOT)/constraints/func.sdc
 .DELETE_ON_ERROR:
 
 # SYNTHESIS
-# The aligner's rotate select has 8 copies of 6 bits that always hold one value,
-# and the read pointers of the scratchpad and request ports 8 copies each.
-# Synthesis merges such flops unless they carry keep, so the netlist is checked
-# for all of them.
+# The aligner keeps 16 copies of its one-hot rotate selects for each of two
+# stages (8 bits a copy in the rotate stage, 4 where the staged beat loads),
+# the scratchpad port 39 copies of its read pointer (32 pairs of byte lanes
+# and 7 groups of 4 address bits) and the request port 8. The copies of a
+# register always hold one value, and synthesis merges such flops unless they
+# carry keep, so the netlist is checked for all of them.
 SELECT_COPIES := u_aligner.staged_shift_copy
-SELECT_COPY_FLOPS := 48
+SELECT_COPY_FLOPS := 128
+SOURCE_COPIES := u_aligner.source_shift_copy
+SOURCE_COPY_FLOPS := 64
 POINTER_COPIES := u_spad_port.read_ptr_copy
-POINTER_COPY_FLOPS := 8
+POINTER_COPY_FLOPS := 39
 HEADER_COPIES := u_req_port.read_ptr_copy
 HEADER_COPY_FLOPS := 8
 
@@ -59,6 +63,7 @@ $(RESULTS)/1_synth.odb: $(RTL_FILES) $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/fl
 	cp $(ORFS_WORK)/reports/asap7/huron_bge/base/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
 	$(PYTHON_EXE) $(FLOW_ROOT)/scripts/count_flops.py $(RESULTS)/1_synth.v $(SELECT_COPIES) $(SELECT_COPY_FLOPS)
+	$(PYTHON_EXE) $(FLOW_ROOT)/scripts/count_flops.py $(RESULTS)/1_synth.v $(SOURCE_COPIES) $(SOURCE_COPY_FLOPS)
 	$(PYTHON_EXE) $(FLOW_ROOT)/scripts/count_flops.py $(RESULTS)/1_synth.v $(POINTER_COPIES) $(POINTER_COPY_FLOPS)
 	$(PYTHON_EXE) $(FLOW_ROOT)/scripts/count_flops.py $(RESULTS)/1_synth.v $(HEADER_COPIES) $(HEADER_COPY_FLOPS)
 	cp $(ORFS_RESULTS)/1_synth.odb $@

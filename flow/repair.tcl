@@ -36,9 +36,11 @@ repair_design -slew_margin 25 -cap_margin 10
 # clock pin after the tree. Here the path from flit_rsp_valid to the gate is
 # held to 118 ps after its 420 ps input delay, with the uncertainty (30 ps),
 # the gate's setup (about 52 ps) and the repair's 50 ps margin on top, which
-# is about 50 ps inside what the tree leaves it. The bound lives only in this
-# stage and in no sign-off constraint.
+# is about 50 ps inside what the tree leaves it, a target that the repair
+# can miss (RSZ-0062). The bound lives only in this stage and in no sign-off
+# constraint, and the path has a group of its own in the report.
 set_max_delay 670 -from [get_ports flit_rsp_valid] -to [get_pins u_icg_land.u_cell/ENA]
+group_path -name land_wake -to [get_pins u_icg_land.u_cell/ENA]
 
 # SETUP
 # Release 2.0 lost about 50 ps between this stage and sign-off, and paths
@@ -63,7 +65,7 @@ write_db $results/7_repair.odb
 set report [open $build/reports/repair_timing.rpt w]
 
 # A search frees the paths of the one before it, so each result is used at once.
-foreach group {core_clk cfg_clk tile_clk} {
+foreach group {core_clk cfg_clk tile_clk land_wake} {
   set wns [get_property [lindex [find_timing_paths -path_delay max -path_group $group] 0] slack]
   set tns 0.0
   set count 0

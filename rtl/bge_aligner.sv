@@ -11,7 +11,7 @@ module bge_aligner (
   input  logic [1:0]   bank1_capture,
   input  logic [511:0] bank0_rdata,
   input  logic [511:0] bank1_rdata,
-  output logic [1:0]   buffer_release,
+  output logic         buffer_release,      // oldest line buffer released
 
   output logic         out_valid,
   input  logic         out_ready_next,
@@ -215,30 +215,44 @@ module bge_aligner (
     if (load) begin
       out_valid_next = staged_valid && staged_write;
     end
-    load_next       = !out_valid_next || out_ready_next;
-    stage_load_next = !staged_valid_next || load_next;
   end
+
+  // The skid buffer's ready carries spad_wr_ready, which leaves 369 ps, so it must be the
+  // last term of every stall register. Synthesis times every input as if it arrived with
+  // the clock, so the terms from this side are kept as nets of their own.
+  (* keep *) logic       out_free_next;       // output register empty next cycle
+  (* keep *) logic       stage_free_next;     // staged slot can move on without the port
+  (* keep *) logic [3:0] source_next;         // beat 0 of buffer 0 or 1, beat 1 of buffer 0 or 1
+
+  assign out_free_next   = !out_valid_next;
+  assign stage_free_next = !staged_valid_next || !out_valid_next;
+  assign source_next     = {phase_next && head_next, phase_next && !head_next,
+                            !phase_next && head_next, !phase_next && !head_next};
+
+  assign load_next       = out_free_next || out_ready_next;
+  assign stage_load_next = stage_free_next || out_ready_next;
 
   // The staged beat takes its source from a registered one-hot select, holding included,
   // so no control decode sits in front of its 512-bit fanout. A line buffer is released
-  // when its beat 1 is staged.
+  // when its beat 1 is staged. The landing's pick takes its own register for that, which
+  // drives nothing else. Buffers are filled and released in the same order, so one bit
+  // says which, and the pick needs no choice of buffer.
   logic [4:0] beat_select;          // hold, beat 0 of buffer 0 or 1, beat 1 of buffer 0 or 1
-
-  assign buffer_release = beat_select[4:3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      load        <= 1'b1;
-      stage_load  <= 1'b1;
-      beat_select <= 5'b00001;
+      load           <= 1'b1;
+      stage_load     <= 1'b1;
+      beat_select    <= 5'b00001;
+      buffer_release <= 1'b0;
     end else begin
-      load       <= load_next;
-      stage_load <= stage_load_next;
+      load           <= load_next;
+      stage_load     <= stage_load_next;
       beat_select[0] <= !stage_load_next;
-      beat_select[1] <= stage_load_next && !phase_next && !head_next;
-      beat_select[2] <= stage_load_next && !phase_next && head_next;
-      beat_select[3] <= stage_load_next && phase_next && !head_next;
-      beat_select[4] <= stage_load_next && phase_next && head_next;
+      for (int s = 0; s < 4; s++) begin
+        beat_select[s+1] <= stage_load_next && source_next[s];
+      end
+      buffer_release <= stage_load_next && phase_next;
     end
   end
 
@@ -369,26 +383,65 @@ module bge_aligner (
     end
   end
 
-  // One rotate select drove 512 multiplexers a bit through a 340 ps buffer tree, so every
-  // group of 8 output bytes has its own copy. The copies always hold one value, and keep
-  // on the process (not on the signal) is what stops synthesis from merging their flops.
-  logic [7:0][5:0] staged_shift_copy;
+  // One rotate select drove 512 multiplexers a bit through a 340 ps buffer tree, and six
+  // levels of 2:1 multiplexers took about 450 ps more. The shift is now taken as three
+  // base-4 digits, each decoded to four one-hot selects, and every 4:1 AND-OR level moves
+  // bytes by 4^k times digit k. The top digit is applied as the staged beat loads, where
+  // the source select leaves room, so the rotate stage keeps two levels. Its selects are
+  // registered with the source select, from the shift of the line that the next slot
+  // reads, and bypass line_shift when that line's entry arrives in the same cycle. Every
+  // group of 4 bytes has its own copy of each select, so a select bit drives 32 pins or
+  // fewer. The copies always hold one value, and keep on the process (not on the signal)
+  // is what stops synthesis from merging them.
+  localparam int SHIFT_COPIES = 16;
+
+  logic [5:0]                        shift_next;
+  logic [1:0][3:0]                   shift_digits;
+  logic [SHIFT_COPIES-1:0][1:0][3:0] staged_shift_copy;   // digits 0 and 1 of the staged beat
+  logic [SHIFT_COPIES-1:0][3:0]      source_shift_copy;   // digit 2 of the beat being staged
+
+  assign shift_next = entry_valid && entry_buffer == head_next ? shift : line_shift[head_next];
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < SHIFT_COPIES; c++) begin
+      source_shift_copy[c] <= 4'b0001 << shift_next[5:4];
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      shift_digits[k] = 4'b0001 << line_shift[head][2*k +: 2];
+    end
+  end
 
   (* keep *)
   always_ff @(posedge clk) begin
     if (stage_load) begin
-      for (int g = 0; g < 8; g++) begin
-        staged_shift_copy[g] <= line_shift[head];
+      for (int c = 0; c < SHIFT_COPIES; c++) begin
+        staged_shift_copy[c] <= shift_digits;
       end
     end
   end
 
+  logic [511:0] source_data;
+
+  assign source_data = (beat0_data[0] & {512{beat_select[1]}})
+                     | (beat0_data[1] & {512{beat_select[2]}})
+                     | (beat1_data[0] & {512{beat_select[3]}})
+                     | (beat1_data[1] & {512{beat_select[4]}});
+
+  logic [511:0] source_rotated;
+
+  for (genvar j = 0; j < 64; j++) begin : source_byte
+    assign source_rotated[8*j +: 8] = (source_data[8*j +: 8]                & {8{source_shift_copy[j / 4][0]}})
+                                    | (source_data[8*((j - 16) & 63) +: 8] & {8{source_shift_copy[j / 4][1]}})
+                                    | (source_data[8*((j - 32) & 63) +: 8] & {8{source_shift_copy[j / 4][2]}})
+                                    | (source_data[8*((j - 48) & 63) +: 8] & {8{source_shift_copy[j / 4][3]}});
+  end
+
   always_ff @(posedge clk) begin
-    staged_data <= (staged_data & {512{beat_select[0]}})
-                 | (beat0_data[0] & {512{beat_select[1]}})
-                 | (beat0_data[1] & {512{beat_select[2]}})
-                 | (beat1_data[0] & {512{beat_select[3]}})
-                 | (beat1_data[1] & {512{beat_select[4]}});
+    staged_data <= (staged_data & {512{beat_select[0]}}) | source_rotated;
   end
 
   // ROTATE AND MERGE
@@ -396,47 +449,56 @@ module bge_aligner (
   logic [511:0] rotated;
   logic [511:0] held_data;
   logic [63:0]  held_strb;
-  logic [511:0] word_data;
   logic [63:0]  word_strb;
-  logic [511:0] tail_data;
   logic [63:0]  tail_strb;
 
-  // Level k moves bytes up by 2^k, and output bytes 8g to 8g+7 of every level take
-  // their select from copy g.
-  wire [6:0][511:0] rotate_level;
+  // Output bytes 4c to 4c+3 of both levels take their selects from copy c.
+  wire [2:0][511:0] rotate_level;
 
   assign rotate_level[0] = staged_data;
 
-  for (genvar level = 0; level < 6; level++) begin : rotate_stage
+  for (genvar level = 0; level < 2; level++) begin : rotate_stage
+    localparam int STRIDE = 1 << (2 * level);
     for (genvar j = 0; j < 64; j++) begin : rotate_byte
-      assign rotate_level[level + 1][8*j +: 8] = staged_shift_copy[j / 8][level]
-                                               ? rotate_level[level][8*((j - (1 << level)) & 63) +: 8]
-                                               : rotate_level[level][8*j +: 8];
+      assign rotate_level[level + 1][8*j +: 8] =
+          (rotate_level[level][8*j +: 8]                       & {8{staged_shift_copy[j / 4][level][0]}})
+        | (rotate_level[level][8*((j - STRIDE) & 63) +: 8]     & {8{staged_shift_copy[j / 4][level][1]}})
+        | (rotate_level[level][8*((j - 2 * STRIDE) & 63) +: 8] & {8{staged_shift_copy[j / 4][level][2]}})
+        | (rotate_level[level][8*((j - 3 * STRIDE) & 63) +: 8] & {8{staged_shift_copy[j / 4][level][3]}});
     end
   end
 
-  assign rotated = rotate_level[6];
+  assign rotated = rotate_level[2];
+
+  // The merge selects of every byte are formed from registers alone, so that a rotated
+  // byte passes a single AND-OR gate into out_data or held_data, the stall included. Keep
+  // stops synthesis from folding them back in behind the rotator.
+  (* keep *) logic [63:0] take_rotated;     // out_data byte loads from the rotator
+  (* keep *) logic [63:0] take_held;        // out_data byte loads from the held word
+  (* keep *) logic [63:0] take_tail;        // held_data byte loads from the rotator
 
   always_comb begin
     for (int j = 0; j < 64; j++) begin
       if (staged_flush) begin
-        word_data[8*j +: 8] = held_data[8*j +: 8];
-        word_strb[j]        = held_strb[j];
+        word_strb[j] = held_strb[j];
       end else if (staged_upper[j]) begin
-        word_data[8*j +: 8] = rotated[8*j +: 8] & {8{staged_mask[j]}};
-        word_strb[j]        = staged_mask[j];
+        word_strb[j] = staged_mask[j];
       end else begin
-        word_data[8*j +: 8] = held_data[8*j +: 8] & {8{staged_use_held}};
-        word_strb[j]        = held_strb[j] && staged_use_held;
+        word_strb[j] = held_strb[j] && staged_use_held;
       end
-      tail_strb[j]        = staged_mask[j] && !staged_upper[j];
-      tail_data[8*j +: 8] = rotated[8*j +: 8] & {8{tail_strb[j]}};
+      tail_strb[j]    = staged_mask[j] && !staged_upper[j];
+      take_rotated[j] = load && !staged_flush && staged_upper[j] && staged_mask[j];
+      take_held[j]    = load && (staged_flush || (!staged_upper[j] && staged_use_held));
+      take_tail[j]    = load && staged_beat && tail_strb[j];
     end
   end
 
   always_ff @(posedge clk) begin
+    for (int j = 0; j < 64; j++) begin
+      held_data[8*j +: 8] <= (rotated[8*j +: 8] & {8{take_tail[j]}})
+                           | (held_data[8*j +: 8] & {8{!(load && staged_beat)}});
+    end
     if (load && staged_beat) begin
-      held_data <= tail_data;
       held_strb <= tail_strb;
     end
   end
@@ -454,9 +516,13 @@ module bge_aligner (
   // The data takes the stall with no logic in front of its fanout, so it also loads while
   // the staged slot is empty.
   always_ff @(posedge clk) begin
+    for (int j = 0; j < 64; j++) begin
+      out_data[8*j +: 8] <= (rotated[8*j +: 8] & {8{take_rotated[j]}})
+                          | (held_data[8*j +: 8] & {8{take_held[j]}})
+                          | (out_data[8*j +: 8] & {8{!load}});
+    end
     if (load) begin
       out_addr    <= staged_word + {{23{staged_step[2]}}, staged_step};
-      out_data    <= word_data;
       out_strb    <= word_strb;
       out_counter <= staged_counter;
       out_lines   <= staged_lines;

@@ -26,7 +26,7 @@ module bge_landing (
   output logic [1:0]   bank1_capture,
   output logic [511:0] bank0_rdata,
   output logic [511:0] bank1_rdata,
-  input  logic [1:0]   buffer_release,
+  input  logic         buffer_release,      // oldest line buffer released
 
   output logic         land_busy,
   output logic         land_wake_spad,
@@ -133,7 +133,7 @@ module bge_landing (
   logic [7:0]       successor_tag;
   logic             second_read;
   logic             target;             // line buffer that the next pick fills
-  logic [1:0]       buffer_full;
+  logic [1:0]       buffers_used;       // line buffers holding a picked line
 
   logic [SLOTS-1:0] successor_hit;      // queued line whose tag is the successor tag
   logic [5:0]       successor_slot;
@@ -162,7 +162,7 @@ module bge_landing (
 
   assign from_queue    = successor_queued || (queue_valid[0] && !successor_incoming);
   assign offer         = !second_read && (queue_valid[0] || incoming);
-  assign pick          = offer && (!buffer_full[target] || buffer_release[target]);
+  assign pick          = offer && (buffers_used != 2'd2 || buffer_release);
   assign pick_continue = successor_queued || successor_incoming;
 
   always_comb begin
@@ -391,7 +391,7 @@ module bge_landing (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       target             <= 1'b0;
-      buffer_full        <= '0;
+      buffers_used       <= '0;
       line_read_continue <= 1'b0;
       bank0_capture      <= '0;
       bank1_capture      <= '0;
@@ -399,9 +399,7 @@ module bge_landing (
       if (pick) begin
         target <= !target;
       end
-      for (int b = 0; b < 2; b++) begin
-        buffer_full[b] <= (pick && target == 1'(b)) || (buffer_full[b] && !buffer_release[b]);
-      end
+      buffers_used <= buffers_used + 2'(pick) - 2'(buffer_release);
       if (pick) begin
         line_read_continue <= pick_continue;
       end

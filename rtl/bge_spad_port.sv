@@ -36,26 +36,38 @@ module bge_spad_port (
   logic push;
   logic accepted;
   logic full_next;
+  logic head_valid;                 // copy of spad_wr_valid for the aligner and the decrement
+  logic head_taken;                 // accepted, on head_valid
+  (* keep *) logic room_kept;       // room for a word next cycle even if nothing is taken
 
-  // spad_wr_ready reaches only the pointer and occupancy flops here and the aligner's
-  // registered stall. It must not steer an entry load, because the 470 ps input delay
-  // leaves no time for a buffer tree over the 1,352 entry flops.
+  // spad_wr_ready reaches only the pointer, occupancy and decrement flops here and the
+  // aligner's registered stall. It must not steer an entry load, because the 470 ps input
+  // delay leaves no time for a buffer tree over the 1,352 entry flops.
   assign push     = in_valid && !full;
   assign accepted = spad_wr_valid && spad_wr_ready;
 
-  // The aligner registers its stall from the ready of the next cycle.
-  assign full_next     = !accepted && (full || (push && spad_wr_valid));
-  assign in_ready_next = !full_next;
+  // accepted reaches the pointer copies through a buffer tree. The aligner's stall, about
+  // 50 um away, and the decrement take the write from their own copy of spad_wr_valid
+  // instead, so that they are not leaves of that tree. Keep on room_kept leaves
+  // spad_wr_ready as the last term of the aligner's ready, since synthesis times every
+  // input as if it arrived with the clock.
+  assign head_taken = head_valid && spad_wr_ready;
+  assign room_kept  = !full && !(push && spad_wr_valid);
+
+  assign full_next     = !accepted && !room_kept;
+  assign in_ready_next = room_kept || head_taken;
 
   (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spad_wr_valid <= 1'b0;
+      head_valid    <= 1'b0;
       full          <= 1'b0;
       write_ptr     <= 1'b0;
       read_ptr      <= 1'b0;
     end else begin
       spad_wr_valid <= push || full || (spad_wr_valid && !accepted);
+      head_valid    <= push || full || (spad_wr_valid && !accepted);
       full          <= full_next;
       write_ptr     <= write_ptr ^ push;
       read_ptr      <= read_ptr ^ accepted;
@@ -90,32 +102,42 @@ module bge_spad_port (
   logic [7:0] head_counter;
   logic [1:0] head_lines;
 
-  // read_ptr alone steered 676 multiplexers through a 150 ps buffer tree, and the ports
-  // leave 411 ps. Every group of 8 bytes (data, strobes and check bits) takes its own copy
-  // of the pointer, loaded with it. Keep on each copy's own process, and on the pointer's,
-  // stops synthesis from merging them into one flop.
-  logic [7:0] read_ptr_copy;
+  // The outputs have 309 ps from the clock edge, too little for a buffer tree between a
+  // pointer and its multiplexers. Every pair of byte lanes (16 data bits, strobes and check
+  // bits 2c and 2c+1) and every 4 bits of the address have their own copy of the read
+  // pointer, so each copy drives 20 multiplexers or fewer beside their pins through one
+  // buffer, and read_ptr itself selects only the decrement. More copies would deepen the
+  // tree that spad_wr_ready needs to reach them all. Each copy toggles on its own with
+  // read_ptr and resets with it, and keep on its process stops synthesis from merging the
+  // copies into one flop.
+  localparam int LANE_COPIES = 32;
+  localparam int ADDR_COPIES = 7;
+  localparam int COPIES = LANE_COPIES + ADDR_COPIES;
 
-  for (genvar g = 0; g < 8; g++) begin : read_ptr_group
+  logic [COPIES-1:0] read_ptr_copy;
+
+  for (genvar c = 0; c < COPIES; c++) begin : read_ptr_group
     (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        read_ptr_copy[g] <= 1'b0;
+        read_ptr_copy[c] <= 1'b0;
       end else begin
-        read_ptr_copy[g] <= read_ptr ^ accepted;
+        read_ptr_copy[c] <= read_ptr_copy[c] ^ accepted;
       end
     end
   end
 
   always_comb begin
-    for (int g = 0; g < 8; g++) begin
-      spad_wr_data[64*g +: 64] = read_ptr_copy[g] ? entry_data[1][64*g +: 64] : entry_data[0][64*g +: 64];
-      spad_wr_strb[8*g +: 8]   = read_ptr_copy[g] ? entry_strb[1][8*g +: 8]   : entry_strb[0][8*g +: 8];
-      spad_wr_ecc[8*g +: 8]    = read_ptr_copy[g] ? entry_ecc[1][8*g +: 8]    : entry_ecc[0][8*g +: 8];
+    for (int j = 0; j < 64; j++) begin
+      spad_wr_data[8*j +: 8] = read_ptr_copy[j / 2] ? entry_data[1][8*j +: 8] : entry_data[0][8*j +: 8];
+      spad_wr_strb[j]        = read_ptr_copy[j / 2] ? entry_strb[1][j]        : entry_strb[0][j];
+      spad_wr_ecc[j]         = read_ptr_copy[j / 2] ? entry_ecc[1][j]         : entry_ecc[0][j];
+    end
+    for (int b = 0; b < 26; b++) begin
+      spad_wr_addr[b] = read_ptr_copy[LANE_COPIES + b / 4] ? entry_addr[1][b] : entry_addr[0][b];
     end
   end
 
-  assign spad_wr_addr = read_ptr ? entry_addr[1] : entry_addr[0];
   assign head_counter = read_ptr ? entry_counter[1] : entry_counter[0];
   assign head_lines   = read_ptr ? entry_lines[1]   : entry_lines[0];
 
@@ -127,9 +149,9 @@ module bge_spad_port (
       dec_count  <= '0;
       write_done <= 1'b0;
     end else begin
-      dec_valid  <= accepted && head_lines != 2'd0;
-      dec_count  <= accepted ? head_lines : 2'd0;
-      write_done <= accepted;
+      dec_valid  <= head_taken && head_lines != 2'd0;
+      dec_count  <= head_taken ? head_lines : 2'd0;
+      write_done <= head_taken;
     end
   end
 

@@ -334,7 +334,7 @@ module huron_bge #(
   logic [1:0] bank1_capture;
   logic [511:0] bank0_rdata;
   logic [511:0] bank1_rdata;
-  logic [1:0] buffer_release;
+  logic buffer_release;
   logic land_busy;
   logic land_wake_spad;
   logic line_landed;
