@@ -14,7 +14,11 @@ Rows DR-22 to DR-37 come from the review of release 2.0's changes, as the
 specification's section Release 2.0 stood before any RTL change for it.
 Rows DR-38 to DR-44 come from a fresh review of release 2.1's change, given
 the requirements, the plan and the change as written in the interface
-specification before the ECO script was final. Bench runs are named by run
+specification before the ECO script was final. Rows SG-1 to SG-4 are the
+faults found in the plan for release 3.0, the 112G speed grade, before any
+change for it. Rows DR-45 to DR-48 come from a review of release 3.0's
+clocking, restaged units and wake as they stood at commit 3efb359, before the
+scratchpad port and aligner changed. Bench runs are named by run
 name, layout runs by the names in the run table, and checks that have not
 been run yet are marked so.
 
@@ -455,6 +459,130 @@ been run yet are marked so.
      - router markers, the held-layer comparison, ``check_antennas`` on the
        ECO database
 
+   * - SG-1
+     - high
+     - The wake budget counted only the 170 ps of tree below the ``land``
+       gate, but the enable is checked at the gate's clock pin, about 200 ps
+       before the mean sink arrival. That leaves about 167 ps at 888.9 ps
+       (219 ps at 941.2 ps, of which release 2.0 used about 183 ps), so the
+       path misses by about 16 ps. Registering the response at the west edge
+       would put the 521 ``flit_rsp_*`` input flops on the ungated branch,
+       which holds only synchronizers and wake logic, and the gate already
+       sits at the Manhattan midpoint between the pin and the east column.
+       Placement times with ideal clocks and shows about +180 ps here.
+     - The wake stays unregistered. ``flit_rsp_valid`` is the last term ahead
+       of the gate enable and of each wake register, the net from the pin to
+       the gate takes fast cells and upper layers, and delay may move from
+       below the gate into the trunk while every sink stays inside 280 to
+       350 ps. Gate-enable paths are judged after the tree, not at placement.
+     - run sg_cts_t1 (t4: +6.2 ps after the tree repair, against -40.9 ps
+       on route_r12's tree); the tree stage of run sg_place_r3; sign-off
+       timing not yet run
+   * - SG-2
+     - medium
+     - The budgets started from release 2.0's database, but 3.0 carries
+       release 2.1's function. On release 2.1's layout ``flit_rsp_valid``
+       reached ``u_wake.enable_tag`` through two spare cells with +11.9 ps at
+       941.2 ps, which is about -40 ps at 888.9 ps against 419 ps. The wake
+       row named only the gate enable.
+     - The final databases of both releases are timed with 3.0's constraints
+       before any change. The wake registers (``enable_tag``,
+       ``enable_land_q``, ``beat_seen``) are budgeted as flit inputs at 419 ps
+       and placed beside ``u_icg_land``.
+     - run sg_existing (both layouts timed at 888.9 ps); the wake
+       registers' class in run sg_place_r3
+   * - SG-3
+     - medium
+     - The scratchpad input budget was given as 389 ps, which leaves out the
+       register's 20 ps of setup (369 ps). Two classes of release 2.0 were
+       not named: ``spad_wr_ready`` into ``u_aligner.beat_select`` (+15.5 ps
+       in route_r10, about -37 ps at 888.9 ps) and
+       ``u_spad_port.read_ptr_copy`` to ``spad_wr_data`` (+7.0 ps, about
+       -45 ps), the largest projected miss.
+     - The budgets are restated with the setup, and both classes are named.
+       They are fixed in the RTL without spending a beat-trip cycle (the
+       aligner's stall from the port's registered occupancy with one more
+       skid entry, and more copies of the read pointer), or by other means.
+     - run sg_existing; the port classes after the tree in run
+       sg_place_r3
+   * - SG-4
+     - low
+     - The link's round trip may be fixed in ns, while ``DRAIN_CYCLES``
+       counts cycles. Its default of 2,048 cycles falls from 1.93 us to
+       1.82 us at 888.9 ps.
+     - The specification checks the default against the round trip at the
+       new clock, and the integration notes give the new figure.
+     - the Huron-BGE specification, section Tags and credits; the
+       integration notes' section for release 3.0 is not yet written
+   * - DR-45
+     - high
+     - On the restaged RTL (commit 3efb359) the tree stage stops on its own
+       window check with 94 sinks outside 295 to 340 ps, 13 of them
+       ``u_landing.in_data`` registers at up to 342.4 ps. Moving two pads of
+       every ``land`` zone ahead of the gate made all six ``land`` zones 5.4
+       to 26.1 ps later at the next prediction (north-east from 309.3 to
+       317.0 ps to 335.4 to 344.8 ps, channel to 334.7 to 343.7 ps), while no
+       other zone moved by more than 1.3 ps but the ``tag`` north-east zone
+       (4.8 ps). The two south-west zones had no pad left for the trim, and
+       the trim runs before the macro lift and the last floor passes, so the
+       north-east and north-west zones ended at 331.8 to 342.4 ps and 324.4
+       to 341.2 ps. The stage's comment says that the move leaves every sink
+       where it was, and run sg_cts_t1 had already seen the zones come about
+       10 ps later.
+     - Predict after the move and move only as many pads as keep every
+       ``land`` zone's latest sink at 335 ps or under, or let the trim take
+       the trunk pads (``clock_land_trunk``) back when a ``land`` zone is
+       over the band. Trim once more after the last floor pass. The comment
+       gives the measured shift.
+     - review trial of ``make cts`` on commit 3efb359 (fails); the tree
+       stage of run sg_place_r3
+   * - DR-46
+     - high
+     - In the same trial the two floor passes after the last prediction did
+       not settle the ``tag`` region's south-west zone (157 sinks): 301.3 to
+       320.6 ps on one prediction, 286.9 to 314.7 ps on the final one, so 77
+       ``u_tag_pool`` registers lay under 295 ps and the stage failed. Zones
+       moved by up to 16 ps between two global routes in this trial, while
+       the floor (298 ps) lies 3 ps above the stop and the band's top
+       (335 ps) 5 ps below the other stop. Run sg_cts_t3 failed the same way
+       on 39 landing input registers.
+     - Repeat floor and trim until one prediction finds no sink outside 298
+       to 335 ps, with a cap of its own, or widen the gap between band and
+       stop to the swing measured between global routes. The stage comment
+       gives that swing.
+     - review trial of ``make cts`` on commit 3efb359 (fails); the tree
+       stage of run sg_place_r3
+   * - DR-47
+     - low
+     - The specification, section Landing wake path, says that the wake
+       registers are placed beside ``u_icg_land``, but no stage places them.
+       In the review's placement of commit 3efb359, ``enable_land_q`` sits
+       55 um north of the gate, and ``enable_tag`` and ``beat_seen`` sit
+       beside ``u_icg_tag``, 59 and 68 um east and 55 um north of it. The
+       class still has +174 ps at placement and +116.6 ps on the tree, and
+       the gate's own enable path (+54.6 ps on the tree) does not pass
+       through these registers.
+     - The sentence leaves the specification, which says instead that the
+       registers are placed by timing, with ``flit_rsp_valid`` as their last
+       term. Otherwise the floorplan stage places them, as it places the
+       gates.
+     - ``repair_timing.rpt`` and ``scripts/class_slack.tcl`` on the review
+       trial's tree database
+   * - DR-48
+     - low
+     - The flow-only bound on ``flit_rsp_valid`` to the ``land`` gate sits in
+       the ``core_clk`` group, so the ``core_clk`` WNS of
+       ``repair_timing.rpt`` is that endpoint's and not a register path's.
+       In the review trial the line reads +44.3 ps (125 ps of path where the
+       stage comment says 118 ps), and both repair rounds end in RSZ-0062
+       because the repair cannot reach its 50 ps margin there. The worst
+       register path had over +50 ps, and the nearest port path
+       (``spad_wr_data[143]``) +49.1 ps.
+     - The bound's endpoint goes into a path group of its own with a line of
+       its own in the report, and the comment says that the bound is a target
+       that the repair may miss by a few ps.
+     - ``repair_timing.rpt`` of run sg_place_r3
+
 The review also worked these cases and found them closing: the rotation, tag
 entries and strobes of a three-line unaligned descriptor, back-to-back
 decrements through the counter loop, the bank schedule at the full input rate,
@@ -483,3 +611,21 @@ order, test mode and scan shift, the flag's set, clear and reset equation,
 and hold on the nets that gain loads (the closest existing path of the same
 kind, ``core_req_wdata[2]`` into ``error_flags[2]``, has 28.8 ps at the fast
 corner on release 2.0's layout).
+
+The review of release 3.0 also worked these cases and found them closing,
+each by a proof from reset of the restaged unit against its form at commit
+e67e7a1 or by yosys equivalence of its registers and outputs: back-to-back
+headers, ready falling while a header is presented and a full request queue;
+a response at the edge of its header's acceptance or in the cycle after,
+strays, and a free or a beat 0 meeting the requested map's late write (the
+late write with its bypass equals the former map in every cycle); the
+sequencer's registered controls against the former state decode, across a
+core reset during the recovery; the completion event search, a match in the
+group being updated included; the wake, CSR, landing and splitter registers
+and outputs. The one difference at a port, ``flit_req_valid`` falling at the
+third edge of a core reset, lies inside the interface's three edges, and a
+header accepted at that edge ends as a stray or unanswered, as one accepted
+at the first or second. Every budget of the specification at 888.9 ps was
+recomputed and agrees, and the wake on the review's tree had +54.6 ps from
+``flit_rsp_valid`` and +157.2 ps of fast-corner hold on the gate's enable.
+The scratchpad port's and aligner's changes were not part of this review.
