@@ -80,20 +80,31 @@ which its beat 1 is written. The pick reads the line's tag entry and the bank
 that the next arriving beat cannot use, and the other bank in the following
 cycle, so a read never meets a write. The successor match is registered, and
 each bank read is captured into one of two line buffers in the aligner, so the
-read scheduler works from flops. The tag is freed one cycle after the pick, when
-its entry is read. The slot is freed when its second bank read issues, and its
-credit is returned two cycles later.
+read scheduler works from flops. The line buffers are filled and released in
+the same order, so the landing keeps only a count of those in use
+(``buffers_used``). It picks a line while fewer than two are in use, or in a
+cycle in which the aligner releases one (``buffer_release``). A buffer is
+released in the cycle in which its beat 1 is staged, and ``buffer_release`` is
+a one-bit register that serves the landing alone. The tag is freed one cycle
+after the pick, when its entry is read. The slot is freed when its second bank
+read issues, and its credit is returned two cycles later.
 
-The aligner stages each beat ahead of the rotator, then rotates the bytes by
-(scratchpad address - remote address) mod 64 and merges them into scratchpad
-words with byte strobes in one stage. The ECC unit adds eight (72,64) check
-bytes between the aligner's output register and the scratchpad port, with no
-register of its own. The scratchpad port holds up to two words in a two-entry
-write buffer. An entry is loaded under a write pointer, whose load depends only
-on ``in_valid`` and registered state, and ``spad_wr_*`` is driven from the entry
-under a read pointer through a 2:1 select. ``spad_wr_ready`` moves only the read
-pointer, the occupancy and decrement flops and the aligner's registered stall,
-so it reaches no data register. No write has an empty strobe.
+The aligner rotates the bytes by (scratchpad address - remote address) mod 64
+and merges them into scratchpad words with byte strobes. The shift is taken as
+three base-4 digits, each decoded into four one-hot selects. A beat is moved by
+the top digit (0, 16, 32 or 48 bytes) as it is loaded into the staged slot, and
+the next stage rotates it by the two lower digits in two 4:1 levels and merges
+it into the output word or the held word. The merge selects of each byte come
+from registers alone, so a rotated byte passes one AND-OR gate into
+``out_data`` or ``held_data``, the stall included.
+
+The ECC unit adds eight (72,64) check bytes between the aligner's output
+register and the scratchpad port, with no register of its own. The scratchpad
+port holds up to two words in a two-entry write buffer. An entry is loaded under
+a write pointer, whose load depends only on ``in_valid`` and registered state,
+and ``spad_wr_*`` is driven from the entry under the read pointer through a 2:1
+select whose control comes from copies of the read pointer. ``spad_wr_ready``
+reaches no data register (see Port budgets). No write has an empty strobe.
 
 When a line's start and end do not fall on scratchpad word boundaries, the
 aligner holds the line's trailing partial word, and the landing buffer prefers
@@ -148,15 +159,17 @@ therefore does not wait on the tile.
        scheduler, credit return
    * - ``bge_aligner``
      - ``spad``
-     - two line buffers, slot stage, rotation and merge in one stage, held
+     - two line buffers, slot stage that applies the top digit of the
+       rotation, rotation by the two lower digits and merge in one stage, held
        trailing word, byte strobes
    * - ``bge_ecc``
      - ``spad``
      - eight (72,64) SEC-DED encoders, no register
    * - ``bge_spad_port``
      - ``spad``
-     - two-entry write buffer with write and read pointers, so
-       ``spad_wr_ready`` reaches pointer and occupancy flops only
+     - two-entry write buffer with a write pointer and 39 copies of the read
+       pointer, so ``spad_wr_ready`` reaches pointer, occupancy and decrement
+       flops only
    * - ``bge_counters``
      - ``tag``
      - 256 x 32-bit counters on one ``fakeregfile_128x64`` (counter n in word
@@ -339,10 +352,10 @@ through these stages (edge 0 samples beat 0):
      - bank 1 captured, line geometry registered, credit driven on
        ``flit_rsp_credit``
    * - 5
-     - beat 0 staged ahead of the rotator
+     - beat 0 staged and moved by the shift's top digit
    * - 6
-     - first word rotated and merged into the aligner's output register, beat 1
-       staged
+     - first word rotated by the two lower digits and merged into the aligner's
+       output register, beat 1 staged
    * - 7
      - check bits formed, first word in the scratchpad port's output register
    * - 8, 9, 10
@@ -510,11 +523,33 @@ output path, loses up to 30 ps of its budget.
 
 Each budget is met only with the port register beside its pins, so the flit
 input registers, the request queue and the credit logic sit at the west edge and
-the scratchpad write buffer at the east edge. ``spad_wr_ready`` ends at the read
-pointer, the occupancy and decrement flops and the aligner's registered stall,
-and at no entry load. The ``spad_wr_*`` outputs take the entry registers through
-a 2:1 select whose control is the registered read pointer, so their 309 ps
-covers the pointer's fan-out to 676 selects as well as the wire.
+the scratchpad write buffer at the east edge. The scratchpad port meets its
+budgets as follows:
+
+* The ``spad_wr_*`` outputs take the entry registers through a 2:1 select, and
+  309 ps leaves no room for a buffer tree between one pointer and all its
+  selects. The read pointer therefore has 39 copies (``read_ptr_copy``), one
+  for each of the 32 pairs of byte lanes (16 data bits with their strobes and
+  check bits) and one for every 4 of the 26 address bits. Each copy drives 20
+  selects or fewer beside their pins through one buffer. A copy toggles from
+  its own value on an accepted write and resets with ``read_ptr``, which
+  selects only the decrement's counter and line count. More copies would
+  deepen the buffer tree through which ``spad_wr_ready`` reaches them.
+* ``spad_wr_ready`` ends at the read pointer and its copies, the occupancy and
+  decrement flops and the aligner's stall registers, and at no entry load. The
+  port gives the aligner its ready for the next cycle (``in_ready_next``) as
+  the OR of ``room_kept``, a kept net that is true when the buffer has room
+  even if nothing is taken, and ``spad_wr_ready`` ANDed with ``head_valid``.
+  ``head_valid`` is a copy of ``spad_wr_valid``, and the AND serves only the
+  aligner's ready and the decrement registers, so neither is a leaf of the
+  tree that reaches the pointer copies. The keep on ``room_kept`` leaves
+  ``spad_wr_ready`` as the last term of the ready, because synthesis times
+  every input as if it arrived with the clock.
+* The aligner's stall registers (``load``, ``stage_load``, ``beat_select`` and
+  ``buffer_release``) take the port's ready as their last term as well. Their
+  other terms (output register free in the next cycle, staged slot free to
+  move on without the port, and the source of the next staged beat) are three
+  kept nets for the same reason.
 
 The request queue is built the same way (see Data flow). ``flit_req_ready``
 ends at 11 flops and at no header register, and each of the eight pointer
@@ -1185,23 +1220,24 @@ are typical only, so these figures are estimates.
      - 0
      - 0
 
-The closest paths run from ``spad_wr_ready`` (470 ps of input delay) through
-three buffer levels into the load enable of the 666-bit skid buffer, and every
-other endpoint has more than 50 ps. After repair the design has 64,578 cells,
-of which 8.1% are SLVT against the limit of 35%. Hold was not repaired. With
-ideal clocks it showed -37 ps at the descriptor FIFO macro inputs and -16 ps at
-the tag table inputs. The clock tree, routing and every check that needs them
+The closest paths ran from ``spad_wr_ready`` (470 ps of input delay) through
+three buffer levels into the load enable of release 1.0's 666-bit skid buffer,
+and every other endpoint had more than 50 ps. After repair the design had
+64,578 cells, of which 8.1% were SLVT against the limit of 35%. Hold was not
+repaired. With ideal clocks it showed -37 ps at the descriptor FIFO macro inputs
+and -16 ps at the tag table inputs. The clock tree, routing and every check that needs them
 have not been run.
 
 In the sign-off timing of the routed run ``route_r2`` the same paths failed
 setup by 38.3 ps at the slow corner on 226 endpoints (an estimate, as above),
 with ``spad_wr_ready`` fanning out to the load enables of both skid entries.
-The scratchpad port was then rebuilt as the write buffer described under Data
-flow. In its synthesized netlist (``make synth``) ``spad_wr_ready`` reaches 14
+The scratchpad port was then rebuilt as the two-entry write buffer described
+under Data flow. In that port's synthesized netlist ``spad_wr_ready`` reached 14
 flops, 7 in the port and 7 of the aligner's stall, against 1,373 flops with the
 skid buffer. In the routed run ``route_r3`` no port path of the scratchpad
-fails; the nearest were its outputs, whose read pointer fans out to 676
-selects, at -11 ps before the ECO's threshold swaps and met after them.
+failed. The nearest were its outputs, whose single read pointer then fanned
+out to 676 selects, at -11 ps before the ECO's threshold swaps and met after
+them.
 
 
 Power grid and IR drop
@@ -1522,17 +1558,17 @@ Besides the spare cells and the tree targets, 3.0 keeps what it added:
   read_ptr}``, and an entry is stored while its Gray code differs from the
   synchronized write pointer, so the FIFO holds 8 events, the one on
   ``tile_cpl_*`` included.
-* The aligner's rotator is written out as its six levels, level k moving bytes
-  by 2^k. ``staged_shift`` has 8 registered copies (``staged_shift_copy``),
-  one for each group of 8 output byte positions, which load together, so a
-  select bit reaches about 130 pins instead of over 1,000. A ``keep`` on the
-  signal alone lets synthesis merge the copies, so it is set on each copy's
-  process, and synthesis fails unless the netlist holds all 48 copy flops
+* The aligner's rotate select and the scratchpad port's read pointer are
+  registered in copies that always hold one value. A ``keep`` on the signal
+  alone lets synthesis merge the copies, so it is set on each copy's process,
+  and synthesis fails unless the netlist holds every copy flop
   (``scripts/count_flops.py``, with a failing case in ``make
-  check-select-copies-fails``).
-* The scratchpad port has 8 copies of its read pointer (``read_ptr_copy``),
-  one for each group of 8 bytes of data, strobes and check bits, each reset
-  and loaded with ``read_ptr``.
+  check-select-copies-fails``). Release 2.0 had 8 copies of the 6-bit
+  ``staged_shift`` (``staged_shift_copy``) for a rotator of six 2:1 levels,
+  one copy for each group of 8 output bytes, so a select bit reached about 130
+  pins instead of over 1,000. Its scratchpad port had 8 copies of the read
+  pointer, one for each group of 8 bytes of data, strobes and check bits.
+  Release 3.0 has more copies of both (see Release 3.0).
 
 
 Release 2.1
@@ -1685,11 +1721,9 @@ run sg_place_r1. The beat trip is 10 cycles and the counter update one cycle.
 At the ports only the fall of ``flit_req_valid`` in a core reset moves, to the
 third edge (Port budgets):
 
-* The request port is a two-entry header queue, and the tag pool writes the
-  requested map from the held handshake (Data flow). Synthesis fails unless
-  the netlist holds all eight ``u_req_port.read_ptr_copy`` flops
-  (``scripts/count_flops.py``), since a ``keep`` on the signal alone lets
-  synthesis merge them.
+* The request port is a two-entry header queue with eight copies of its read
+  pointer, and the tag pool writes the requested map from the held handshake
+  (Data flow).
 * The wake ORs every term but ``flit_rsp_valid`` first (Landing wake path).
 * The sequencer loads ``events_enable``, ``issue_enable`` and
   ``stop_contexts`` into flops from the next state, and ``issue_enable`` also
@@ -1715,3 +1749,31 @@ third edge (Port budgets):
   (Completion events).
 * ``STATUS.BUSY``, an OR of terms from across the core side, enters its read
   data flop after the read multiplexer.
+
+The two scratchpad classes of the table above are restaged in the RTL as
+well, without a trip cycle:
+
+* The scratchpad port drives ``spad_wr_*`` from a read pointer copy for every
+  20 output bits or fewer, and ``spad_wr_ready`` is the last term both of the
+  port's ready to the aligner and of the aligner's stall registers (Port
+  budgets).
+* The aligner's rotator works on one-hot base-4 digits (Data flow). The top
+  digit is applied as the staged beat loads, from ``source_shift_copy`` (16
+  copies of 4 bits), which takes the shift of an entry that arrives in the
+  same cycle through a bypass. The rotate stage is two 4:1 levels, from
+  ``staged_shift_copy`` (16 copies of 8 bits). Each copy serves 4 output
+  bytes, so a select bit drives 32 pins or fewer.
+* The landing's pick takes the one-bit ``buffer_release`` and its own count of
+  the line buffers in use (Data flow).
+
+The copy flops that synthesis counts (Release 2.0) are 128 of
+``u_aligner.staged_shift_copy``, 64 of ``u_aligner.source_shift_copy``, 39 of
+``u_spad_port.read_ptr_copy`` and 8 of ``u_req_port.read_ptr_copy``.
+
+The plan at review was to feed the aligner's stall from the port's registered
+occupancy and give the port a third write buffer entry (Huron-BGE design
+review, row SG-3). We weighed it and kept two entries. A third entry adds 676
+entry flops and turns the 2:1 select on every one of the 676 bits that leave an
+entry into a 3:1 select, where the outputs have 309 ps. Making the port's ready
+the last term of every stall register has the same effect on the
+``spad_wr_ready`` input path, with no new entry.
