@@ -689,12 +689,15 @@ read_budgets
 estimate_parasitics -placement
 set summary [slack_summary "after tree"]
 
-repair_timing -setup -repair_tns 100
+# The scratchpad outputs lost 47 ps between this stage and sign-off in
+# release 2.0 (run sg_place_r1), and sg_place_r3 left them at +26.4 ps here,
+# which the repair took for met. Every path is repaired to that loss.
+repair_timing -setup -setup_margin 47 -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 47 -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement
 

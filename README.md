@@ -23,7 +23,7 @@ implementation with `core_clk` at 888.889 ps, release 2.1's function in the
 RTL and release 2.x's outline, pins and supply pins. The 3.0 figures below
 come from commit XXXXXXX (runs ...).
 
-![Placed layout of release 3.0's trial (run sg_place_r2)](runs/sg_place_r2.png)
+![Placed layout of release 3.0's trial (run sg_place_r3): landing datapath in green at the south-west, the write path in red along the south and east, the nine macros in grey](runs/sg_place_r3.png)
 
 ## Releases
 
@@ -51,28 +51,28 @@ timing figures rest on typical-only SRAM views and are estimates.
 
 | Target | Limit | Release 3.0 (in work) | Release 2.1 (metal_r5) |
 |---|---|---|---|
-| Scratchpad write rate at the port's clock (`port_write_gbps`, test=workload) | `bench_write_gbps` x 1.125/1.0625, at least 450 Gb/s | not yet measured | 490.9 as `bench_write_gbps` at 1.0625 GHz |
-| Beat trip without contention (`bench_beat_latency_cycles`) | at most 11 cycles | not yet measured | 10 |
-| Bench runs | all pass | not yet measured | 18 of 18 on the RTL, 24 of 24 gate-level |
-| Line and branch coverage | 90% | not yet measured | 99.0% lines, 98.2% branches |
-| Mutants | 85% of 30, 70% of 20 control | not yet measured | 29 of 30, 20 of 20 |
-| Die area (`die_area_um2`) | at most 30,405 um2 | not yet measured | 30,404.8 (219.942 x 138.24 um) |
-| Cells | about 60,000 | not yet measured | 61,860 synthesized from the patched RTL, and release 2.0's 70,189 placed cells with 22 spares now in use |
+| Scratchpad write rate at the port's clock (`port_write_gbps`, test=workload) | `bench_write_gbps` x 1.125/1.0625, at least 450 Gb/s | 518.3 (`bench_write_gbps` 489.5 at 888.889 ps, `make function`) | 490.9 as `bench_write_gbps` at 1.0625 GHz |
+| Beat trip without contention (`bench_beat_latency_cycles`) | at most 11 cycles | 10 | 10 |
+| Bench runs | all pass | 18 of 18 on the RTL at 888.889 ps; gate-level not yet run | 18 of 18 on the RTL, 24 of 24 gate-level |
+| Line and branch coverage | 90% | 98.9% lines, 98.1% branches | 99.0% lines, 98.2% branches |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 control | 29 of 30, 20 of 20 |
+| Die area (`die_area_um2`) | at most 30,405 um2 | 30,404.8, 2.x's outline (the floorplan is unchanged) | 30,404.8 (219.942 x 138.24 um) |
+| Cells | about 60,000 | 58,927 synthesized, 64,047 placed and repaired (run sg_place_r3) | 61,860 synthesized from the patched RTL, and release 2.0's 70,189 placed cells with 22 spares now in use |
 | Netlist against RTL (sign-off `rtl`) | proved | not yet measured | pass |
 | Register proof against the synthesized netlist (sign-off `equiv`) | proved | not yet measured | **open**: 4 of 10,520 next states undecided (`tool:` row), proved by BDD with `make metal-cone-equiv` at 90f99d1 |
 | Setup and hold, func, slow and fast corners | 0 | not yet measured | setup +3.2 ps, hold +5.0 ps (worst of the corners) |
 | Setup and hold, shift | 0 | not yet measured | setup +3,281 ps, hold +1.4 ps (recovery and removal included) |
-| Clock insertion, core_clk and cfg_clk, slow corner | 280 to 350 ps | not yet measured | core_clk 292.4 to 341.6 ps, cfg_clk 307.8 to 320.4 ps (`make clock-report`) |
+| Clock insertion, core_clk and cfg_clk, slow corner | 280 to 350 ps | predicted by the tree stage: core_clk 299.4 to 331.9 ps, cfg_clk 302.4 to 311.0 ps (run sg_place_r3); not yet routed | core_clk 292.4 to 341.6 ps, cfg_clk 307.8 to 320.4 ps (`make clock-report`) |
 | The same on the routed database before any ECO round | 280 to 350 ps | not yet measured | release 2.0's tree (route_r12): core_clk 289.1 to 340.7 ps, cfg_clk 306.9 to 319.5 ps |
 | Clock sinks padded by the ECO rounds | at most 50 | not yet measured | 0 in release 2.0's three rounds, none added by 2.1 |
-| Clock skew | under 80 ps per domain | not yet measured | 49.3 ps core_clk, 12.5 cfg_clk, 25.9 tile_clk (slow corner) |
-| tile_clk insertion | under 350 ps | not yet measured | 318.4 ps |
+| Clock skew | under 80 ps per domain | predicted: 32.4 ps core_clk, 8.6 cfg_clk, 38.9 tile_clk at the slow corner (sg_place_r3) | 49.3 ps core_clk, 12.5 cfg_clk, 25.9 tile_clk (slow corner) |
+| tile_clk insertion | under 350 ps | predicted 323.6 ps (sg_place_r3) | 318.4 ps |
 | Clock-pin slew, typical corner | at most 60 ps | not yet measured | 46.5 ps |
 | Signal slew | at most 320 ps | not yet measured | no pin over |
 | Routing | no marker, no overflow | not yet measured | 0 router markers |
 | DRC and LVS | no class beyond a stock block's | not yet measured | pass |
 | Static IR drop at the parent pads | at most 3% a rail | not yet measured | 2.48% (worst rail) |
-| SLVT share | at most 35% of cells | not yet measured | 6.28% (`make slvt`) |
+| SLVT share | at most 35% of cells | 4.1% after placement repair (sg_place_r3) | 6.28% (`make slvt`) |
 | Idle cell power with nothing outstanding | under 15% of full load | not yet measured | 9.13 mW against 89.50 mW, 10.2% (`make idle-power`, typical corner, extracted parasitics) |
 | No control output unknown after reset | none | not yet measured | none (`make xcheck` on the final netlist) |
 | Scan shift through every chain | all bits | not yet measured | 16 chains of 1,308, no mismatch (`make scan-sim`) |
@@ -121,7 +121,32 @@ Release 3.0 is not yet built to GDS and has no sign-off verdict.
 
 ### Release 3.0
 
-* (filled from the 3.0 trial)
+* Three of sign-off's 30 drawn mutants survive (27 caught, the bar is 26),
+  where 2.x's draw left one. Two are new with 3.0's restaging, and the bench
+  is locked for the whole release, so neither has its own test yet: the
+  reset value of the sequencer's `stop_wake` copy stuck at 1 (the core reset
+  already holds the request gate open in reset and for two cycles after it,
+  so no port sees it), and `|fifo_after` stuck at 1 in the wake, which holds
+  the wake's FIFO reset term and so the request and tag gates' enables. The
+  third is 2.x's scratchpad gate test enable.
+* The scratchpad outputs have +26.4 ps after the tree in sg_place_r3, and
+  release 2.0 lost 47 ps on that class between the tree and sign-off, all of
+  it in routing. The tree stage's repair now works every path to that loss
+  (section Release 3.0).
+* No pad moved ahead of the land gate in sg_place_r3, since one land zone
+  carried none after the balance. The wake into the gate's enable reads
+  -10.0 ps after the tree and relies on the +25 ps that the same class gained
+  between the tree and sign-off in release 2.0.
+* Between two global routes of the tree, single zones move by up to 16 ps
+  and the landing input registers by more. The tree stage settles the sinks
+  with floor and ceiling passes after its last prediction, three at most,
+  and fails when a sink stays outside its band.
+* The tags cover about 640 cycles of the link's round trip. If the link's
+  round trip stays 600 ns, that is 675 cycles at 888.9 ps, and the engine
+  would run about 5% under the port's rate on such a link (specification,
+  section Tags and credits).
+* The chains hold 665 or 666 flops (sg_place_r3), where 2.x's held 653 or 654,
+  because the pointer and select copies are flops.
 
 ### Release 2.x
 
@@ -413,7 +438,7 @@ core gives a starting utilization of 51.9%. The die area is the value for
 | `make function` | sign-off's lock, design, bench, coverage and mutant checks |
 | `make pytest` | reference model tests |
 | `make model` | both Murphi models (Debian package `rumur`), outside CI |
-| `make synth floorplan place repair` | flow stages, each saving a database under `build/flow/results`. Synthesis fails unless the netlist holds all 48 rotate select copies and the 8 read pointer copies of each of the scratchpad and request ports |
+| `make synth floorplan place repair` | flow stages, each saving a database under `build/flow/results`. Synthesis fails unless the netlist holds all 128 rotate stage and 64 staging select copies of the aligner, the 39 read pointer copies of the scratchpad port and the 8 of the request port |
 | `make check-select-copies-fails` | the copy count on a netlist with one select copy taken out, which must fail |
 | `make busy-proof`, `make busy-proof-fails` | yosys proof on the RTL that a descriptor in the descriptor FIFO and a pending-event bit each set `STATUS.BUSY`, and the same proof failing with each term dropped |
 | `make spare-check`, `make spare-check-fails` | spare cells of a database (`SPARE_DB`, default the detailed placement): count per cluster and kind, every row position within 20 um of each kind (the worst distance of each kind printed), inputs tied, outputs open, dont_touch, flop clocks; and the same check on a copy with a cluster removed, an input open and two flop clocks broken |
