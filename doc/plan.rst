@@ -615,7 +615,7 @@ high, each clock root selects ``scan_clk`` through its ``bge_clk_mux``, the four
 gates are forced on through their test enable, and the reset synchronizers pass
 their raw reset inputs through. The flops are to form 16 scan chains between
 ``scan_in`` and ``scan_out``. In run route_r2 they hold 649 or 650 flops each,
-stitched by location after placement, with lockup latches behind the
+stitched by location after placement (665 or 666 in release 3.0's run sg_place_r3), with lockup latches behind the
 ``tile_clk`` and ``cfg_clk`` flops at the heads of chains 7 and 9.
 
 Reset synchronizers

@@ -382,6 +382,72 @@ figure that rests on them is an estimate.
      - 0
      - 0 cells added
      -
+   * - sg_existing
+     - 90f99d1's release 2.0 and 2.1 final databases, timed at 888.889 ps
+     - 4
+     - timing only, with sign-off's parasitics
+     - -44.2 (2.0), -45.3 (2.1)
+     - -1,974, -2,088
+     - +7.1 slow, +5.0 fast
+     -
+     -
+     -
+     -
+   * - sg_place_r1
+     - e67e7a1 (release 2.1 folded)
+     - 4
+     - tree stage, stopped by its window check (2 sinks at 340.4 ps)
+     - +1.3 placed; +2.7 after the tree repair
+     - 0
+     - +5.0 (fast, tree)
+     -
+     -
+     - 61,869 synthesized, 67,064 placed
+     - 7,974
+   * - sg_cts_t1 to t4
+     - e67e7a1, sg_place_r1's placement
+     - 4
+     - tree stage; t4 passed its window check (298.2 to 338.9 ps)
+     - +0.1 after the tree repair (t4)
+     - 0
+     - +5.0 (fast, tree)
+     -
+     -
+     -
+     -
+   * - sg_place_r2
+     - 9c8b733 (request port, wake, register paths)
+     - 4
+     - tree stage, stopped by its window check (15 sinks up to 345.6 ps)
+     - -2.5 placed (wake bound); +0.5 after the tree repair
+     - -2.5
+     - +5.0 (fast, tree)
+     -
+     -
+     - 66,467 placed
+     -
+   * - sg_place_r3
+     - d2b5cb8 (every restaged unit; RTL freeze)
+     - 4
+     - tree stage passed (299.4 to 331.9 ps)
+     - +51.3 placed; -6.3 after the tree repair (land gate enable)
+     - -6.3
+     - +5.0 (fast, tree)
+     -
+     -
+     - 58,927 synthesized, 64,047 placed
+     - 7,931
+   * - sg_cts_r4
+     - d2b5cb8, sg_place_r3's placement, tree repair to a 47 ps margin
+     - 4
+     - tree stage passed (301.0 to 334.7 ps)
+     - -6.3 after the tree repair (land gate enable)
+     - -6.3
+     - +5.0 (fast, tree)
+     -
+     -
+     -
+     -
 
 Standard-cell area is the synthesized area less the 7,354 um2 that synthesis
 counts for the nine macros.

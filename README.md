@@ -21,7 +21,11 @@ byte for byte in metal_r5) is the last release with a full **SIGNOFF PASS**.
 Release 3.0, the 112G speed grade, is in work at HEAD. It is a new
 implementation with `core_clk` at 888.889 ps, release 2.1's function in the
 RTL and release 2.x's outline, pins and supply pins. The 3.0 figures below
-come from commit XXXXXXX (runs ...).
+come from commit 258338f, whose RTL is d2b5cb8's: the function checks, run
+sg_place_r3 through placement and the tree, and run sg_cts_r4, the tree
+stage again with its repair to release 2.0's loss. 3.0 is not yet routed,
+so it has no sign-off verdict, and its layout and timing figures are the
+tree stage's estimates.
 
 ![Placed layout of release 3.0's trial (run sg_place_r3): landing datapath in green at the south-west, the write path in red along the south and east, the nine macros in grey](runs/sg_place_r3.png)
 
@@ -60,7 +64,7 @@ timing figures rest on typical-only SRAM views and are estimates.
 | Cells | about 60,000 | 58,927 synthesized, 64,047 placed and repaired (run sg_place_r3) | 61,860 synthesized from the patched RTL, and release 2.0's 70,189 placed cells with 22 spares now in use |
 | Netlist against RTL (sign-off `rtl`) | proved | not yet measured | pass |
 | Register proof against the synthesized netlist (sign-off `equiv`) | proved | not yet measured | **open**: 4 of 10,520 next states undecided (`tool:` row), proved by BDD with `make metal-cone-equiv` at 90f99d1 |
-| Setup and hold, func, slow and fast corners | 0 | not yet measured | setup +3.2 ps, hold +5.0 ps (worst of the corners) |
+| Setup and hold, func, slow and fast corners | 0 | not yet routed; +51.3 ps on every `core_clk` path at placement; after the tree (estimate) -10.3 ps on the land gate's enable, the only failing endpoint, which gained 25 ps in routing in 2.0, every other class at or above 2.0's loss, hold +5.0 ps (sg_place_r3, sg_cts_r4) | setup +3.2 ps, hold +5.0 ps (worst of the corners) |
 | Setup and hold, shift | 0 | not yet measured | setup +3,281 ps, hold +1.4 ps (recovery and removal included) |
 | Clock insertion, core_clk and cfg_clk, slow corner | 280 to 350 ps | predicted by the tree stage: core_clk 299.4 to 331.9 ps, cfg_clk 302.4 to 311.0 ps (run sg_place_r3); not yet routed | core_clk 292.4 to 341.6 ps, cfg_clk 307.8 to 320.4 ps (`make clock-report`) |
 | The same on the routed database before any ECO round | 280 to 350 ps | not yet measured | release 2.0's tree (route_r12): core_clk 289.1 to 340.7 ps, cfg_clk 306.9 to 319.5 ps |
@@ -403,9 +407,14 @@ own commit.
 
 ## RTL freeze
 
-Release 3.0's RTL freeze is declared at commit XXXXXXX, once placement gives
-every `core_clk` register path at least +50 ps at the slow corner, about
-what release 2.0 lost between placement and sign-off. After a freeze, RTL
+Release 3.0's RTL freeze is declared at commit d2b5cb8, the last commit that
+changed `rtl/`. Its trial placement (run sg_place_r3) gives every `core_clk`
+path, ports included, at least +51.3 ps at the slow corner, about what
+release 2.0 lost between placement and sign-off, and `cfg_clk` and `tile_clk`
++183.7 and +52.4 ps. After the tree (run sg_cts_r4) every port, wake and
+gate-enable class holds the margin that the same class lost or kept between
+the tree and sign-off in release 2.0, with every sink inside the window, in
+2.x's outline with 2.1's pins and the four regional gates. After a freeze, RTL
 changes need a reason from a report, a review or a failing test.
 
 Release 2.0's RTL was frozen at commit 7d1ca04, the last commit that changed
