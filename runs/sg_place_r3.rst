@@ -1,5 +1,5 @@
 sg_place_r3: every restaged unit, placement at +51.3 ps
-======================================================
+=======================================================
 
 The third trial took commit d2b5cb8: the request side, wake and register
 paths of sg_place_r2, the scratchpad port with 39 copies of its read pointer
