@@ -18,7 +18,9 @@ specification before the ECO script was final. Rows SG-1 to SG-4 are the
 faults found in the plan for release 3.0, the 112G speed grade, before any
 change for it. Rows DR-45 to DR-48 come from a review of release 3.0's
 clocking, restaged units and wake as they stood at commit 3efb359, before the
-scratchpad port and aligner changed. Bench runs are named by run
+scratchpad port and aligner changed. Row DR-49 comes from a separate review of
+the scratchpad port and aligner at commit d2b5cb8, by a reviewer with no part
+in either change. Bench runs are named by run
 name, layout runs by the names in the run table, and checks that have not
 been run yet are marked so.
 
@@ -582,6 +584,31 @@ been run yet are marked so.
        its own in the report, and the comment says that the bound is a target
        that the repair may miss by a few ps.
      - ``repair_timing.rpt`` of run sg_place_r3
+   * - DR-49
+     - low
+     - At commit d2b5cb8 the specification still describes release 2.0's
+       scratchpad side as part of 3.0. Section Release 2.0 says that 3.0 keeps
+       the rotator as six levels with 8 copies of ``staged_shift`` and that
+       synthesis fails unless the netlist holds all 48 copy flops, and that the
+       scratchpad port has 8 copies of its read pointer, each loaded with
+       ``read_ptr``. Section Port budgets says that the 309 ps of the
+       ``spad_wr_*`` outputs cover the pointer's fan-out to 676 selects. The
+       RTL now rotates by three base-4 digits, applies the top digit as the
+       beat is staged (so the Beat trip table's edge 5 and section Data flow
+       no longer say what happens there), and holds 16 copies of each one-hot
+       select (128 and 64 flops, both counted by synthesis). The port has 39
+       copies that each toggle on their own with ``accepted``, the aligner
+       takes its ready from ``head_valid`` and ``spad_wr_ready``, and the
+       landing counts the line buffers in use from a one-bit release. A
+       testbench or proof written from the specification would check the
+       wrong flop counts and the wrong staging.
+     - Section Release 3.0 gets a bullet each for the aligner (digits, where
+       the top digit is applied and its bypass of ``line_shift``, the copy
+       counts and their synthesis check), the scratchpad port (39 copies,
+       ``head_valid`` with ``spad_wr_ready`` last) and the landing's buffer
+       count. The Release 2.0 bullets say that 3.0 replaced both, and Port
+       budgets and Beat trip edge 5 take the new structure.
+     - the specification as revised at 55a62db, read against the RTL
 
 The review also worked these cases and found them closing: the rotation, tag
 entries and strobes of a three-line unaligned descriptor, back-to-back
@@ -628,4 +655,36 @@ header accepted at that edge ends as a stray or unanswered, as one accepted
 at the first or second. Every budget of the specification at 888.9 ps was
 recomputed and agrees, and the wake on the review's tree had +54.6 ps from
 ``flit_rsp_valid`` and +157.2 ps of fast-corner hold on the gate's enable.
-The scratchpad port's and aligner's changes were not part of this review.
+The scratchpad port's and aligner's changes had a review of their own, which gave row DR-49.
+
+The review of the scratchpad side also worked these cases and found them
+closing, by proofs from reset (SBY, abc pdr) of commit d2b5cb8 against commit
+9c8b733 and of its own invariants, with every input free after the first reset
+and the core reset free in every cycle. The aligner, ECC and scratchpad port
+equal their former form at every output in every cycle (control, address,
+strobes, counter and line count, and each of the eight bit planes of the data,
+so also the check bits), with any pattern of line entries, bank captures and
+``spad_wr_ready``. The one-bit release, with the landing's count of buffers in
+use, picks in exactly the cycles in which the former per-buffer flags picked,
+since the released buffer is always the oldest. The 39 pointer copies equal
+``read_ptr`` and ``head_valid`` equals ``spad_wr_valid`` in every reachable
+state, and the select copies agree from their first load. Each word that
+enters the port leaves once and in order, with its own strobes and check
+bits, and holds its payload while ``spad_wr_ready`` is low, whether ready is
+low for one cycle or many with both entries full, or rises in the cycle in
+which an entry is pushed. Its decrement follows one cycle after acceptance
+with the word's own counter and line count. The aligner stalls only when its
+output is valid and the port is full, and it never advances while the port is
+full, so it neither pushes into a full port nor loses a cycle while there is
+room. A misaligned line's held trailing word merges or leaves alone in the same
+cycles as before, and the beat trip stays 10 cycles (the bench measures 10 at
+both commits). Four mutants of the changed RTL (no ``line_shift`` bypass, one
+copy toggled by ``spad_wr_ready`` alone, the pick ignoring the release, a
+release on the wrong beat) each fail their proof. At placement with ideal
+clocks the review's run of d2b5cb8 gives ``spad_wr_ready`` +92.4 ps into
+``u_aligner.beat_select`` and +66.2 ps into the pointer copies (274 and 299 ps
+of the 369 ps used), the copies +51.3 ps to ``spad_wr_data`` and at least
++64.8 ps to the strobes, check bits and address (248 ps of the 309 ps after
+clock to output), and ``u_aligner.buffer_release`` +89.6 ps into the landing.
+Each lane copy reaches its 20 multiplexers (41 select pins) through one
+buffer. The port paths are to be judged again on the tree.

@@ -149,10 +149,13 @@ Release 3.0 is not yet built to GDS and has no sign-off verdict.
   round trip stays 600 ns, that is 675 cycles at 888.9 ps, and the engine
   would run about 5% under the port's rate on such a link (specification,
   section Tags and credits).
-* The design review of 3.0's changes (rows DR-45 to DR-48) covers the
-  clocking, the wake and every restaged unit but the scratchpad port and
-  aligner, whose review has no rows yet. Their restaging was checked by the
-  bench, coverage and mutants only.
+* A scratchpad read pointer copy that is upset, or left changed after scan,
+  stays wrong until a core reset, since each copy toggles on its own where
+  release 2.x's reloaded from `read_ptr` every cycle. No reachable state from
+  reset leads there (review of the scratchpad side, row DR-49's review).
+* The pins of one byte-lane pair spread over up to 37 um of the 44 um
+  scratchpad pin window, so the read pointer copies' grouping by byte lane
+  is not local on the die.
 * The chains hold 665 or 666 flops (sg_place_r3), where 2.x's held 653 or 654,
   because the pointer and select copies are flops.
 
