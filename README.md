@@ -152,7 +152,7 @@ Release 3.0 is not yet built to GDS and has no sign-off verdict.
 * A scratchpad read pointer copy that is upset, or left changed after scan,
   stays wrong until a core reset, since each copy toggles on its own where
   release 2.x's reloaded from `read_ptr` every cycle. No reachable state from
-  reset leads there (review of the scratchpad side, row DR-49's review).
+  reset leads there (the review of the scratchpad side, which gave row DR-49).
 * The pins of one byte-lane pair spread over up to 37 um of the 44 um
   scratchpad pin window, so the read pointer copies' grouping by byte lane
   is not local on the die.
