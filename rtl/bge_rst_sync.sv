@@ -3,7 +3,8 @@ module bge_rst_sync (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_n
+  output logic rst_n,
+  output logic rst_early_n          // one edge ahead of rst_n
 );
 
   logic [1:0] release_chain;        // asynchronous clear
@@ -22,5 +23,6 @@ module bge_rst_sync (
   end
 
   assign rst_n = test_mode ? rst_in_n : output_chain[1];
+  assign rst_early_n = test_mode ? rst_in_n : output_chain[0];
 
 endmodule

@@ -21,6 +21,7 @@ module bge_sequencer (
   output logic        credit_start,
   output logic        credit_wake,
   output logic        issue_enable,
+  output logic        recover_issue,        // recovery may send held lines
 
   // STATUS
   output logic        draining,
@@ -132,13 +133,18 @@ module bge_sequencer (
   assign run_next = tile_rst_n & ((state == RUN) | ((state == SWEEP) & !sweep_active));
   assign recover_next = !tile_rst_n | ((state == RECOVER) & outstanding);
 
+  // A tile reset recovery sends the lines whose tags the contexts hold, and these
+  // too wait for the drain time, so that no header meets a response still on its
+  // way from before a core reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       events_enable <= 1'b0;
       issue_enable <= 1'b0;
+      recover_issue <= 1'b0;
     end else begin
       events_enable <= run_next;
       issue_enable <= run_next & drain_done_next;
+      recover_issue <= recover_next & drain_done_next;
     end
   end
 

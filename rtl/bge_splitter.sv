@@ -6,6 +6,7 @@ module bge_splitter #(
   input  logic         rst_n,
   input  logic         issue_enable,
   input  logic         abort,
+  input  logic         abort_issue,       // abort may send held lines
 
   // DESCRIPTORS
   input  logic         desc_valid,
@@ -110,7 +111,7 @@ module bge_splitter #(
   assign eligible = prepared
                   & ~carry
                   & ~(chosen & {CONTEXTS{chosen_valid}})
-                  & {CONTEXTS{issue_enable | abort}};
+                  & {CONTEXTS{issue_enable | abort_issue}};
   assign eligible_above = eligible & above_last;
   assign grant = (|eligible_above) ? lowest_one(eligible_above) : lowest_one(eligible);
   assign choose = ~chosen_valid | issue_fire;
@@ -137,11 +138,12 @@ module bge_splitter #(
   end
 
   // During abort the chosen context sends the line whose tag it already holds as its
-  // last and stops. Every held tag then comes back through the response path.
+  // last and stops, once abort_issue allows it. Every held tag then comes back
+  // through the response path.
   assign final_line = chosen_last | abort;
 
   assign req_valid = chosen_valid
-                   & (issue_enable | abort)
+                   & (issue_enable | abort_issue)
                    & (final_line | (tag_valid & ~first_wins));
   assign issue_fire = req_valid & req_ready;
   assign issue_needs_tag = issue_fire & ~final_line;

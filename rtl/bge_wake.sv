@@ -37,16 +37,19 @@ module bge_wake (
 );
 
   // RESET HOLD
-  // A region keeps its clock for two cycles after its reset is released, so that its
-  // flops leave reset before the gate can close.
+  // core_rst_n comes from the synchronizer one edge ahead of the reset that the
+  // regions see, so that every gate is open at the first edge where its flops
+  // sample reset, whatever state the enables start in. A region then keeps its
+  // clock for two cycles after its reset is released, so that its flops leave
+  // reset before the gate can close.
 
-  logic [1:0] core_after;
+  logic [2:0] core_after;
   logic [1:0] fifo_after;
   logic       core_reset;
   logic       fifo_reset;
 
   always_ff @(posedge clk) begin
-    core_after <= {core_after[0], ~core_rst_n};
+    core_after <= {core_after[1:0], ~core_rst_n};
     fifo_after <= {fifo_after[0], ~fifo_rst_n};
   end
 

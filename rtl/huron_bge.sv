@@ -102,6 +102,7 @@ module huron_bge #(
 
   logic fifo_rst_in_n;
   logic core_rst_sync_n;
+  logic core_rst_early_n;               // one edge ahead of core_rst_sync_n, for the gate enables
   logic cfg_rst_sync_n;
   logic tile_rst_core_n;                // tile reset seen on core_clk
   logic fifo_tile_rst_n;
@@ -110,38 +111,43 @@ module huron_bge #(
   assign fifo_rst_in_n = core_rst_n & tile_rst_n;
 
   bge_rst_sync u_rst_core (
-    .clk       (core_clk_free),
-    .rst_in_n  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n     (core_rst_sync_n)
+    .clk         (core_clk_free),
+    .rst_in_n    (core_rst_n),
+    .test_mode   (test_mode),
+    .rst_n       (core_rst_sync_n),
+    .rst_early_n (core_rst_early_n)
   );
 
   bge_rst_sync u_rst_cfg (
-    .clk       (cfg_clk_root),
-    .rst_in_n  (cfg_rst_n),
-    .test_mode (test_mode),
-    .rst_n     (cfg_rst_sync_n)
+    .clk         (cfg_clk_root),
+    .rst_in_n    (cfg_rst_n),
+    .test_mode   (test_mode),
+    .rst_n       (cfg_rst_sync_n),
+    .rst_early_n ()
   );
 
   bge_rst_sync u_rst_tile_core (
-    .clk       (core_clk_free),
-    .rst_in_n  (tile_rst_n),
-    .test_mode (test_mode),
-    .rst_n     (tile_rst_core_n)
+    .clk         (core_clk_free),
+    .rst_in_n    (tile_rst_n),
+    .test_mode   (test_mode),
+    .rst_n       (tile_rst_core_n),
+    .rst_early_n ()
   );
 
   bge_rst_sync u_rst_fifo_tile (
-    .clk       (tile_clk_root),
-    .rst_in_n  (fifo_rst_in_n),
-    .test_mode (test_mode),
-    .rst_n     (fifo_tile_rst_n)
+    .clk         (tile_clk_root),
+    .rst_in_n    (fifo_rst_in_n),
+    .test_mode   (test_mode),
+    .rst_n       (fifo_tile_rst_n),
+    .rst_early_n ()
   );
 
   bge_rst_sync u_rst_fifo_core (
-    .clk       (core_clk_free),
-    .rst_in_n  (fifo_rst_in_n),
-    .test_mode (test_mode),
-    .rst_n     (fifo_core_rst_n)
+    .clk         (core_clk_free),
+    .rst_in_n    (fifo_rst_in_n),
+    .test_mode   (test_mode),
+    .rst_n       (fifo_core_rst_n),
+    .rst_early_n ()
   );
 
   // REGIONAL CLOCK GATES
@@ -198,6 +204,7 @@ module huron_bge #(
   logic credit_start;
   logic credit_wake;
   logic issue_ready;
+  logic recover_issue;
   logic draining;
   logic recovering;
   logic outstanding;
@@ -254,6 +261,7 @@ module huron_bge #(
     .rst_n        (core_rst_sync_n),
     .issue_enable (issue_ready & control_enable),
     .abort        (stop_contexts),
+    .abort_issue  (recover_issue),
     .desc_valid   (desc_valid),
     .desc_ready   (desc_ready),
     .desc_data    (desc_data),
@@ -618,6 +626,7 @@ module huron_bge #(
     .credit_start    (credit_start),
     .credit_wake     (credit_wake),
     .issue_enable    (issue_ready),
+    .recover_issue   (recover_issue),
     .draining        (draining),
     .recovering      (recovering)
   );
@@ -626,7 +635,7 @@ module huron_bge #(
 
   bge_wake u_wake (
     .clk             (core_clk_free),
-    .core_rst_n      (core_rst_sync_n),
+    .core_rst_n      (core_rst_early_n),
     .fifo_rst_n      (fifo_core_rst_n),
     .desc_not_empty  (desc_not_empty),
     .splitter_busy   (splitter_busy),
