@@ -938,7 +938,8 @@ specification, sections Each reset alone and Minimum reset length.
        is not yet accepted is dropped by both and its tag is free. After
        ``tile_rst_n`` headers already in the request port still go out, and
        each context that holds the tag of its next line sends that one line,
-       even with ``CONTROL.ENABLE`` clear.
+       even with ``CONTROL.ENABLE`` clear, but not before the drain time after
+       a core reset has ended.
      - The first header follows the drain time.
    * - ``flit_rsp_*``, credit
      - ``core_rst_n`` drops the lines in the landing buffer and stops credit

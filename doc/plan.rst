@@ -684,7 +684,9 @@ Each reset alone
    A context still waiting for its first tag is dropped. A context that holds
    the tag for its next line issues exactly that line, marked as the last (last
    byte 127 unless it really is the last line), even when ``CONTROL.ENABLE`` is
-   clear, and then stops. That line lands and is written, so every held tag comes
+   clear, and then stops. It waits for the drain time after a core reset to end
+   first, so the recovery of a tile reset in the drain time ends after the
+   drain. That line lands and is written, so every held tag comes
    back through the response path. The engine then waits until no tag, slot,
    write or counter update is outstanding, sweeps the counters and the
    pending-event map, and only then raises ``core_accept``, which lets
@@ -703,9 +705,12 @@ interface specification, section Resets at the ports.
 
 Each reset that reaches a gated region (the core reset, the FIFO-half resets,
 recovery and the sweep) is an input of that region's gate enable, taken from
-ungated flops. The gate stays open until the reset has been released inside the
-region, and for 2 to 3 cycles after. A region whose gate was closed at idle or
-at power-up therefore sees its reset.
+ungated flops. The core reset reaches the enable registers from the first
+ordinary flop of its synchronizer, one edge ahead of the reset that the regions
+see, so every gate is open at the 3rd edge, where the region's flops first
+sample the reset, whatever state the gate and its enable held before. The gate
+stays open until the reset has been released inside the region, and for 2 to 3
+cycles after.
 
 Minimum reset length
 --------------------
@@ -715,13 +720,15 @@ reset must stay asserted for the flops, pipelines and handshakes behind it to
 clear, without credit for the synchronizer's release:
 
 * 2 edges for the asserted level to pass the synchronizer's two ordinary flops.
-* 1 edge for the ungated enable register to take the reset, and 1 for the first
-  gated edge, which clears the region. An ungated domain clears on the 3rd edge.
+* 1 edge for the region to take it. A core reset opens every gate for the 3rd
+  edge, so each core region clears there, gated or not. The FIFO-half reset
+  of a tile reset alone reaches the gate enables through the ungated enable
+  register, so the gated core side of a FIFO clears on the 4th edge.
 * The FIFO halves handshake through Gray pointers whose synchronizers have no
   reset. A half must still be in reset when its synchronizer shows the other
   half's cleared pointer, or it leaves reset seeing entries that are no longer
   there and replays an old event or descriptor. The completion FIFO write side
-  is gated and clears on the 4th core edge, and the read side's synchronizer
+  is gated and clears by the 4th core edge, and the read side's synchronizer
   then needs 2 tile edges and 1 more when its first flop resolves to the old
   value.
 

@@ -164,8 +164,8 @@ own-checks: own-scan own-xcheck own-clock own-slvt own-power own-spares
 own-scan: $(FINAL_DB)
 	$(MAKE) --no-print-directory SCAN_DB=$(FINAL_DB) SCAN_BUILD=$(BACKEND_BUILD)/scan scan-sim scan-sim-fails
 
-own-xcheck:
-	$(MAKE) --no-print-directory xcheck xcheck-fails
+own-xcheck: $(FINAL_DB)
+	$(MAKE) --no-print-directory XCHECK_NETLIST=$(BACKEND_RESULTS)/10_final.v xcheck xcheck-fails
 
 own-clock: $(FINAL_DB)
 	$(MAKE) --no-print-directory clock-report clock-report-fails
