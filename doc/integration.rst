@@ -210,8 +210,10 @@ Resets
 ``core_rst_n``, ``cfg_rst_n`` and ``tile_rst_n`` are active low. Each can be
 asserted and released at any time, alone or with the others, because the block
 synchronizes each reset into the domains it reaches. No order between them is
-required, at power-up or later. The clocks must run while a reset is held,
-because its minimum length counts their edges:
+required, at power-up or later. A reset may be asserted before the clocks
+start. Its minimum length and the port rules then count from the first edge of
+each clock. The clocks must run while a reset is held, because its minimum
+length counts their edges:
 
 .. list-table::
    :header-rows: 1

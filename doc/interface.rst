@@ -325,9 +325,11 @@ lines of different descriptors interleave. A tag is outstanding from its request
 until its line has been read out of the landing buffer, and the engine does not
 request under an outstanding tag.
 
-Contexts start new lines only while ``CONTROL.ENABLE`` is set. Descriptors are
-still accepted and counted while it is clear, and headers already in the request
-port (two at most) still go out.
+Contexts start new lines only while ``CONTROL.ENABLE`` is set. Once the write
+that clears it has been answered on ``axil_b*``, at most the two headers already
+in the request port go out. While it is clear, descriptors are still accepted
+and counted, and contexts still load descriptors and take their first tags, so
+up to 64 + ``CONTEXTS`` descriptors of nonzero length are accepted.
 
 Responses and credits
 ---------------------
@@ -347,8 +349,8 @@ credit. The engine returns a credit on ``flit_rsp_credit`` when a slot is freed,
 at most one per cycle.
 
 The flit layer is reset by ``core_rst_n`` and holds no credits after it. When
-the engine's counter sweep ends, ``flit_rsp_credit`` is high for 64 consecutive
-cycles. Credits of slots freed during those cycles follow them.
+the counter sweep after a core reset ends, ``flit_rsp_credit`` is high for 64
+consecutive cycles. Credits of slots freed during those cycles follow them.
 
 A tag takes a response only from the edge at which its header is accepted
 (``flit_req_valid`` and ``flit_req_ready`` high) until its beat 0 arrives. Any
@@ -366,10 +368,10 @@ scratchpad and changes no counter. It sets ``ERROR.STRAY_LINE`` and is counted i
 
 After a core reset the engine sends no header until ``DRAIN_CYCLES`` core cycles
 have passed after the first of the 64 initial credits. ``STATUS.DRAINING`` is
-set meanwhile. The value of ``DRAIN_CYCLES`` is taken when the first credit is
-returned. A response to a request from before the reset that arrives in that
-time is a stray, and ``DRAIN_CYCLES`` must exceed the link's round trip so that
-such a response does not meet a reused tag.
+set from the end of the sweep until then. The value of ``DRAIN_CYCLES`` is taken
+when the first credit is returned. A response to a request from before the reset
+that arrives in that time is a stray, and ``DRAIN_CYCLES`` must exceed the
+link's round trip so that such a response does not meet a reused tag.
 
 Throughput and response order
 -----------------------------
@@ -379,7 +381,10 @@ flit layer returns lines, because a line's trailing partial word is written
 alone when the next line of its descriptor has not yet landed. The engine meets
 the port's 450 Gb/s when the flit layer returns each line after its own delay,
 drawn independently from a range no wider than 10 to 80 cycles, as in
-``test=workload``. Return orders further from request order give less. The
+``test=workload``. That test posts 300 gets of 512 to 3,072 bytes at random
+remote offsets, a quarter of them with scratchpad and remote addresses equal mod
+64, on random counters, with ``flit_req_ready`` high in 90% of cycles and the
+scratchpad always ready. Return orders further from request order give less. The
 measured rates are listed in the Huron-BGE specification, section Throughput.
 Aligned gets (scratchpad and remote byte addresses equal mod 64) keep the full
 rate in any order.
@@ -398,7 +403,10 @@ of a line is either merged with the next line's first word or written alone.
 
 A trailing word is merged only with the next line of its descriptor, when that
 line is ready to follow it, starts at byte 0, continues the word directly in the
-scratchpad and has the same counter. Otherwise it is written alone at once.
+scratchpad and has the same counter. The next line is ready when it has landed
+by the landing buffer's next read-out after the line whose trailing word is
+held, so that without contention its beat 1 is sampled at most 2 cycles after
+that line's beat 1. Otherwise the trailing word is written alone at once.
 
 ``spad_wr_ready`` can be low in any cycle and for any number of cycles, and
 while it is high the engine can write one word in every cycle. The engine holds
@@ -454,7 +462,7 @@ Counters and events
 There are 256 counters of 32 bits, and their arithmetic is modulo 2^32:
 
 * When a descriptor reaches the core side, its line count n is added to its
-  counter before any of its lines is requested.
+  counter before the first header of its lines is offered on ``flit_req_*``.
 * When a write is accepted, its counter is decremented by the number of lines
   whose last write it is (0, 1 or 2).
 * A decrement that takes a counter below zero sets
@@ -467,7 +475,7 @@ One pending bit per cycle moves into the FIFO when it has room, in this order:
 
 * the lowest pending counter above the last one served
 * else the lowest pending counter below it
-* else the same counter again, once its event has left
+* else the same counter again, once its event has been written into the FIFO
 
 Events therefore leave in round-robin order, not in the order in which the
 counters reached zero. Each event is one transfer on ``tile_cpl_*`` carrying the
@@ -497,7 +505,8 @@ The AXI4-Lite slave serves one transaction at a time.
 * An address not in the table gets SLVERR, with read data 0, and a write to it
   changes nothing.
 * A write to a read-only register (``ID``, ``STATUS``, the activity counters)
-  changes nothing and gets OKAY, whatever the state of the core.
+  with ``axil_wstrb`` = 0xF changes nothing and gets OKAY, whatever the state
+  of the core.
 * Registers marked core live on the core side. Any other access to them is a
   request to the core. It gets SLVERR, with read data 0, while the core is in
   reset, sweep or recovery (``STATUS.CORE_READY`` clear), and so does an access
@@ -590,8 +599,10 @@ Unused bits read 0 and ignore writes. An access to ``STATUS`` always gets OKAY,
 and its bits are set as follows:
 
 * ``CORE_READY`` is set when the core side is out of reset, sweep and recovery.
-* ``DRAINING`` is set during the drain time after a core reset.
-* ``RECOVERING`` is set during the recovery after a tile reset.
+* ``DRAINING`` is set from the end of the sweep after a core reset, with
+  ``CORE_READY``, until the drain time ends.
+* ``RECOVERING`` is set from a tile reset until ``CORE_READY`` is set again,
+  the recovery's sweep included.
 * ``BUSY`` is set while anything is held that a core reset would lose: a
   descriptor in the descriptor FIFO, a context, tag, slot or write that is
   outstanding, an update in the counter loop or the sweep after a core reset,
@@ -619,6 +630,13 @@ or a clock stop must start the ``STATUS`` read at least 2 ``tile_clk``
 periods plus 4 ``core_clk`` periods after the last descriptor was accepted
 (about 5.2 ns at 1.25 GHz and 1.125 GHz). A read started earlier can miss
 that descriptor. ``BUSY`` reads 0 only when a core reset would lose nothing.
+
+The ``ERROR`` bits are set on ``core_clk`` edges. ``ZERO_LENGTH`` is set at the
+edge after the one at which the counter loop takes the descriptor (and
+``DESC_COUNT`` counts it), ``COUNTER_UNDERFLOW`` at the edge that writes the
+decrement's result into the counter, and ``STRAY_LINE`` at the second edge after
+the stray's beat 1 is sampled. ``EVENT_LOST`` is timed in section Changes in
+release 2.1.
 
 The cfg-side registers reset with ``cfg_rst_n`` only. The core-side registers
 reset with ``core_rst_n``, and the counters are swept to zero after it. The
@@ -821,9 +839,12 @@ Merged write completing two lines
    A merged word that is the last write of one line and also holds all of a
    short next line decrements the counter by 2. For R = 0, S = 32 and L = 130,
    line 0 ends in bytes 0 to 31 of word 2 and line 1 (two bytes) fills bytes 32
-   and 33 of the same word, so that one write takes the counter from 2 to 0 and
-   raises one event. A decrement by 2 from 1 leaves 0xFFFFFFFF, sets
-   ``ERROR.COUNTER_UNDERFLOW`` and raises no event.
+   and 33 of the same word. Without contention, when line 1's beat 1 is sampled
+   at most 2 cycles after line 0's, one write takes the counter from 2 to 0 and
+   raises one event. At 3 cycles or more, line 0's tail is written alone and
+   line 1 follows in a write of its own, each decrementing by 1. A decrement by
+   2 from 1 leaves 0xFFFFFFFF, sets ``ERROR.COUNTER_UNDERFLOW`` and raises no
+   event.
 
 Overlapping scratchpad ranges
    The writes of two descriptors whose scratchpad ranges overlap may land in
@@ -930,8 +951,9 @@ specification, sections Each reset alone and Minimum reset length.
        or recovery. A descriptor held valid meanwhile is taken at the first
        edge with ready high.
    * - ``tile_cpl_*``
-     - ``core_rst_n`` or ``tile_rst_n`` drops ``tile_cpl_valid`` within 3
-       ``tile_clk`` edges. Events in the FIFO and in the pending map are lost.
+     - ``core_rst_n`` or ``tile_rst_n`` drops ``tile_cpl_valid`` within 2
+       ``tile_clk`` edges, 3 when the synchronizer resolves one edge late.
+       Events in the FIFO and in the pending map are lost.
      - The first event raised after release.
    * - ``flit_req_*``
      - ``core_rst_n`` resets the engine and the flit layer, so a header that
@@ -982,6 +1004,13 @@ edges, counted from the first edge that samples ``core_rst_n`` high as edge 1.
    * - first header on ``flit_req_*``
      - ``DRAIN_CYCLES`` + 141
      - drain time counted from the first credit
+
+If ``tile_rst_n`` is released later, edge 1 is the first edge that samples it
+high, and each event comes one edge later. A tile reset that falls between the
+release of ``core_rst_n`` and edge 132 moves the initial credits, and the drain
+time, after the sweep that ends its recovery. That recovery waits for the first
+sweep to end. A tile reset that falls after edge 132 changes neither, and one
+that falls just ahead of edge 132 can give either outcome.
 
 After ``tile_rst_n`` the core side waits until no line, write or counter update
 is outstanding and then runs the same sweep, so ``tile_desc_ready`` rises at

@@ -41,11 +41,12 @@ Each context keeps its next remote line address, lines left and scratchpad
 address, each with its own incrementer, and it holds the tag of its next line.
 The round-robin arbiter registers its choice, and the chosen context is presented
 and updated in the next cycle. One context therefore issues at most one line
-every two cycles, and all contexts together one line per cycle. When a context
-issues a line that is not its descriptor's last, it takes a new tag from the
-pool for the next line and writes the issued line's tag entry with that next
-tag. A new descriptor's first tag yields to a line that needs one, but wins in
-the following cycle, so neither can starve. Headers leave through a two-entry
+every two cycles. When a context issues a line that is not its descriptor's
+last, it takes a new tag from the pool for the next line and writes the issued
+line's tag entry with that next tag. A new descriptor's first tag yields to a
+line that needs one, but wins in the following cycle, so neither can starve.
+All contexts together issue one line per cycle, less one cycle for each new
+descriptor's first tag that wins. Headers leave through a two-entry
 queue on ``flit_req_*``. An entry is loaded under a write pointer, and the
 header is driven from the entry under the read pointer through a 2:1 select.
 The read pointer has eight copies, one for each group of 9 header bits.
@@ -448,7 +449,7 @@ in this order:
 
 * the lowest pending counter above the last one served
 * else the lowest pending counter below it
-* else the same counter again, once its event has left
+* else the same counter again, once its event has been written into the FIFO
 
 The search works from flops. The last counter served is held decoded, and each
 group of 16 counters has a summary registered from the next map. A match in the
@@ -1304,8 +1305,9 @@ Sizing
 registers, their incrementers and the issue arbiter, and nothing else. The tag
 count, slot count and counter count are fixed by the tag width, the credits and
 the counter ID. The contexts together issue one line per cycle whatever their
-number, and the port needs one every 2.56 cycles, so any value from 4 to 16 keeps
-the rate. More contexts only keep more short descriptors in progress at once.
+number, less one cycle for each new descriptor's first tag that wins, and the
+port needs one every 2.56 cycles, so any value from 4 to 16 keeps the rate. More
+contexts only keep more short descriptors in progress at once.
 
 We set ``CONTEXTS`` to the legal value nearest the planned 50,000 cells:
 
