@@ -81,7 +81,7 @@
       "+test=contexts_full +period_ns=0.888889",
       "+test=events_blocked +period_ns=0.888889",
       "+test=csr +period_ns=0.888889",
-      "+test=core_reset +period_ns=0.888889",
+      "+test=core_reset,tile_reset_drain +period_ns=0.888889",
       "+test=tile_reset,event_lost +period_ns=0.888889",
       "+test=resets_alone +period_ns=0.888889",
       "+test=resets_random +period_ns=0.888889",

@@ -1465,9 +1465,12 @@ Bench
        in traffic and across a ``cfg_rst_n``, each ``axil_*`` ready output
        high for one cycle and only to take a waiting access (checked in every
        run)
-   * - ``test=core_reset``
+   * - ``test=core_reset,tile_reset_drain``
      - ``core_rst_n`` alone in mid-traffic with tags outstanding and with
-       writes stalled, stale responses as strays, credit restart, drain time
+       writes stalled, stale responses as strays, credit restart, drain time,
+       then a ``tile_rst_n`` in the drain time while new gets hold the tags of
+       unanswered requests: no header before the drain ends, the late answers
+       as strays, recovery and traffic after it
    * - ``test=tile_reset,event_lost``
      - ``tile_rst_n`` alone with counted descriptors waiting, and at idle with
        the gates off and events left in the FIFO, then each kind of discarded

@@ -62,6 +62,13 @@ module bge_tb_flit (
     return count;
   endfunction
 
+  function automatic int stale_lines();
+    int count = 0;
+    foreach (pending_stale[i])
+      count += pending_stale[i];
+    return count;
+  endfunction
+
   // Every response still to send becomes due at once.
   function automatic void hurry();
     foreach (pending_due[i])
@@ -77,7 +84,8 @@ module bge_tb_flit (
   endfunction
 
   // The link still delivers the answers to requests made before a core reset.
-  // They come first once credits return, inside the drain time.
+  // They come first once credits return and stale_hold is clear, inside the
+  // drain time.
   always @(negedge rst_n) begin
     fall_edge = edges;
     fall_time = $realtime;
@@ -208,16 +216,17 @@ module bge_tb_flit (
       if (stray_tags.size() > 0)
         stray = 1'b1;
       else begin
-        foreach (pending_tag[i])
-          if (pending_stale[i]) begin
-            choice = i;
-            break;
-          end
+        if (!stale_hold)
+          foreach (pending_tag[i])
+            if (pending_stale[i]) begin
+              choice = i;
+              break;
+            end
         // Each line leaves when its own delay has run out, so the order follows
         // the random delays rather than the requests.
         if (choice < 0)
           foreach (pending_tag[i])
-            if (pending_due[i] <= core_cycle && !held(pending_line[i])) begin
+            if (!pending_stale[i] && pending_due[i] <= core_cycle && !held(pending_line[i])) begin
               ready_count++;
               if (ready_count == 1 || (!in_order_responses && pending_due[i] < pending_due[choice]))
                 choice = i;

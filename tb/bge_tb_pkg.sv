@@ -44,6 +44,7 @@ package bge_tb_pkg;
   int cpl_ready_percent = 80;
   int cpl_takes_left = -1;               // events the tile may still take, -1 for no limit
   bit flit_hold_all = 1'b0;
+  bit stale_hold = 1'b0;                 // answers to requests from before a core reset wait
   bit flit_hold[int];                    // get id -> responses held back
   int stray_tags[$];
   bit tile_active_in_reset = 1'b0;      // the tile drives valid and ready through its own reset

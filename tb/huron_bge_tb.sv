@@ -684,6 +684,7 @@ module huron_bge_tb;
     cpl_ready_percent = 80;
     in_order_responses = 1'b0;
     flit_hold_all = 1'b0;
+    stale_hold = 1'b0;
   endtask
 
   // ALL TAGS
@@ -1376,6 +1377,116 @@ module huron_bge_tb;
     wait_quiet(8000);
     check_idle();
     check_counters(100, 104);
+  endtask
+
+  // TILE RESET IN THE DRAIN
+  int drain_credit_edge = -1;
+  int drain_header_edge = -1;
+
+  // Edges count from the first one that samples core_rst_n high. The answers to
+  // requests from before the core reset can arrive until the drain time has run from
+  // the first initial credit, so no header may come earlier, whatever tile_rst_n does.
+  task automatic watch_first_header();
+    int edge_count = 0;
+    drain_credit_edge = -1;
+    drain_header_edge = -1;
+    while (core_rst_n && drain_header_edge < 0) begin
+      @(posedge core_clk);
+      edge_count++;
+      if (drain_credit_edge < 0 && flit_rsp_credit)
+        drain_credit_edge = edge_count;
+      if (flit_req_valid) begin
+        drain_header_edge = edge_count;
+        $display("first header after the core reset at edge %0d with tag %0d, first credit at edge %0d, drain %0d cycles",
+                 edge_count, flit_req_tag, drain_credit_edge, drain_setting);
+        if (drain_credit_edge < 0 || edge_count < drain_credit_edge + drain_setting)
+          fail($sformatf("header with tag %0d offered at edge %0d after the core reset, before edge %0d (first credit at edge %0d and %0d drain cycles)",
+                         flit_req_tag, edge_count, drain_credit_edge + drain_setting, drain_credit_edge,
+                         drain_setting));
+      end
+    end
+  endtask
+
+  // Requests are left unanswered at a core reset, and new gets take their tags in
+  // the drain. A tile reset 600 cycles after the first credit stops the contexts,
+  // and the old answers arrive just after it.
+  task automatic run_tile_reset_drain();
+    logic [31:0] status;
+    bit old_tag [256];
+    int new_gets [$];
+    int unanswered;
+    int reused;
+
+    power_up();
+    default_knobs();
+    wait_drain();
+
+    // UNANSWERED REQUESTS
+    request_ready_percent = 100;
+    flit_hold_all = 1'b1;
+    stale_hold = 1'b1;
+    for (int c = 0; c < 4; c++)
+      void'(post_random(20 * 1024, 40 * 1024, c));
+    while (requests_issued < 100)
+      cycles(1);
+    off_edge();
+    unanswered = u_flit.tags_waiting();
+    for (int t = 0; t < 256; t++)
+      old_tag[t] = u_flit.tag_waiting[t];
+    core_reset_pulse(core_tile_minimum());
+    fork
+      watch_first_header();
+    join_none
+    flit_hold_all = 1'b0;
+
+    // NEW GETS IN THE DRAIN
+    while (!tile_desc_ready)
+      cycles(1);
+    for (int c = 20; c < 24; c++)
+      new_gets.push_back(post_random(2 * 1024, 4 * 1024, c));
+    foreach (new_gets[i])
+      wait_posted(new_gets[i]);
+
+    // TILE RESET AND LATE ANSWERS
+    while (first_credit_cycle < 0 || core_cycle < first_credit_cycle + 600)
+      cycles(1);
+    off_edge();
+    tile_reset_pulse(core_tile_minimum());
+    cycles(12);
+    if (u_flit.stale_lines() == 0)
+      fail("bench: no answer to a request from before the core reset is left after the tile reset");
+    stale_hold = 1'b0;
+    csr_read(STATUS, status);
+    if (status[CORE_READY] || !status[DRAINING] || !status[RECOVERING])
+      fail($sformatf("STATUS reads %h after a tile reset in the drain time", status));
+
+    // RECOVERY
+    wait_core_ready(8000);
+    if (drain_header_edge < 0)
+      fail("no header went out before the recovery ended");
+    reused = 0;
+    foreach (new_gets[i]) begin
+      longint unsigned first_line = longint'(gets[new_gets[i]].remote >> 7);
+      if (tag_of_line.exists(first_line) && old_tag[tag_of_line[first_line]])
+        reused++;
+    end
+    $display("%0d requests unanswered at the core reset, %0d of 4 new gets sent line 0 under one of their tags",
+             unanswered, reused);
+    if (reused == 0)
+      fail("bench: no new get took the tag of a request unanswered at the core reset");
+    check_error_flags();
+    check_counters(0, 3);
+    check_counters(20, 23);
+
+    // TRAFFIC AFTER THE RECOVERY
+    default_knobs();
+    for (int i = 0; i < 16; i++)
+      void'(post_random(1, 4000, (i % 8 < 4 ? 0 : 20) + i % 4));
+    wait_quiet(20000);
+    check_idle();
+    check_activity();
+    check_counters(0, 3);
+    check_counters(20, 23);
   endtask
 
   // RESETS ALONE
@@ -2759,6 +2870,7 @@ module huron_bge_tb;
       "gating": run_gating();
       "quiesce": run_quiesce();
       "event_lost": run_event_lost();
+      "tile_reset_drain": run_tile_reset_drain();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
