@@ -3,6 +3,7 @@ SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
 include tests/xcheck/xcheck.mk
+include tests/resets/reset_start.mk
 include tests/busy/busy.mk
 include flow/scan.mk
 include flow/backend.mk
@@ -46,7 +47,7 @@ picture-final:
 # (signoff on 8 jobs, then the project's own tests and proofs) and the flow
 # through global placement (4 threads) with its checks. Neither group reads
 # what the other writes. Each group's output is printed when it ends.
-CI_FUNCTION := function pytest xcheck xcheck-fails busy-proof busy-proof-fails
+CI_FUNCTION := function pytest xcheck xcheck-fails reset-start reset-start-fails busy-proof busy-proof-fails
 CI_FLOW := place check-select-copies-fails spare-check spare-check-fails check-floorplan \
 	check-floorplan-fails early
 

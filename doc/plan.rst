@@ -1509,6 +1509,16 @@ In the bench a port is quiet from the 4th edge of its own clock after its reset
 falls, and each response leaves the flit model when its own random delay of 10
 to 80 cycles runs out.
 
+``make reset-start`` starts the engine from random power-up states in
+Verilator, with every flop, latch and memory word random and every input idle.
+The three resets fall together, either between two core edges after the clocks
+have run for 12 core cycles or before the first clock edge, and stay low for
+the longest of their minimum lengths. Every control output must be low at each
+edge of its own clock from the 4th after the fall, with ``tile_clk`` at 0.8 and
+2.5 ns. ``make reset-start-fails`` runs the same check with the wake taking the
+core reset from the synchronizer's output, one edge late, and must see a gated
+output high at the 4th edge.
+
 Every run checks the order of read-out. A landed line leaves ahead of older
 ones only as the successor that the previous line's entry names, found by its
 tag, and a line that holds that tag and landed before the previous line did

@@ -466,6 +466,7 @@ core gives a starting utilization of 51.9%. The die area is the value for
 | `make picture` | the placed layout picture |
 | `make picture-final FINAL_DEF=...` | the layout picture of a routed DEF, cells coloured by unit, into `build/layout.png` |
 | `make xcheck`, `make xcheck-fails` | four-state reset check in Icarus, with every regional gated clock still in an idle window after the traffic; and the same bench with a planted unknown, and with the scratchpad gate held open |
+| `make reset-start`, `make reset-start-fails` | 56,000 power-ups in Verilator from random flop, latch and memory state, with the three resets falling after 12 core cycles of clocks or before the first clock edge, `tile_clk` at 0.8 and 2.5 ns, and every control output low from the 4th edge of its own clock after the fall; and the same check with the wake taking the core reset one synchronizer edge late, which must see late outputs. About one minute each on 4 threads |
 | `make xcheck XCHECK_NETLIST=...` | the four-state check on a gate-level netlist, with cell models made by Yosys from the Liberty |
 | `make slvt`, `make slvt-fails` | SLVT share of the repaired placement, and the same under a 1% limit |
 | `make scan cts shift-repair route eco gds` | back-end stages under `build/backend`: scan stitching by location, clock tree balanced on its own global route, shift-mode hold repair, routing, three ECO rounds on the routed database (clock floor, threshold swaps, repair, shift-mode hold guard, incremental route), fill and GDS |
@@ -480,7 +481,7 @@ core gives a starting utilization of 51.9%. The die area is the value for
 | `python3 scripts/lib_diff.py BEFORE.lib AFTER.lib` | how two hand-off Liberty models differ, table by table: tables in one only, tables that differ, and the largest change of each timing type (a report) |
 | `make lef-compare REFERENCE_LEF=...`, `make lef-compare-fails` | the hand-off abstract's outline and pins against a released abstract, and the same against a copy with one pin moved |
 | `make signoff` | from a clean checkout: every stage of release 3.0 to the GDS, `signoff run` in both modes at every corner and the own checks on its final database (`make -k own-checks` runs each past a failing one). The sign-off step passes only on a last log line SIGNOFF PASS or OPEN, and `SIGNOFF_LOG=` hands it a saved log instead of a run. There is no metal stage. For release 2.x it took 2 h 37 min to the GDS in route_r12 (route_r10, with three route sessions stopped on pins without access, 3 h 41 min), and in metal_r5 2 h 14 min to release 2.0's GDS, 2 h 46 min to the end of its own checks, 3 h 01 min to release 2.1's GDS and held-layer check and 3 h 49 min in all, on 15 cores. It runs outside CI |
-| `make ci` | two groups side by side on 12 threads. One runs `function` (lock, design, bench, coverage, mutants), `pytest`, `xcheck`, `xcheck-fails`, `busy-proof` and `busy-proof-fails`, the other the flow through placement with `check-select-copies-fails`, `spare-check`, `spare-check-fails`, `check-floorplan`, `check-floorplan-fails` and `early`. `.ci/run` calls it |
+| `make ci` | two groups side by side on 12 threads. One runs `function` (lock, design, bench, coverage, mutants), `pytest`, `xcheck`, `xcheck-fails`, `reset-start`, `reset-start-fails`, `busy-proof` and `busy-proof-fails`, the other the flow through placement with `check-select-copies-fails`, `spare-check`, `spare-check-fails`, `check-floorplan`, `check-floorplan-fails` and `early`. `.ci/run` calls it |
 
 The test command is `bash .ci/run`.
 
@@ -513,7 +514,7 @@ off halfway. None of the views is committed.
 | Yosys with `read_slang` | synthesis from SystemVerilog, and Verilog models of the Liberty cells for the netlist simulations |
 | KLayout | GDS merge in the finish stage; its Python module (`PYTHON_EXE`) draws the layout pictures and reads the hand-off GDS back |
 | Icarus Verilog | the four-state reset check (`make xcheck`) |
-| Verilator | the scan shift simulation and the activity for idle power |
+| Verilator | the scan shift simulation, the activity for idle power and the resets from a random start (`make reset-start`) |
 | Python 3 with pytest | the reference model and its tests (`make pytest`) |
 | Rumur, with gcc | the Murphi models (`make model`, Debian package `rumur`) |
 | GNU make, `taskset`, GNU `time` | the build rules |
