@@ -125,14 +125,17 @@ Release 3.0 is not yet built to GDS and has no sign-off verdict.
 
 ### Release 3.0
 
-* Three of sign-off's 30 drawn mutants survive (27 caught, the bar is 26),
-  where 2.x's draw left one. Two are new with 3.0's restaging, and the bench
-  is locked for the whole release, so neither has its own test yet: the
-  reset value of the sequencer's `stop_wake` copy stuck at 1 (the core reset
-  already holds the request gate open in reset and for two cycles after it,
-  so no port sees it), and `|fifo_after` stuck at 1 in the wake, which holds
-  the wake's FIFO reset term and so the request and tag gates' enables. The
-  third is 2.x's scratchpad gate test enable.
+* Four of sign-off's 30 drawn mutants survive (26 caught, the bar is 26),
+  where 2.x's draw left one. Each changes only when a gated clock runs, which
+  no port shows, and the sign-off bench may not look inside the design, so
+  none has a bench test: the reset value of the sequencer's `stop_wake` copy
+  stuck at 1 (the core reset already holds the request gate open in reset
+  and for two cycles after it), `|fifo_after` stuck at 1 in the wake, which
+  holds the wake's FIFO reset term and so the request and tag gates'
+  enables, the test-mode select of `u_rst_core.rst_early_n` stuck at 1,
+  which gives the wake the raw core reset and opens the gates one edge
+  earlier at assertion (run sg_reset_r1), and 2.x's scratchpad gate test
+  enable.
 * The scratchpad outputs have +26.4 ps after the tree in sg_place_r3, and
   release 2.0 lost 47 ps on that class between the tree and sign-off, all of
   it in routing. The tree stage's repair now works every path to that loss
@@ -161,7 +164,20 @@ Release 3.0 is not yet built to GDS and has no sign-off verdict.
 
 ### Release 2.x
 
-The 3.0 rebuild removes four of them:
+The 3.0 rebuild removes six of them:
+
+* A tile reset in the drain time after a core reset lets each context that
+  holds the tag of its next line send that line at once, before the drain
+  has ended, and a response to the same tag from before the core reset
+  then lands as the new line, with no error flag. In 3.0 such a line waits
+  for the drain (`test=tile_reset_drain`, run sg_reset_r1).
+* From a random power-up state, `flit_rsp_credit` or `spad_wr_valid` can
+  still be high at the 4th core edge after the resets fall, about 1
+  power-up in 110 with the resets asserted before the clocks start and 1 in
+  6,000 with the clocks running first, since a region whose gate is closed
+  first clocks its reset at edge 4. A ready scratchpad then takes a write of
+  random address and data. In 3.0 every gate is open for edge 3 (`make
+  reset-start`, run sg_reset_r1).
 
 * Release 2.1's `EVENT_LOST` register is a spare flop (`spare_11_dff`) on no
   scan chain, since a chain through it would need a spare AO22 as its scan
@@ -306,11 +322,13 @@ M2 to M4 (at most 150), and only M1 to M4 and V1 to V3 differ from release
 2.0's GDS. Rows DR-38 to DR-44 of the design review come from the review of
 the change.
 
-At 90f99d1 the change is a set of patches to a copy of release 2.0's RTL,
-bench and documents with the spare wiring and the finish (`eco/`), a sign-off
+The change is a set of patches to a copy of release 2.0's RTL, bench and
+documents with the spare wiring and the finish (`eco/`), a sign-off
 configuration with a `[frozen]` table on release 2.0's final database
-(`signoff/huron_bge_metal.toml`) and the spare table (`doc/spares.csv`).
-None of them is at HEAD. `make signoff` at 90f99d1 builds release 2.0 and
+(`signoff/huron_bge_metal.toml`), the spare table (`doc/spares.csv`) and three
+scripts (`scripts/cone_equiv.py`, `gds_add_shape.py`, `gds_layer_diff.py`).
+They stay in the tree, outside HEAD's build and CI (the Makefile does not
+include `eco/metal.mk`), and they run at 90f99d1. `make signoff` at 90f99d1 builds release 2.0 and
 then 2.1 on its final database, and the commits after it up to dd6f9a7
 change only documents, run records and the text of the `equiv` row in
 `signoff/pending`.
@@ -459,7 +477,7 @@ core gives a starting utilization of 51.9%. The die area is the value for
 | `make busy-proof`, `make busy-proof-fails` | yosys proof on the RTL that a descriptor in the descriptor FIFO and a pending-event bit each set `STATUS.BUSY`, and the same proof failing with each term dropped |
 | `make spare-check`, `make spare-check-fails` | spare cells of a database (`SPARE_DB`, default the detailed placement): count per cluster and kind, every row position within 20 um of each kind (the worst distance of each kind printed), inputs tied, outputs open, dont_touch, flop clocks; and the same check on a copy with a cluster removed, an input open and two flop clocks broken |
 | `make spare-check SPARE_USED_TABLE=...` | the spare check after a metal-only change, with the used spares checked against a spare table and the spread of the free spares reported per cell type, not held |
-| `make spares-table` | writes `doc/spares.csv` from the final database, or from `SPARE_TABLE_DB`, with the net that each used spare drives; a spare with no net there is free. None is committed until release 3.0 has a final database, and release 2.1's table is at 90f99d1 |
+| `make spares-table` | writes `doc/spares.csv` from the final database, or from `SPARE_TABLE_DB`, with the net that each used spare drives; a spare with no net there is free. The committed table is release 2.1's (90f99d1) until release 3.0 has a final database |
 | `make check-floorplan`, `make check-floorplan-fails` | floorplan and scan targets on the placed design, every signal pin against `flow/pins.csv`, and the same check on a copy with one pin on the wrong edge and one a track off its place |
 | `python3 scripts/pin_table.py RELEASE.lef flow/pins.csv` | writes the pin table from a released abstract (the committed table is from release 1.1's, built by `make handoff` at 8361d03) |
 | `make early` | `signoff run --early` on the globally placed database |
