@@ -616,7 +616,7 @@ high, each clock root selects ``scan_clk`` through its ``bge_clk_mux``, the four
 gates are forced on through their test enable, and the reset synchronizers pass
 their raw reset inputs through. The flops are to form 16 scan chains between
 ``scan_in`` and ``scan_out``. In run route_r2 they hold 649 or 650 flops each,
-stitched by location after placement (665 or 666 in release 3.0's run sg_place_r3), with lockup latches behind the
+stitched by location after placement (665 or 666 in release 3.0's run sg_place_r5), with lockup latches behind the
 ``tile_clk`` and ``cfg_clk`` flops at the heads of chains 7 and 9.
 
 Reset synchronizers
@@ -1557,7 +1557,9 @@ regional gated clock in an idle window after the traffic and fails with the
 scratchpad gate held open (``make xcheck-fails``).
 
 Our scripts cover the scan shift simulation through all chains, a
-four-state simulation in which no control output is unknown after reset, the
+four-state simulation in which no control output is unknown after reset (on
+the final netlist in ``make signoff``), the check of the port outputs after
+the resets from a random power-up state (``make reset-start``), the
 per-region clock report, idle power against the workload, the SLVT share, and
 the floorplan and scan targets. ``signoff run`` is the sign-off.
 

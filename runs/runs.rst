@@ -448,6 +448,28 @@ figure that rests on them is an estimate.
      -
      -
      -
+   * - sg_reset_r1
+     - e349652 and f50cb52 (the mends at the ports)
+     - 8
+     - bench and reset check on the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - sg_place_r5
+     - f50cb52 (RTL freeze)
+     - 4
+     - tree stage passed (298.1 to 330.6 ps)
+     - +52.1 placed; +24.0 after the tree repair
+     - 0
+     - +5.0 (fast, tree)
+     -
+     -
+     - 59,214 synthesized, 64,454 placed
+     - 7,952
 
 Standard-cell area is the synthesized area less the 7,354 um2 that synthesis
 counts for the nine macros.

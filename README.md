@@ -20,14 +20,15 @@ change does not touch. Release 2.0 (commit 7b6cdc9, run route_r12, rebuilt
 byte for byte in metal_r5) is the last release with a full **SIGNOFF PASS**.
 Release 3.0, the 112G speed grade, is in work at HEAD. It is a new
 implementation with `core_clk` at 888.889 ps, release 2.1's function in the
-RTL and release 2.x's outline, pins and supply pins. The 3.0 figures below
-come from commit 258338f, whose RTL is d2b5cb8's: the function checks, run
-sg_place_r3 through placement and the tree, and run sg_cts_r4, the tree
-stage again with its repair to release 2.0's loss. 3.0 is not yet routed,
+RTL and release 2.x's outline, pins and supply pins. Its RTL freeze is
+commit f50cb52, which mends two faults at the reset ports that releases 2.0
+and 2.1 still have (section Known weak spots). The 3.0 figures below come
+from that RTL: the function checks and the reset check (run sg_reset_r1),
+and run sg_place_r5 through placement and the tree. 3.0 is not yet routed,
 so it has no sign-off verdict, and its layout and timing figures are the
 tree stage's estimates.
 
-![Placed layout of release 3.0's trial (run sg_place_r3): landing datapath in green at the south-west, the write path in red along the south and east, the nine macros in grey](runs/sg_place_r3.png)
+![Placed layout of release 3.0's trial (run sg_place_r5): landing datapath in green at the south-west, the write path in red along the south and east, the nine macros in grey](runs/sg_place_r5.png)
 
 ## Releases
 
@@ -57,28 +58,29 @@ timing figures rest on typical-only SRAM views and are estimates.
 |---|---|---|---|
 | Scratchpad write rate at the port's clock (`port_write_gbps`, test=workload) | `bench_write_gbps` x 1.125/1.0625, at least 450 Gb/s | 518.3 (`bench_write_gbps` 489.5 at 888.889 ps, `make function`) | 490.9 as `bench_write_gbps` at 1.0625 GHz |
 | Beat trip without contention (`bench_beat_latency_cycles`) | at most 11 cycles | 10 | 10 |
-| Bench runs | all pass | 18 of 18 on the RTL at 888.889 ps; gate-level not yet run | 18 of 18 on the RTL, 24 of 24 gate-level |
+| Bench runs | all pass | 18 of 18 on the RTL at 888.889 ps, `test=tile_reset_drain` among them; gate-level not yet run | 18 of 18 on the RTL, 24 of 24 gate-level, with 2.1's bench; `test=tile_reset_drain` not run on 2.1, and it fails on e349652, whose splitter and sequencer terms are 2.1's |
 | Line and branch coverage | 90% | 98.9% lines, 98.1% branches | 99.0% lines, 98.2% branches |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 control | 29 of 30, 20 of 20 |
+| Mutants | 85% of 30, 70% of 20 control | 26 of 30, 20 of 20 control | 29 of 30, 20 of 20 |
+| Control outputs low from the 4th edge of their clock after the resets fall, from a random power-up (`make reset-start`) | none late | none in 56,000 power-ups (run sg_reset_r1) | not run on 2.1; late in about 1 power-up in 110 with the resets asserted before the clocks on e349652, whose wake and reset terms are 2.1's |
 | Die area (`die_area_um2`) | at most 30,405 um2 | 30,404.8, 2.x's outline (the floorplan is unchanged) | 30,404.8 (219.942 x 138.24 um) |
-| Cells | about 60,000 | 58,927 synthesized, 64,047 placed and repaired (run sg_place_r3) | 61,860 synthesized from the patched RTL, and release 2.0's 70,189 placed cells with 22 spares now in use |
+| Cells | about 60,000 | 59,214 synthesized, 64,454 placed and repaired (run sg_place_r5) | 61,860 synthesized from the patched RTL, and release 2.0's 70,189 placed cells with 22 spares now in use |
 | Netlist against RTL (sign-off `rtl`) | proved | not yet measured | pass |
 | Register proof against the synthesized netlist (sign-off `equiv`) | proved | not yet measured | **open**: 4 of 10,520 next states undecided (`tool:` row), proved by BDD with `make metal-cone-equiv` at 90f99d1 |
-| Setup and hold, func, slow and fast corners | 0 | not yet routed; +51.3 ps on every `core_clk` path at placement; after the tree (estimate) -10.3 ps on the land gate's enable, the only failing endpoint, which gained 25 ps in routing in 2.0, every other class at or above 2.0's loss, hold +5.0 ps (sg_place_r3, sg_cts_r4) | setup +3.2 ps, hold +5.0 ps (worst of the corners) |
+| Setup and hold, func, slow and fast corners | 0 | not yet routed; +52.1 ps on every `core_clk` path at placement; after the tree (estimate) setup +24.0 ps with no failing endpoint and every class at or above release 2.0's loss from the tree to sign-off, the scratchpad outputs by 1.0 ps; hold +5.0 ps (sg_place_r5) | setup +3.2 ps, hold +5.0 ps (worst of the corners) |
 | Setup and hold, shift | 0 | not yet measured | setup +3,281 ps, hold +1.4 ps (recovery and removal included) |
-| Clock insertion, core_clk and cfg_clk, slow corner | 280 to 350 ps | predicted by the tree stage: core_clk 299.4 to 331.9 ps, cfg_clk 302.4 to 311.0 ps (run sg_place_r3); not yet routed | core_clk 292.4 to 341.6 ps, cfg_clk 307.8 to 320.4 ps (`make clock-report`) |
+| Clock insertion, core_clk and cfg_clk, slow corner | 280 to 350 ps | predicted by the tree stage: core_clk 298.1 to 330.6 ps, cfg_clk 303.5 to 315.3 ps (run sg_place_r5); not yet routed | core_clk 292.4 to 341.6 ps, cfg_clk 307.8 to 320.4 ps (`make clock-report`) |
 | The same on the routed database before any ECO round | 280 to 350 ps | not yet measured | release 2.0's tree (route_r12): core_clk 289.1 to 340.7 ps, cfg_clk 306.9 to 319.5 ps |
 | Clock sinks padded by the ECO rounds | at most 50 | not yet measured | 0 in release 2.0's three rounds, none added by 2.1 |
-| Clock skew | under 80 ps per domain | predicted: 32.4 ps core_clk, 8.6 cfg_clk, 38.9 tile_clk at the slow corner (sg_place_r3) | 49.3 ps core_clk, 12.5 cfg_clk, 25.9 tile_clk (slow corner) |
-| tile_clk insertion | under 350 ps | predicted 323.6 ps (sg_place_r3) | 318.4 ps |
+| Clock skew | under 80 ps per domain | predicted: 32.5 ps core_clk, 11.8 cfg_clk, 28.3 tile_clk at the slow corner (sg_place_r5) | 49.3 ps core_clk, 12.5 cfg_clk, 25.9 tile_clk (slow corner) |
+| tile_clk insertion | under 350 ps | predicted 331.4 ps (sg_place_r5) | 318.4 ps |
 | Clock-pin slew, typical corner | at most 60 ps | not yet measured | 46.5 ps |
 | Signal slew | at most 320 ps | not yet measured | no pin over |
 | Routing | no marker, no overflow | not yet measured | 0 router markers |
 | DRC and LVS | no class beyond a stock block's | not yet measured | pass |
 | Static IR drop at the parent pads | at most 3% a rail | not yet measured | 2.48% (worst rail) |
-| SLVT share | at most 35% of cells | 4.1% after placement repair (sg_place_r3) | 6.28% (`make slvt`) |
+| SLVT share | at most 35% of cells | 2.9% after placement repair (sg_place_r5) | 6.28% (`make slvt`) |
 | Idle cell power with nothing outstanding | under 15% of full load | not yet measured | 9.13 mW against 89.50 mW, 10.2% (`make idle-power`, typical corner, extracted parasitics) |
-| No control output unknown after reset | none | not yet measured | none (`make xcheck` on the final netlist) |
+| No control output unknown after reset | none | not yet measured on a final netlist; none on the RTL and on the tree stage's netlist (sg_place_r5) | none (`make xcheck` on the final netlist) |
 | Scan shift through every chain | all bits | not yet measured | 16 chains of 1,308, no mismatch (`make scan-sim`) |
 | Spare cells | about 1% of placed cells, one cluster within about 20 um of every row position | not yet measured | 867 cells (1.2%) in 51 clusters, 22 used and 845 free. The free ones' worst row position is reported, not held: NOR2 49.9, AO21 42.1, NAND2 33.6, OAI21 31.7 um, other kinds within 19.0 um |
 | Pins against the released abstract | equal | not yet measured | equal to release 2.0's (`make lef-compare`) |
@@ -136,14 +138,15 @@ Release 3.0 is not yet built to GDS and has no sign-off verdict.
   which gives the wake the raw core reset and opens the gates one edge
   earlier at assertion (run sg_reset_r1), and 2.x's scratchpad gate test
   enable.
-* The scratchpad outputs have +26.4 ps after the tree in sg_place_r3, and
-  release 2.0 lost 47 ps on that class between the tree and sign-off, all of
-  it in routing. The tree stage's repair now works every path to that loss
-  (section Release 3.0).
-* No pad moved ahead of the land gate in sg_place_r3, since one land zone
-  carried none after the balance. The wake into the gate's enable reads
-  -10.0 ps after the tree and relies on the +25 ps that the same class gained
-  between the tree and sign-off in release 2.0.
+* The scratchpad outputs have +47.9 ps after the tree in sg_place_r5, and
+  release 2.0 lost 46.9 ps on that class between the tree and sign-off, all
+  of it in routing, which leaves +1.0 ps. The tree stage's repair works every
+  path to a 47 ps margin.
+* No pad moved ahead of the land gate in sg_place_r3 or sg_place_r5. The
+  wake into the gate's enable reads +28.3 ps after the tree in sg_place_r5,
+  where sg_cts_r4 read -10.3 ps on the same RTL path, so the class moves by
+  tens of ps between placements. Release 2.0 gained 25 ps on it between the
+  tree and sign-off.
 * Between two global routes of the tree, single zones move by up to 16 ps
   and the landing input registers by more. The tree stage settles the sinks
   with floor and ceiling passes after its last prediction, three at most,
@@ -159,7 +162,7 @@ Release 3.0 is not yet built to GDS and has no sign-off verdict.
 * The pins of one byte-lane pair spread over up to 37 um of the 44 um
   scratchpad pin window, so the read pointer copies' grouping by byte lane
   is not local on the die.
-* The chains hold 665 or 666 flops (sg_place_r3), where 2.x's held 653 or 654,
+* The chains hold 665 or 666 flops (sg_place_r5), where 2.x's held 653 or 654,
   because the pointer and select copies are flops.
 
 ### Release 2.x
@@ -432,15 +435,18 @@ own commit.
 
 ## RTL freeze
 
-Release 3.0's RTL freeze is declared at commit d2b5cb8, the last commit that
-changed `rtl/`. Its trial placement (run sg_place_r3) gives every `core_clk`
-path, ports included, at least +51.3 ps at the slow corner, about what
-release 2.0 lost between placement and sign-off, and `cfg_clk` and `tile_clk`
-+183.7 and +52.4 ps. After the tree (run sg_cts_r4) every port, wake and
-gate-enable class holds the margin that the same class lost or kept between
-the tree and sign-off in release 2.0, with every sink inside the window, in
-2.x's outline with 2.1's pins and the four regional gates. After a freeze, RTL
-changes need a reason from a report, a review or a failing test.
+Release 3.0's RTL freeze is declared at commit f50cb52, the last commit that
+changed `rtl/`. It mends the drain after a tile reset and the gate enables'
+reset from d2b5cb8, the freeze before it, each with a test that fails on the
+earlier RTL (run sg_reset_r1). Its trial placement (run sg_place_r5) gives
+every `core_clk` path, ports included, at least +52.1 ps at the slow corner,
+about what release 2.0 lost between placement and sign-off, and `cfg_clk`
+and `tile_clk` +79.4 and +96.8 ps. After the tree no endpoint fails (+24.0
+ps), and every port, wake and gate-enable class holds the margin that the
+same class lost or kept between the tree and sign-off in release 2.0, with
+every sink inside the window, in 2.x's outline with 2.1's pins and the four
+regional gates. After a freeze, RTL changes need a reason from a report, a
+review or a failing test.
 
 Release 2.0's RTL was frozen at commit 7d1ca04, the last commit that changed
 `rtl/` for 2.0, with release 1.1's behaviour, the select copies and the bench
@@ -498,7 +504,7 @@ core gives a starting utilization of 51.9%. The die area is the value for
 | `make held-layers`, `make held-layers-fails` | cells, rerouted nets and every shape from M5 up of the routed change against its start database, and the same with one M5 wire moved |
 | `python3 scripts/lib_diff.py BEFORE.lib AFTER.lib` | how two hand-off Liberty models differ, table by table: tables in one only, tables that differ, and the largest change of each timing type (a report) |
 | `make lef-compare REFERENCE_LEF=...`, `make lef-compare-fails` | the hand-off abstract's outline and pins against a released abstract, and the same against a copy with one pin moved |
-| `make signoff` | from a clean checkout: every stage of release 3.0 to the GDS, `signoff run` in both modes at every corner and the own checks on its final database (`make -k own-checks` runs each past a failing one). The sign-off step passes only on a last log line SIGNOFF PASS or OPEN, and `SIGNOFF_LOG=` hands it a saved log instead of a run. There is no metal stage. For release 2.x it took 2 h 37 min to the GDS in route_r12 (route_r10, with three route sessions stopped on pins without access, 3 h 41 min), and in metal_r5 2 h 14 min to release 2.0's GDS, 2 h 46 min to the end of its own checks, 3 h 01 min to release 2.1's GDS and held-layer check and 3 h 49 min in all, on 15 cores. It runs outside CI |
+| `make signoff` | from a clean checkout: every stage of release 3.0 to the GDS, `signoff run` in both modes at every corner and the own checks on its final database, the four-state check on its final netlist (`make -k own-checks` runs each past a failing one). The sign-off step passes only on a last log line SIGNOFF PASS or OPEN, and `SIGNOFF_LOG=` hands it a saved log instead of a run. There is no metal stage. For release 2.x it took 2 h 37 min to the GDS in route_r12 (route_r10, with three route sessions stopped on pins without access, 3 h 41 min), and in metal_r5 2 h 14 min to release 2.0's GDS, 2 h 46 min to the end of its own checks, 3 h 01 min to release 2.1's GDS and held-layer check and 3 h 49 min in all, on 15 cores. It runs outside CI |
 | `make ci` | two groups side by side on 12 threads. One runs `function` (lock, design, bench, coverage, mutants), `pytest`, `xcheck`, `xcheck-fails`, `reset-start`, `reset-start-fails`, `busy-proof` and `busy-proof-fails`, the other the flow through placement with `check-select-copies-fails`, `spare-check`, `spare-check-fails`, `check-floorplan`, `check-floorplan-fails` and `early`. `.ci/run` calls it |
 
 The test command is `bash .ci/run`.
