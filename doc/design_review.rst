@@ -20,7 +20,9 @@ change for it. Rows DR-45 to DR-48 come from a review of release 3.0's
 clocking, restaged units and wake as they stood at commit 3efb359, before the
 scratchpad port and aligner changed. Row DR-49 comes from a separate review of
 the scratchpad port and aligner at commit d2b5cb8, by a reviewer with no part
-in either change. Bench runs are named by run
+in either change. Rows DR-50 and DR-51 come from a review of the two mends at
+the reset ports in commit f50cb52 (the drain after a tile reset and the gate
+enables' early reset), by a reviewer with no part in them. Bench runs are named by run
 name, layout runs by the names in the run table, and checks that have not
 been run yet are marked so.
 
@@ -609,6 +611,33 @@ been run yet are marked so.
        count. The Release 2.0 bullets say that 3.0 replaced both, and Port
        budgets and Beat trip edge 5 take the new structure.
      - the specification as revised at 55a62db, read against the RTL
+   * - DR-50
+     - low
+     - The gate enables' early reset (``rst_early_n``) is the synchronizer's
+       first ordinary flop, so the asynchronous assertion of ``core_rst_n``
+       reaches the wake's enable registers through one flop, where the
+       specification, section Reset synchronizers, and the synchronizer's
+       comment say that two flops keep every asynchronous edge off the data
+       inputs. A fall inside that flop's setup window leaves it under a cycle
+       to resolve. No port outcome was shown: a late resolution opens the
+       gates for the 4th edge, as before the mend.
+     - The specification and the synchronizer's comment state the exception,
+       assertion only, and what a late resolution does.
+     - reading; sign-off's ``crossings`` on the final netlist not yet run
+   * - DR-51
+     - low
+     - The ports' edge counts start at the reset pin's fall, but the
+       constraints allow the fall up to 0.8 ns to reach the synchronizers.
+       With a modelled 0.1 ns from the pin to the synchronizer and the fall
+       just ahead of an edge, the synchronizer sees it one edge later, and
+       ``flit_rsp_credit`` is high at the 4th edge in 17 of 2,000 random
+       power-ups (52 at 0.3 ns). Releases 2.x count the same way.
+     - The interface specification, section Resets at the ports, counts the
+       edges from the first edge at which the fall has reached the
+       synchronizer, and one later when it resolves late. The integration
+       notes refer to that count.
+     - reading; no project test models a delay from the reset pin to the
+       synchronizer
 
 The review also worked these cases and found them closing: the rotation, tag
 entries and strobes of a three-line unaligned descriptor, back-to-back
@@ -688,3 +717,23 @@ of the 369 ps used), the copies +51.3 ps to ``spad_wr_data`` and at least
 clock to output), and ``u_aligner.buffer_release`` +89.6 ps into the landing.
 Each lane copy reaches its 20 multiplexers (41 select pins) through one
 buffer. The port paths are to be judged again on the tree.
+
+The review of the two reset mends also worked these cases and found them
+closing, by proofs (SBY, abc pdr) and by bench runs with cases of its own at
+4 and 16 contexts. No header leaves before the drain has ended, and a busy
+splitter implies that the initial credits have started, so a line held in
+recovery always meets a drain that ends (the proof fails at step 8 with the
+former ``issue_enable | abort`` term). Tile resets falling at every cycle from
+20 before the drain's end to 10 after it, with ``CONTROL.ENABLE`` set and
+clear, around the end of the first sweep, twice in one recovery, spanning the
+drain's end, and with a core reset inside the recovery, all return every held
+tag, with ``STATUS`` as specified. From any start state, with either
+synchronizer resolving one edge late, all four enables are set at the 3rd edge
+of a core reset and every region stays clocked for at least 2 edges after its
+last reset edge, FIFO-half resets included (the proof fails at step 2 with the
+former wiring). 480,000 random power-ups with each reset alone and all
+together, both start orders and both ``tile_clk`` periods, left no output
+high from the 4th edge. Test mode, scan shift, the logic depth into the
+splitter's issue and the ``flit_rsp_valid`` path into the land gate were read
+and are unchanged.
+

@@ -234,7 +234,8 @@ length counts their edges:
 
 The lengths are derived in the Huron-BGE specification, section Minimum reset
 length. A reset reaches the logic behind each port within 3 edges of that port's
-clock after its input falls, and is released inside the block on the fourth edge
+clock after its input falls (counted as the interface specification, section
+Resets at the ports, gives), and is released inside the block on the fourth edge
 of each clock after its input rises.
 
 What the parent and software see after each reset:

@@ -931,7 +931,10 @@ Resets at the ports
 No port accepts a transfer while the logic behind it is in reset, sweep or
 recovery. Each reset reaches its logic through a synchronizer, so a port's
 outputs fall within 3 edges of its own clock after the reset input falls, and
-the port is quiet from the 4th edge. A transfer accepted before then completes.
+the port is quiet from the 4th edge. These edges count from the first edge at
+which the fall has reached the block's synchronizer, which the timing
+constraints allow up to 0.8 ns after the pin, and one edge later when the
+synchronizer resolves late. A transfer accepted before then completes.
 The AXI4-Lite slave can still accept a transaction in the first 2 ``cfg_clk``
 cycles of ``cfg_rst_n``, and it may then complete in the core. Each reset's
 effect inside the block, and its minimum length, are given in the Huron-BGE

@@ -630,6 +630,13 @@ asynchronous edge out of the data inputs of a domain that is still running. No
 other flop has an asynchronous reset, so the ``cfg_clk`` to ``core_clk`` paths
 stay timed through a reset.
 
+The core reset's gate enables are the one exception. The wake takes them from
+the first ordinary flop (``rst_early_n``), so that every gate is open for the
+3rd edge (section Each reset alone). Only the assertion reaches that flop
+asynchronously, and it then has nearly a cycle to resolve before the wake's
+registers sample it. If it resolves late, the gates open for the 4th edge,
+as they would without the early tap.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 34 14 30
@@ -733,7 +740,8 @@ clear, without credit for the synchronizer's release:
   then needs 2 tile edges and 1 more when its first flop resolves to the old
   value.
 
-The longest chain is 4 + 3 = 7 edges, for ``core_rst_n`` and ``tile_rst_n``.
+The longest chain is 4 + 3 = 7 edges, for ``tile_rst_n``, and 3 + 3 = 6 for
+``core_rst_n``.
 ``cfg_rst_n`` needs 3 ``cfg_clk`` edges. We specify one rule with one cycle of
 margin, and the synchronizer's four-edge release adds more:
 

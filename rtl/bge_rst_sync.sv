@@ -18,6 +18,8 @@ module bge_rst_sync (
   end
 
   // Two plain flops after the clear chain keep the asynchronous edge off every data input of the domain.
+  // rst_early_n is the exception: the gate enables take the assertion after one flop, and a late
+  // resolution there only opens the gates one edge later.
   always_ff @(posedge clk) begin
     output_chain <= {output_chain[0], release_chain[1]};
   end
