@@ -21,8 +21,9 @@ byte for byte in metal_r5) is the last release with a full **SIGNOFF PASS**.
 Release 3.0, the 112G speed grade, is in work at HEAD. It is a new
 implementation with `core_clk` at 888.889 ps, release 2.1's function in the
 RTL and release 2.x's outline, pins and supply pins. Its RTL freeze is
-commit f50cb52, which mends two faults at the reset ports that releases 2.0
-and 2.1 still have (section Known weak spots). The 3.0 figures below come
+commit 76f0a5a, whose RTL is f50cb52's with one comment added. f50cb52 mends
+two faults at the reset ports that releases 2.0 and 2.1 still have (section
+Known weak spots). The 3.0 figures below come
 from that RTL: the function checks and the reset check (run sg_reset_r1),
 and run sg_place_r5 through placement and the tree. 3.0 is not yet routed,
 so it has no sign-off verdict, and its layout and timing figures are the
@@ -164,6 +165,19 @@ Release 3.0 is not yet built to GDS and has no sign-off verdict.
   is not local on the die.
 * The chains hold 665 or 666 flops (sg_place_r5), where 2.x's held 653 or 654,
   because the pointer and select copies are flops.
+* The gate enables take the core reset's assertion after one synchronizer
+  flop (`rst_early_n`), so it has under a cycle to resolve there. A late
+  resolution opens the gates for the 4th edge, and a gated port output can
+  then still be high at that edge, as in release 2.x (design review row
+  DR-50). Sign-off's `crossings` has not yet run on this RTL's netlist.
+* The edge counts at the ports start where the reset's fall reaches the
+  synchronizer, up to 0.8 ns after the pin (DR-51). No project test models
+  that delay.
+* `make reset-start` finds the release 2.x fault in about 1 power-up in 110
+  with the resets asserted before the clocks, but only 1 in 6,000 with the
+  clocks running first, so its 40,000 clocks-first power-ups alone would miss
+  it a few times in a thousand. `test=tile_reset_drain` runs at the bench's
+  8 contexts only.
 
 ### Release 2.x
 
@@ -435,8 +449,10 @@ own commit.
 
 ## RTL freeze
 
-Release 3.0's RTL freeze is declared at commit f50cb52, the last commit that
-changed `rtl/`. It mends the drain after a tile reset and the gate enables'
+Release 3.0's RTL freeze is declared at commit 76f0a5a, the last commit that
+changed `rtl/`. Its RTL differs from f50cb52's, on which the runs below
+were made, only in a comment of the reset synchronizer (design review row
+DR-50). f50cb52 mends the drain after a tile reset and the gate enables'
 reset from d2b5cb8, the freeze before it, each with a test that fails on the
 earlier RTL (run sg_reset_r1). Its trial placement (run sg_place_r5) gives
 every `core_clk` path, ports included, at least +52.1 ps at the slow corner,
